@@ -1,0 +1,23 @@
+// Behavioural model of the kit's 256x256 SRAM: read-before-write, output undefined after a cycle without enable
+module fakeram7_256x256 (
+    output reg  [255:0] rd_out,
+    input  wire [7:0]   addr_in,
+    input  wire         we_in,
+    input  wire [255:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [255:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {256{1'bx}};
+        end
+    end
+
+endmodule

@@ -1,0 +1,116 @@
+// Result port: ended lines wait with a pending flag and are presented one at a time, round-robin.
+// The output register reloads on the edge that takes the current result, so results can leave back to back.
+module lce_result #(
+    parameter CONTEXTS = 8
+) (
+    input  wire                    clk,
+    input  wire                    rst,
+    input  wire                    scan_en,
+
+    input  wire                    end_update,
+    input  wire [3:0]              end_update_context,
+    input  wire [CONTEXTS-1:0]     accepts,
+    input  wire [8*CONTEXTS-1:0]   templates,
+    input  wire [176*CONTEXTS-1:0] bounds,
+
+    output wire                    result_valid,
+    output reg  [3:0]              result_context,
+    output reg                     result_match,
+    output reg  [7:0]              result_template,
+    output reg  [175:0]            result_bound,
+    input  wire                    result_ready,
+
+    output wire [CONTEXTS-1:0]     pending
+);
+
+    reg  [CONTEXTS-1:0] pending_q;
+    reg                 valid_q;
+    wire [CONTEXTS-1:0] pick;
+    wire                load = (!valid_q || result_ready) && (|pending_q);
+
+    assign pending = pending_q;
+
+    lce_round_robin #(
+        .WIDTH (CONTEXTS)
+    ) u_arbiter (
+        .clk     (clk),
+        .rst     (rst),
+        .request (pending_q),
+        .advance (load),
+        .grant   (pick)
+    );
+
+    // pending flags
+    integer k;
+
+    always @(posedge clk)
+        if (rst)
+            pending_q <= {CONTEXTS{1'b0}};
+        else
+            for (k = 0; k < CONTEXTS; k = k + 1)
+                if (end_update && (end_update_context == k[3:0]))
+                    pending_q[k] <= 1'b1;
+                else if (load && pick[k])
+                    pending_q[k] <= 1'b0;
+
+    // chosen result
+    reg  [3:0]   index;
+    reg          match_next;
+    reg  [7:0]   template_next;
+    reg  [175:0] bound_next;
+    integer      i;
+
+    always @* begin
+        index = 4'd0;
+        match_next = 1'b0;
+        template_next = 8'd0;
+        bound_next = 176'd0;
+        for (i = 0; i < CONTEXTS; i = i + 1)
+            if (pick[i]) begin
+                index = index | i[3:0];
+                match_next = match_next | accepts[i];
+                template_next = template_next | templates[8*i +: 8];
+                bound_next = bound_next | bounds[176*i +: 176];
+            end
+    end
+
+    // output register
+    always @(posedge clk)
+        if (rst)
+            valid_q <= 1'b0;
+        else if (load)
+            valid_q <= 1'b1;
+        else if (result_ready)
+            valid_q <= 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            result_context <= 4'd0;
+        else if (load)
+            result_context <= index;
+
+    wire output_clk;
+
+    lce_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        result_match <= match_next;
+        result_template <= template_next;
+        result_bound <= bound_next;
+    end
+
+    // the port is closed while in reset
+    assign result_valid = valid_q && !rst;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && end_update)
+            assert (!pending_q[end_update_context]) else $error("line end for context %0d with a result pending", end_update_context);
+`endif
+
+endmodule

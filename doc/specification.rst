@@ -1,0 +1,695 @@
+Amagasaki-LCE specification
+===========================
+
+Amagasaki-LCE classifies log lines against up to 256 templates and sends the fields of each line on as a
+record. A line of up to 1,024 bytes comes in from the decompressor on a 64-bit AXI4-Stream port and is
+written into a 16 KB line buffer. Once the whole line is in, the top deals it to one of four identical
+match slices. The slice runs the line's bytes through a DFA of up to 512 states and returns the number of
+the template that matched, together with up to sixteen field boundaries. The top looks up that template's
+field map, cuts the fields out of the line buffer and sends them as a record on a 128-bit AXI4-Stream
+port. The tables are loaded over a 32-bit AXI4-Lite port that runs at half the core clock.
+
+The block runs at 1.06 GHz in ASAP7. Each slice steps one byte a cycle, so the four slices together take
+4 bytes a cycle, about 34 Gb/s. The ingest chip carries four copies of the block.
+
+The ports, the control map, the table encodings and the record format are given in the interface
+description. Here we explain how the block works inside and how it is built.
+
+Data flow
+---------
+
+Let's follow one line through the block::
+
+    2024-05-01 12:00:07 sshd[311]: user="" port=22 from 10.0.0.7
+
+The line is 60 bytes long, so it arrives as seven full beats and a last beat of four bytes with
+``s_axis_tlast``. ``lce_line_in`` counts the bytes and packs them into 32-byte words, and
+``lce_line_buffer`` writes the words into a page of 128 bytes that ``lce_page_pool`` hands out. The whole
+line fits in one page (two words). When the last beat has been taken, the line's descriptor joins the
+dealer's queue. The descriptor holds the first page, the length, the sequence number and the status flags
+found on input.
+
+``lce_dealer`` gives the line to a free context of the next slice that has one, and keeps the descriptor
+under that slice and context. That slice's ``lce_feeder`` reads the line out of the buffer in 8-byte
+beats and sends them up the spine against credits. In the slice, the context steps its DFA once for each
+byte and once more at the end of the line. Say the line matches template 5, whose fields are the date,
+the time, the process number, the user, the port and the address. The slice returns template 5 and the
+offsets of the delimiters around each field.
+
+``lce_result_arb`` takes the result. ``lce_extract`` reads template 5's row of the field map, works out
+the six field ranges, builds the two header beats and reads the line's two words again. Its crossbar
+packs the 31 field bytes into two beats behind the header, and ``lce_record_out`` sends the four beats up
+the spine to the north edge. The line's page then goes back to the pool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - level
+     - job
+   * - ``lce_clock_reset``
+     - top
+     - divide-by-2 flop for ``clk_axi``, test clock mux, reset synchronizers and reset distribution
+   * - ``lce_line_in``
+     - top
+     - AXI4-Stream slave, byte count, truncation at 1,024 bytes, packing into 32-byte words, sequence
+       numbers
+   * - ``lce_page_pool``
+     - top
+     - free map of 128 pages of 128 bytes, next-page link table
+   * - ``lce_line_buffer``
+     - top
+     - two 256x256 SRAM banks (even and odd words), arbitration of the write, feed and extract ports
+   * - ``lce_dealer``
+     - top
+     - queue of complete lines, choice of slice and free context, descriptor table per slice and context
+   * - ``lce_feeder``
+     - top, one per slice
+     - read pointer and credit count of each context, 8-byte beats from line buffer words
+   * - ``lce_spine_stage``
+     - top, one per slice
+     - interface registers in the spine beside the slice's pins, clocked from the slice's tap
+   * - ``lce_result_arb``
+     - top
+     - round-robin choice among the four result ports
+   * - ``lce_extract``
+     - top
+     - field map read, field ranges, header, line buffer reads, 32-to-16-byte crossbar, page release
+   * - ``lce_record_out``
+     - top
+     - pipeline up the spine, AXI4-Stream master at the north edge
+   * - ``lce_ctrl``
+     - top
+     - AXI4-Lite slave on ``clk_axi``, status and counters, table access into the core domain
+   * - ``lce_slice_feed``
+     - slice
+     - byte queues, credits owed
+   * - ``lce_class_map``
+     - slice
+     - 256 four-bit classes in flops
+   * - ``lce_scheduler``
+     - slice
+     - choice of the byte step and the end-of-line step in each cycle
+   * - ``lce_dfa_table``
+     - slice
+     - four 256x128 SRAM banks, entry select, bank select, end word gathering
+   * - ``lce_context``
+     - slice
+     - state, offset, boundaries and flags of each context
+   * - ``lce_result``
+     - slice
+     - choice among finished contexts, result port
+   * - ``lce_slice_cfg``
+     - slice
+     - table access port, row staging
+
+SRAMs, clock gates and synchronizers are used only through their wrappers (``lce_sram_256x256``,
+``lce_sram_256x128``, ``lce_clock_gate`` and ``lce_sync``).
+
+Match slice
+-----------
+
+A slice holds ``CONTEXTS`` line contexts (8 planned, 6 to 12 allowed once the first synthesis has given
+the real cell count). Each context holds one line at a time.
+
+====================  ========  ================================================================
+context register      bits      use
+====================  ========  ================================================================
+state                 9         DFA state, 0 at the start of a line
+offset                11        offset of the next byte to step, equal to the line length at the
+                                end
+boundary 0 to 15      16 x 11   offsets of captured delimiters, 2,047 when the line starts
+byte queue            2 x 69    two beats with their byte counts and ``feed_last`` flags
+end word              9         accept and template number from the end-of-line step
+flags                 3         busy, step in flight, finished
+credits owed          2         beats that have left the queue and not yet been credited
+====================  ========  ================================================================
+
+A context costs roughly 1,200 cells, and the contexts are the largest part of a slice.
+
+The DFA loop
+~~~~~~~~~~~~
+
+A step of a context goes once round a loop of four pipeline stages. The next step of the same context
+needs the state that this step produces, so the loop can't be cut shorter by pipelining. Instead, several
+contexts take turns.
+
+=======  =====  ===================================================  ==========================================
+stage    cycle  work                                                 registered at the end
+=======  =====  ===================================================  ==========================================
+issue    t      The scheduler picks a byte step and, beside it, at   each chosen context's number, state,
+                most one end-of-line step of another context.        offset and head byte
+address  t+1    The class map gives the byte's class. Bank, row and  row address and chip enable of each bank
+                chip enables are formed.                             needed (at the SRAM pins)
+read     t+2    The banks read their rows. Entry and bank select     the byte step's entry, the end word
+                give the byte step's entry, and the end word is
+                gathered from the end-of-line step's row.
+update   t+3    The byte step's context takes its next state and     context registers
+                capture. The end-of-line step's context takes its
+                capture and its result.
+=======  =====  ===================================================  ==========================================
+
+A context can issue again at t+4, so it steps at most once every four cycles. Four contexts that have
+bytes waiting are enough to fill all the issue slots, and the slice then steps one byte a cycle. We plan
+eight contexts so that the slots stay full while a finished context waits for its result to be taken and
+for a new line. A byte step reads entry (state, class) in bank {state[8], class[3]}, row state[7:0], and
+entry class[2:0] within the 128-bit row.
+
+A capture loads the boundary that the entry names. On a byte step it loads the byte's offset, and on the
+end-of-line step it loads the line length. The context's boundaries are all set to 2,047 when the line's
+first beat arrives.
+
+End-of-line steps
+~~~~~~~~~~~~~~~~~
+
+After its last byte, a context needs its state's end word, which says whether the line is accepted, for
+which template, and whether one more boundary is captured at the line length. The end word is spread over
+bits [15:14] of the state's entries. Entries j and 8+j both carry end-word bits [2j+1:2j], so each half
+of the state's entries (classes 0 to 7 in one bank, 8 to 15 in the other) holds the whole end word. The
+end-of-line step reads one row, takes bits [15:14] of its eight entries and puts them together.
+
+The end-of-line step issues beside a byte step and takes no issue slot. Its bank is chosen in stage 2,
+once the class map has given the byte step's class. It reads bank {state[8], not class[3]}, with class[3]
+taken from the byte step beside it. When the two contexts' state[8] differ, the banks differ anyway. When
+they are equal, the two steps read opposite halves of the same state range. So the two never collide.
+With no byte step beside it, the end-of-line step reads the upper half.
+
+For example, context 2 is in state 300 and steps the byte ``7`` (class 1), while context 6, in state 262,
+has just finished its last byte. Both states have state[8] = 1. The byte step reads bank {1, 0} = 2, row
+44. Context 6's end-of-line step reads bank {1, 1} = 3, row 6, in the same cycle.
+
+The earlier plan kept the end word in the upper half only and let an end-of-line step go beside a byte
+step only when their banks differed. The scheduler would have needed the byte step's bank at issue, a
+cycle before the class map gives it. End-of-line steps would then have waited and taken byte slots, so a
+line of L bytes cost L + 1 slots. Four slices then step 4,000 L / (L + 1) bytes per 1,000 cycles, which
+is 3,938 for 64-byte lines and 3,984 for 256-byte lines, both short of the goal. With the end word in
+both halves a line costs exactly L slots.
+
+Scheduling rules
+~~~~~~~~~~~~~~~~
+
+The scheduler applies these rules in each cycle:
+
+- The byte step goes, round-robin, to a context that has a byte waiting and no step in flight.
+- The end-of-line step goes, round-robin, to a context whose last byte step has been updated and whose
+  last beat (``feed_last``) is in its queue. There is at most one a cycle.
+- A zero-length line has only its end-of-line step, which reads state 0's end word.
+- When a table access arrives, the scheduler issues nothing in that cycle, and the access has the SRAM
+  pins in stage 2. Steps that were ready issue one cycle later.
+
+Feed and credits
+----------------
+
+The dealer keeps a queue of complete lines. It visits the slices in the order 0, 1, 2, 3, skips a slice
+with no free context, and gives the line at the head of the queue to the lowest-numbered free context of
+the chosen slice. It deals at most one line a cycle. The line's descriptor stays in the dealer's table
+under that slice and context until the slice's result for it has been taken.
+
+Each slice has a feeder, which keeps for each context a read pointer (page and offset), the bytes left
+and a credit count. Each context starts with two credits after reset, matching the slice's two-beat
+queue. In each cycle the feeder picks, round-robin, a context with a credit and bytes left, reads the
+line buffer word that holds its next 8 bytes and sends them as one beat. The first beat of a line carries
+``feed_first``, and the last carries ``feed_last`` and the count of bytes it holds. A zero-length line is
+one beat with a count of 0.
+
+A beat leaves the slice's queue when its last byte step issues. A beat with ``feed_last`` leaves when the
+end-of-line step issues, because the context's line is not finished until then. In one cycle a byte step
+of one context and an end-of-line step of another may each release a beat, but the slice has one credit
+port. So each context counts the credits it owes, and the slice returns one credit a cycle, round-robin
+over the contexts that owe one. For example, in cycle t context 3 issues the last byte of a beat and
+context 5 issues its end-of-line step. Both owe one credit. One is returned in cycle t+1 and the other in
+cycle t+2, and neither is lost. A context owes at most two credits because it holds at most two beats.
+
+Two beats are enough to keep a context busy. A full beat lasts at least 32 cycles, because a context
+steps at most once every four cycles, so the second beat covers any credit round trip shorter than that.
+The round trip runs through two spine stage registers each way, the feeder's choice and the line buffer
+read, and is well under 32 cycles.
+
+Line buffer and pages
+---------------------
+
+The line buffer holds 512 words of 32 bytes in two banks, with even words in one and odd words in the
+other. It is divided into 128 pages of four words, and a line takes as many pages as it needs (eight at
+most, for a line cut at 1,024 bytes). The word address is the page number times four plus the word within
+the page, and its low bit selects the bank. ``lce_page_pool`` keeps a free map and a link table that
+gives each page's successor, so a line's pages need not be contiguous. A line holds its pages until its
+record has been read out, and pages are freed in any order. ``s_axis_tready`` falls when no page is free
+for the next word.
+
+Each bank takes one access a cycle. The writes come first, because the input has only a skid buffer, and
+the feeders and the extractor share the rest round-robin. The load is well within the two banks:
+
+==========  ============================  ===============================================
+port        words a cycle                 reason
+==========  ============================  ===============================================
+write       0.25                          8 bytes a cycle at the input's peak
+feed        0.5                           4 bytes a cycle in 8-byte beats, and each beat
+                                          reads its word again
+extract     up to 0.5                     16 bytes a cycle on the output at most
+total       1.25                          against 2
+==========  ============================  ===============================================
+
+Capacity
+~~~~~~~~
+
+With k contexts active in a slice (k at least four), each context gets one byte step in k cycles, so a
+line of L bytes stays about kL cycles in its slice. Lines arrive at 4/E[L] a cycle for the four slices.
+By Little's law the bytes held for lines in the slices are
+
+    4/E[L] x E[L x kL] = 4k E[L²]/E[L].
+
+For lengths uniform from 1 to 511, E[L] is 256 and E[L²] is 87,296, so each active context holds 341
+bytes on average. At k = 8 that is 10.9 KB. Each resident line also leaves part of its last page empty,
+on average 58 bytes when weighted by the time the line stays, and the 32 resident lines leave about 1.9
+KB. The lines in the slices therefore hold about 100 of the 128 pages (16 KB). The rest holds lines being
+written, lines queued for dealing and lines being extracted. When the buffer fills, ``s_axis_tready``
+falls and fewer contexts are active. The rate holds while at least four contexts per slice are active,
+which needs less than half of the buffer. Lines of 1 to 127 bytes take one page each, or 32 pages at k =
+8.
+
+Results and records
+-------------------
+
+When a context's end-of-line step has been updated, the context is finished and holds its result.
+``lce_result`` offers the finished contexts one at a time, round-robin, and holds ``result_valid`` until
+the top takes the result. The context is then free for a new line. In the top, ``lce_result_arb`` takes
+one result a cycle in slice order, starting from the slice after the one taken last.
+
+``lce_extract`` takes the line's descriptor from the dealer's table and reads the template's row of the
+field map. An unmatched line gets a single field, the whole line. The extractor works out each field's
+range by the rule given under Fields below, builds the two header beats and then reads the line's words
+once, in order, cutting the fields out as the words pass. It reads at most one word every other cycle,
+which is 16 bytes of line a cycle, four times the average input. A word with more field bytes than the
+next beat can take is used again in the next cycle. When a field map access from the control port meets
+an extractor read, the access goes first and the extractor waits one cycle.
+
+The record's bit positions are given in the interface description (Record output). The fields are packed
+back to back, so a field can start anywhere inside a beat. The crossbar builds each 16-byte beat from the
+bytes left over from the previous word and the field bytes of the current 32-byte word. With the example
+line, template 5's six fields hold 31 bytes:
+
+====  =====  ====================================================  =====================
+beat  tuser  contents                                              tkeep
+====  =====  ====================================================  =====================
+0     1      header bits [127:0]                                   all ones
+1     1      header bits [255:128]                                 all ones
+2     0      ``2024-05-01`` and ``12:00:`` (line bytes 0 to 9 and  all ones
+             11 to 16)
+3     0      ``07``, ``311``, ``22`` and ``10.0.0.7`` (line bytes  low 15 bits, with
+             17, 18, 25 to 27, 44, 45 and 52 to 59)                ``m_axis_tlast``
+====  =====  ====================================================  =====================
+
+The header gives the line length of 60 and six fields of 10, 8, 3, 0, 2 and 8 bytes. Word 0 (bytes 0 to
+31) holds 21 field bytes. Sixteen of them fill beat 2, and five are left over. Word 1 holds the other 10,
+which join the five left over in beat 3. The empty user field takes no byte, and its length of 0 in the
+header is what tells it apart.
+
+The output stage holds two beats. ``m_axis_tready`` drives its load enables directly, because a
+registered ready would present a taken beat again, and the pipeline behind the stage sees a ready that
+comes from a flop.
+
+Fields
+------
+
+The field range rule is given in the interface description (Fields). A field lies strictly between its
+two boundaries, it must end inside the line, and it must not start before the end of an earlier field
+that holds bytes. A field that breaks the rule is sent with length 0, and the record is marked
+``range_error``. With the example line the slice captures these boundaries:
+
+========  ======  ====================================
+boundary  offset  delimiter
+========  ======  ====================================
+0         10      space after the date
+1         19      space after the time
+2         24      ``[``
+3         28      ``]``
+4         36      opening quote
+5         37      closing quote
+6         43      ``=`` after ``port``
+7         46      space after the port
+8         51      space after ``from``
+9         60      end of line (the line length)
+10 to 15  2,047   never captured
+========  ======  ====================================
+
+Template 5's descriptors name the boundary pairs (15, 0), (0, 1), (2, 3), (4, 5), (6, 7) and (8, 9), and
+its seventh descriptor is (0, 0), which ends the list. Three cases are worth a closer look:
+
+- The date starts at byte 0. Its start boundary 15 was never captured and holds 2,047, and
+  (2,047 + 1) mod 2,048 is 0. So a field at the start of a line needs no capture and no special case.
+- The user field (``user=""``) lies between boundaries 4 and 5, at offsets 36 and 37. It starts at 37
+  and ends before 37, so it is empty and correct. One step can't capture both ends of an empty field,
+  which is why a field is bounded by two delimiters rather than by its own first and last bytes.
+- Suppose the template makes ``port=22`` optional, and a line comes without it. The line still matches,
+  but boundaries 6 and 7 are never captured. The port field's end is then 2,047, past the line's end, so
+  the port field is sent with length 0 and the record is marked ``range_error``. The address field after
+  it is unaffected, because the port field holds no bytes and so does not move the point that the next
+  field must start from.
+
+Without the rule, the last case gave a field of about 2,047 bytes that ran past the line into pages of
+other lines.
+
+Tables
+------
+
+The class map is a flop table of 256 four-bit entries, and bytes may use all sixteen classes. The
+transition table holds one 16-bit entry for each of the 512 states and 16 classes, 8,192 entries in all.
+Its layout and the end word's layout are given in the interface description (Transition table). The four
+SRAM banks split it as follows:
+
+====  ===========  =======  =========================================
+bank  states       classes  position
+====  ===========  =======  =========================================
+0     0 to 255     0 to 7   row = state[7:0], entry c in bits
+1     0 to 255     8 to 15  [16(c mod 8)+15 : 16(c mod 8)]
+2     256 to 511   0 to 7
+3     256 to 511   8 to 15
+====  ===========  =======  =========================================
+
+A row of one bank is four consecutive control words, and ``lce_slice_cfg`` writes it when word 3 arrives.
+
+Worked example of one state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State 300 is the state in which template 5 reads the address at the end of the example line. Digits
+(class 1) and ``.`` (class 2) stay in state 300, and the other classes go to state 511, a dead state that
+accepts nothing. When the line ends in state 300, the line matches template 5 and boundary 9 takes the
+line length. The end word is therefore accept 1, template 5, capture 1 and boundary index 9, which is
+0x260B. Its two-bit pieces for j = 0 to 7 are 3, 2, 0, 0, 2, 1, 2 and 0.
+
+=====  ====  ======  ==========  =======  =====  ===========
+class  bank  entry   next state  capture  index  bits [15:14]
+=====  ====  ======  ==========  =======  =====  ===========
+0      2     0xC1FF  511         0        0      3
+1      2     0x812C  300         0        0      2
+2      2     0x012C  300         0        0      0
+3      2     0x01FF  511         0        0      0
+4      2     0x81FF  511         0        0      2
+5      2     0x41FF  511         0        0      1
+6      2     0x81FF  511         0        0      2
+7      2     0x01FF  511         0        0      0
+8      3     0xC1FF  511         0        0      3
+9      3     0x81FF  511         0        0      2
+10     3     0x01FF  511         0        0      0
+11     3     0x01FF  511         0        0      0
+12     3     0x81FF  511         0        0      2
+13     3     0x41FF  511         0        0      1
+14     3     0x81FF  511         0        0      2
+15     3     0x01FF  511         0        0      0
+=====  ====  ======  ==========  =======  =====  ===========
+
+State 300 is 0x12C, so its entries sit in row 44 of banks 2 and 3. Entry number 300 x 16 + 1 = 4,801 is
+the upper half of control word 2,400, at byte address 0x2580. An end-of-line step in state 300 reads row
+44 of bank 2 or 3, and either gives 0x260B.
+
+Template 5's field map row holds the descriptors 0x0F, 0x10, 0x32, 0x54, 0x76 and 0x98 followed by zeros.
+Its four control words, at 0x5050 to 0x505C, are 0x5432100F, 0x00009876, 0 and 0.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock. ``clk_axi`` is made by a divide-by-2 flop in ``lce_clock_reset`` and is
+synchronous to ``clk``, so paths between the two domains are timed like any others. It leaves the block
+as ``s_axil_aclk``, so the AXI4-Lite master outside runs on the same phase as the control registers. A
+test clock mux after the divider selects ``clk`` when ``test_mode`` is 1.
+
+Each reset input is synchronized by a two-flop ``lce_sync`` on ``clk`` and then stretched, so that it
+stays asserted for four more cycles of its domain's clock after the synchronized input is released.
+Resets are applied synchronously, because the kit's scan flop has no asynchronous reset. While a domain
+is in reset its port registers hold ready and valid low.
+
+Core reset
+~~~~~~~~~~
+
+The stretched core reset passes two more registers before any core flop uses it. For a slice these are
+the reset register of its spine stage and a register behind the slice's ``rst`` pin. The top's logic gets
+two matching registers in ``lce_clock_reset``. All core flops therefore enter and leave reset on the
+same ``clk`` edge. This matters because the feeders' credit counts and the slices' queues must start
+together, and a result must never meet a descriptor table that has already been cleared. The register
+behind the slice's pin also lets ``rst`` fan out inside the slice in a full cycle, which keeps its port
+budget the same in all four placements.
+
+Control reset
+~~~~~~~~~~~~~
+
+The control domain's reset register is clocked by ``clk``, not ``clk_axi``, because ``clk_axi`` stops
+while both resets are asserted. A register on ``clk_axi`` would get no edge then, and a power-up could
+leave the control domain unreset. The register is set from the synchronized ``s_axil_aresetn``. It
+changes only on ``clk`` edges on which ``clk_axi`` rises, or on any edge while the divider is held, so
+the control flops see it as a ``clk_axi`` signal. It is cleared after four ``clk_axi`` rising edges have
+passed with both the synchronized ``s_axil_aresetn`` and the divider released.
+
+Divider
+~~~~~~~
+
+The divider is held, with ``clk_axi`` low, only while both synchronized resets are asserted. When either
+is released, ``clk_axi`` rises on the next ``clk`` edge and then on every second edge. A reset of one
+domain alone therefore never stops ``clk_axi``, and the control domain keeps its clock through a core
+reset.
+
+At power-up both resets are low. The divider is held, and the control reset register is set on the first
+``clk`` edges even though ``clk_axi`` is still. Say ``rst_n`` is released first. ``clk_axi`` starts as
+soon as the synchronized ``rst_n`` is released, and the core leaves reset a few cycles later after its
+stretch and pipeline. The control domain now gets clock edges with its reset asserted, and leaves reset
+four ``clk_axi`` edges after ``s_axil_aresetn`` has been released and synchronized. If ``s_axil_aresetn``
+is released first, ``clk_axi`` starts then and the control domain still counts its four edges, so it is
+reset whatever the order.
+
+The effect of each reset at the ports is given in the interface description (Clocks and resets).
+
+Modes
+-----
+
+=====  ==========  ======================================  ==========================================
+mode   ``clk``     held                                    timed
+=====  ==========  ======================================  ==========================================
+func   943.4 ps    ``test_mode`` = 0, ``scan_en`` = 0      ``clk``, ``clk_axi``, ``s_axil_aclk``
+shift  10 ns       ``test_mode`` = 1                       ``clk`` for every flop, ``scan_en`` as a
+                                                           timed input
+=====  ==========  ======================================  ==========================================
+
+Only ``test_mode`` is held in shift mode. ``scan_en`` is left free and carries the shift budget, so the
+scan enable's paths and both the shift and the capture edges are timed. In shift mode the test clock mux
+gives every flop of the control domain ``clk``, and ``clk_axi`` is not defined. Clock gates are ICG cells
+whose test enable is ``scan_en``, and the SRAM wrappers hold the chip enables off while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The outline is a rectangle with its south-east corner notched out for the decompressor. The slices sit in
+two rows on either side of a vertical spine. The sizes below are estimates from the planned cell counts
+and will be corrected after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - item
+     - size
+     - derivation
+   * - slice core
+     - 150 x 115 um
+     - four 256x128 SRAMs of 16.72 x 84 um (5,618 um² together) and 24,000 cells at about 0.154 um²
+       each (about 3,700 um²), at 54% utilization, near 1.3 to 1
+   * - spine
+     - 12 um wide
+     - about 770 vertical tracks (M3 at 36 nm, M5 at 48 nm, M7 at 64 nm)
+   * - channel between rows
+     - 4 um
+     - 12 um at most
+   * - band
+     - 158 x 117 um
+     - two 256x256 SRAMs of 33.25 x 84 um and the 256x128 field map SRAM along the south edge, and
+       the top's 16,000 cells, at about 51%
+   * - notch
+     - 158 x 117 um
+     - one sixth of the bounding box
+   * - die bounding box
+     - about 316 x 351 um
+     - width of two slices and the spine with a narrow edge margin, height of the band, two slice rows
+       and the channel
+
+The east slices (1 and 3) are placed R0 and the west ones (0 and 2) MY, so that each slice has its pins
+on its spine edge. The pins are on M4, and the clock pin is halfway up the spine edge. Inside a slice the
+logic lies along the spine edge and the four SRAMs along the outer edge, flush with the core, as two
+pairs whose pin edges face a shared channel. The DFA loop then runs from the logic to the SRAM pairs and
+back within about 90 um.
+
+The band holds the two line buffer SRAMs and the field map SRAM along its south edge. The line input sits
+at the notch's west face next to the line buffer, and the AXI4-Lite slave sits at the west edge. The
+dealer, feeders and result arbiter sit at the foot of the spine. The spine holds the four spine stages,
+the record pipeline and the clock trunk's buffers.
+
+The buses between the band and the spine stages don't fit in the spine. At the foot of the spine the
+feed, credit, result and table read buses of all four slices cross, 304 wires per slice, together with
+the shared table write bus and the record pipeline, about 1,420 wires. They run on M7 over the west
+slices, with M6 jogs to the spine stages, because a slice uses nothing above M5. At 64 nm that takes
+about 91 um of M7 over slice 0, where all the buses start, and about half as much between the rows. The
+spine's own tracks are left to the record pipeline, the trunk and local wiring.
+
+Clock tree
+----------
+
+The clock tree is the plan below, and its flow stage is not built yet.
+
+A scripted H-tree on M6 and M7 starts at the ``clk`` pin at the foot of the spine. Its trunk climbs the
+spine to the point between the two rows, splits north and south to the height of the slices' clock pins,
+and there splits west and east to the two slices' pins. Each tap also drives a small tree for that row's
+spine stages, so a slice and its interface registers share the clock path down to the tap. Further
+branches from the trunk feed the band and the record output at the north edge, and they are buffered to
+the arrival at the slices' registers. The leaf trees under the taps are built with clock tree synthesis
+on the tap nets only.
+
+The notch puts every band load west of the trunk, so the band and the taps share only the root. On-chip
+variation on those unshared branches shows up as hold on band-to-spine paths in both modes. The
+tap-clocked spine stages keep it off the slice ports.
+
+Divider branch
+~~~~~~~~~~~~~~
+
+``clk_axi`` must reach the control registers at the same time as ``clk`` reaches the core registers, and
+in particular ``lce_ctrl``'s core-side registers. Its 420 ps insertion delay counts from the divider's
+output. If the divider were clocked at the full core latency, ``clk_axi`` would arrive later than the
+core registers by the divider, mux and ``clk_axi`` tree delays and could not be balanced. So the divider
+is fed from an early trunk point, ahead of the core registers' arrival by those three delays:
+
+    595 ps - 420 ps - about 80 ps (divider) - about 30 ps (mux) = about 65 ps after the ``clk`` pin.
+
+That is the trunk's first buffer at the foot of the spine. The mux's test input is fed from a point later
+by the divider's delay, so the control registers also meet the core arrival in shift mode. The divider is
+treated as a clock tree cell. The tree script places its branch, clock tree synthesis does not balance
+it, and its data paths are timed. The signal that holds it is formed from the synchronizers, which are
+clocked at the full latency, so that path has about 943.4 - 28 - (595 - 65) = 385 ps, and the gate that
+forms it sits beside the divider.
+
+Power grid
+----------
+
+The top's grid uses M1 and M2 rails, M5 and M6 straps in the standard-cell areas and M7, M8 and M9 straps
+above, fed from bumps at points that the top's signoff configuration names. Over a slice the top only
+drops from M8 to the slice's M5 pins, so most M6 and M7 tracks stay free for the bus route. A slice has
+M1 and M2 rails and M4 and M5 straps, and its M5 straps are its supply pins. The SRAMs' supply pins are
+M4 stripes, which the M5 straps cross.
+
+The static drop of the two levels adds up, so the 3% limit is shared out. A slice gets 1.0% (6.3 mV at
+the SS corner's 0.63 V) and the top 2.0% (12.6 mV). The top gets the larger part because its grid carries
+the current of all four slices to the bumps as well as its own. Each 256x128 SRAM is taken at 4 mW and
+each 256x256 SRAM at 6 mW, so the SRAMs draw 16 mW in each slice and 16 mW in the top.
+
+Scan
+----
+
+Scan insertion and stitching are the plan below and are not built yet.
+
+Every flop is scanned. Synthesis maps flops to ``DFFHQNx1_ASAP7_75t_R`` and the like, and the flow swaps
+them for ``SDFH`` cells and stitches the chains by location. The kit's scan flop has only an inverted
+output, so a chain inverts at each flop, and its polarity depends on its length. The chains and their
+ports are given in the interface description (Modes), and their lengths and polarity will go into the
+integration notes.
+
+A chain that passes from one clock branch to another gets a lockup latch (``DLLx1_ASAP7_75t_R``, clocked
+by the branch it leaves). That happens between band loads and tap-clocked spine stages, and at the
+divider's early branch. No chain ends on a synchronizer's first stage, so a first stage that goes
+metastable on an asynchronous input settles in the next flop instead of at a ``scan_out`` port.
+
+Budgets and margins
+-------------------
+
+The DFA loop
+~~~~~~~~~~~~
+
+Each of the four stages has one ``clk`` period less the setup uncertainty, 943.4 - 28 = 915.4 ps. The
+figures below are estimates at SS before synthesis. The read stage rests on the kit's typical-only SRAM
+model, so we add 10% to its 218 ps read. Setup is the scan flop's.
+
+=======  ===============================================================  ========
+stage    main delays                                                      estimate
+=======  ===============================================================  ========
+issue    clock to output, round-robin choice among up to 12 contexts,     370 ps
+         context and head byte mux, setup
+address  clock to output, class map read (256 to 1), bank and enable      460 ps
+         decode, table access mux, wire, SRAM setup of 50 ps
+read     SRAM read 240 ps, entry select (8 to 1) and bank select (4 to    440 ps
+         1), about 45 ps of wire from the SRAMs, setup
+update   clock to output, context decode, next state and boundary         300 ps
+         write enables, setup
+=======  ===============================================================  ========
+
+The read stage leaves 915.4 - 240 = 675 ps for entry select, bank select, wire and setup, of which about
+200 ps is used. Each stage keeps more than 400 ps. We keep that margin because the loop can't be given
+another stage, and it lets most of the loop use RVT cells, since SLVT cells are limited.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays are given in the interface description. Input and output delays on the stream ports count
+from the mean arrival of ``clk`` at the port registers, so the 5% on-chip variation of the 595 ps
+insertion delay, about 30 ps, comes off the inside path. With 28 ps of setup uncertainty, about 20 ps of
+setup and about 80 ps from clock to output, the paths inside have:
+
+=========================  ==============  ==========================================================
+path                       inside budget   route
+=========================  ==============  ==========================================================
+``s_axis_`` inputs         440 ps          pin to the input skid buffer at the notch's west face
+``s_axis_tready``          380 ps          skid buffer flop to the pin
+``m_axis_`` outputs        285 ps          last record pipeline stage to the north edge pins
+``m_axis_tready``          345 ps          pin to the load enables of the output stage
+``s_axil_``                about 850 ps    each way, against ``s_axil_aclk`` at its pin
+=========================  ==============  ==========================================================
+
+The ``s_axil_`` paths have a period of 1,886.8 ps, so 918.8 ps are left after the external delay and the
+uncertainty. The on-chip variation between the branch that drives ``s_axil_aclk`` and the control
+registers' branch, and the setup, take about 70 ps of that.
+
+The ready-to-enable path is the tightest. It drives the enables of about 150 output flops, which takes a
+buffer tree of three or four levels and a mux, about 150 ps. The scan swap costs about 16 ps of setup
+(``SDFHx1`` needs about 36 ps at SS, ``DFFHQNx1`` about 20 ps), which leaves that path about 330 ps. The
+slice's port budgets are derived from flat timing once and must then hold in all four placements. They
+are kept in the slice's signoff configuration.
+
+Size, power and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - item
+     - planned
+     - limit
+   * - cells, slice
+     - 24,000
+     - cells setting 48,000, twice the estimate, with the size check at 1.5 times the setting
+   * - cells, top's own
+     - 16,000
+     - cells setting 32,000, with the size check at 1.5 times the setting
+   * - SRAMs
+     - 4 per slice and 3 in the top
+     - 19
+   * - SLVT cells
+     -
+     - 32% of cells per level
+   * - hold buffers
+     - about 7% in a slice
+     - under 10% of cell area per level
+   * - tap spread, core skew
+     -
+     - 20 ps at the four slice taps, 100 ps over every core register
+   * - insertion delay
+     -
+     - 595 ps for ``clk``, 420 ps for ``clk_axi``
+   * - throughput, lines of 1 to 511 bytes
+     - 4 bytes a cycle
+     - 3,990 bytes per 1,000 cycles (FIGURE ``bytes_per_kcycle``)
+   * - throughput, lines of 1 to 127 bytes
+     - 4 bytes a cycle
+     - 3,990 bytes per 1,000 cycles (FIGURE ``short_bytes_per_kcycle``)
+
+The testbench's workload run counts the bytes stepped by all four slices over a steady window of at least
+20,000 cycles, with the input always valid and the output always ready, and prints the first figure. The
+short-line run prints the second in the same way. The 0.25% below 4,000 covers the gaps that a random mix
+of lengths leaves while lines are dealt.
+
+The cell settings are twice the estimates because synthesis settings alone can move a count by half. The
+hold buffers come mostly from the SRAM inputs, which need 50 ps of hold at every corner.

@@ -86,7 +86,7 @@ runs have been made.
        step) or a field at byte 0 (there is no earlier step).
      - A boundary holds a delimiter's offset, boundaries start at 2,047, and a field lies strictly
        between its two boundaries.
-     - ``test=tables``, with an empty field inside a line, an empty field at its end and a field at
+     - ``test=errors``, with an empty field inside a line, an empty field at its end and a field at
        byte 0, checked byte for byte
    * - R9
      - medium
@@ -94,8 +94,8 @@ runs have been made.
        of 16 and 26, and ("a", empty) looked like (empty, "a").
      - Two header beats give every field's length, the fields are packed back to back, and
        ``m_axis_tuser`` marks the header beats.
-     - ``test=tables``, rebuilding every field from the port signals alone and comparing it with the
-       model, with fields of 16 and 32 bytes and empty fields
+     - The record check of every bench run, which compares each record with the reference model beat
+       for beat, with 16-byte fields in ``test=short`` and empty fields in ``test=errors``
    * - R10
      - high
      - With every field starting on a new beat, 64-byte lines with 16 fields needed 17 beats per line
@@ -162,17 +162,14 @@ runs have been made.
      - The clock tree plan feeds the divider and the test clock mux from an early trunk point.
      - The clock tree stage of the flow, which is not built yet
    * - S6
-     - medium
-     - The interface description says that each reset is synchronized in its own clock and that a domain
-       is in reset from the third edge of its clock after its reset input falls. The control reset is
-       synchronized on ``clk`` (S1), and the core reset passes the synchronizer, a stretch register and
-       two distribution registers, so the core flops enter reset on the sixth ``clk`` edge after
-       ``rst_n`` falls. A testbench written to the interface description would fail the design.
-     - The specification keeps the equal-depth distribution. The interface description's sentence on
-       synchronization and its edge count for the core domain are to be brought into line with it. The
-       control domain enters reset on the third ``s_axil_aclk`` edge, as stated, because its reset
-       register changes only on ``clk`` edges on which ``clk_axi`` rises.
-     - ``test=resets``
+     - low
+     - The interface description says that each reset is synchronized by two flops in its own clock.
+       Both resets are synchronized on ``clk``, because the control reset must be set while ``clk_axi``
+       is stopped (S1) and the divider's hold is formed from both synchronized resets. A testbench or
+       a clock-crossing check written from that sentence would expect a synchronizer on ``clk_axi``.
+     - The design keeps both synchronizers on ``clk``, as the specification describes. The interface
+       description's sentence is to be corrected to match.
+     - ``test=powerup`` and ``test=resets``
    * - S7
      - medium
      - The 814 wires of R11 are the count between the rows. At the foot of the spine the feed, credit,

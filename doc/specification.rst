@@ -105,7 +105,8 @@ the spine to the north edge. The line's page then goes back to the pool.
      - table access port, row staging
 
 SRAMs, clock gates and synchronizers are used only through their wrappers (``lce_sram_256x256``,
-``lce_sram_256x128``, ``lce_clock_gate`` and ``lce_sync``).
+``lce_sram_256x128``, ``lce_clock_gate`` and ``lce_sync``). The test clock mux is a single kit cell in
+``lce_clock_mux``, so that ``clk_axi`` can be defined at its output pin.
 
 Match slice
 -----------
@@ -173,7 +174,7 @@ The end-of-line step issues beside a byte step and takes no issue slot. Its bank
 once the class map has given the byte step's class. It reads bank {state[8], not class[3]}, with class[3]
 taken from the byte step beside it. When the two contexts' state[8] differ, the banks differ anyway. When
 they are equal, the two steps read opposite halves of the same state range. So the two never collide.
-With no byte step beside it, the end-of-line step reads the upper half.
+With no byte step beside it, the end-of-line step reads the lower half.
 
 For example, context 2 is in state 300 and steps the byte ``7`` (class 1), while context 6, in state 262,
 has just finished its last byte. Both states have state[8] = 1. The byte step reads bank {1, 0} = 2, row
@@ -223,22 +224,23 @@ cycle t+2, and neither is lost. A context owes at most two credits because it ho
 
 Two beats are enough to keep a context busy. A full beat lasts at least 32 cycles, because a context
 steps at most once every four cycles, so the second beat covers any credit round trip shorter than that.
-The round trip runs through two spine stage registers each way, the feeder's choice and the line buffer
-read, and is well under 32 cycles.
+The round trip runs through the spine stage each way, the feeder's choice and the line buffer read, and
+is well under 32 cycles.
 
 Line buffer and pages
 ---------------------
 
 The line buffer holds 512 words of 32 bytes in two banks, with even words in one and odd words in the
-other. It is divided into 128 pages of four words, and a line takes as many pages as it needs (eight at
-most, for a line cut at 1,024 bytes). The word address is the page number times four plus the word within
-the page, and its low bit selects the bank. ``lce_page_pool`` keeps a free map and a link table that
-gives each page's successor, so a line's pages need not be contiguous. A line holds its pages until its
-record has been read out, and pages are freed in any order. ``s_axis_tready`` falls when no page is free
-for the next word.
+other. It is divided into 128 pages of four words, and a line takes as many pages as it needs, at least
+one and at most eight (for a line cut at 1,024 bytes). The word address is the page number times four
+plus the word within the page, and its low bit selects the bank. ``lce_page_pool`` keeps a free map and a
+link table that gives each page's successor, so a line's pages need not be contiguous. A line holds its
+pages until its record has been read out, and pages are freed in any order. ``s_axis_tready`` falls when
+no page is free for the next word.
 
-Each bank takes one access a cycle. The writes come first, because the input has only a skid buffer, and
-the feeders and the extractor share the rest round-robin. The load is well within the two banks:
+Each bank takes one access a cycle. The write always goes first, because the input has only a skid
+buffer. The extractor comes next, and the four feeders share what is left round-robin. The load is well
+within the two banks:
 
 ==========  ============================  ===============================================
 port        words a cycle                 reason
@@ -265,28 +267,28 @@ on average 58 bytes when weighted by the time the line stays, and the 32 residen
 KB. The lines in the slices therefore hold about 100 of the 128 pages (16 KB). The rest holds lines being
 written, lines queued for dealing and lines being extracted. When the buffer fills, ``s_axis_tready``
 falls and fewer contexts are active. The rate holds while at least four contexts per slice are active,
-which needs less than half of the buffer. Lines of 1 to 127 bytes take one page each, or 32 pages at k =
-8.
+which needs less than half of the buffer. Lines of 1 to 127 bytes take one page each, or 32 pages with
+eight contexts active.
 
 Results and records
 -------------------
 
 When a context's end-of-line step has been updated, the context is finished and holds its result.
 ``lce_result`` offers the finished contexts one at a time, round-robin, and holds ``result_valid`` until
-the top takes the result. The context is then free for a new line. In the top, ``lce_result_arb`` takes
-one result a cycle in slice order, starting from the slice after the one taken last.
+the top takes the result. In the top, ``lce_result_arb`` takes the results one at a time, round-robin in
+slice order from the slice after the one taken last, and frees the context for a new line once it has
+read the line's descriptor.
 
 ``lce_extract`` takes the line's descriptor from the dealer's table and reads the template's row of the
 field map. An unmatched line gets a single field, the whole line. The extractor works out each field's
 range by the rule given under Fields below, builds the two header beats and then reads the line's words
-once, in order, cutting the fields out as the words pass. It reads at most one word every other cycle,
-which is 16 bytes of line a cycle, four times the average input. A word with more field bytes than the
-next beat can take is used again in the next cycle. When a field map access from the control port meets
-an extractor read, the access goes first and the extractor waits one cycle.
+once, in order, cutting the fields out as the words pass. The line passes the crossbar at 16 bytes a
+cycle, half a word, which is four times the average input. When a field map access from the control port
+meets an extractor read, the access goes first and the extractor waits one cycle.
 
 The record's bit positions are given in the interface description (Record output). The fields are packed
 back to back, so a field can start anywhere inside a beat. The crossbar builds each 16-byte beat from the
-bytes left over from the previous word and the field bytes of the current 32-byte word. With the example
+field bytes held back from before and the next field bytes read from the line buffer. With the example
 line, template 5's six fields hold 31 bytes:
 
 ====  =====  ====================================================  =====================
@@ -305,9 +307,9 @@ The header gives the line length of 60 and six fields of 10, 8, 3, 0, 2 and 8 by
 which join the five left over in beat 3. The empty user field takes no byte, and its length of 0 in the
 header is what tells it apart.
 
-The output stage holds two beats. ``m_axis_tready`` drives its load enables directly, because a
-registered ready would present a taken beat again, and the pipeline behind the stage sees a ready that
-comes from a flop.
+``m_axis_tready`` drives the load enables of the output stage directly, because a registered ready would
+present a taken beat again. The record pipeline behind that stage climbs the spine against credits, so no
+ready runs back down the spine.
 
 Fields
 ------
@@ -414,31 +416,31 @@ synchronous to ``clk``, so paths between the two domains are timed like any othe
 as ``s_axil_aclk``, so the AXI4-Lite master outside runs on the same phase as the control registers. A
 test clock mux after the divider selects ``clk`` when ``test_mode`` is 1.
 
-Each reset input is synchronized by a two-flop ``lce_sync`` on ``clk`` and then stretched, so that it
-stays asserted for four more cycles of its domain's clock after the synchronized input is released.
-Resets are applied synchronously, because the kit's scan flop has no asynchronous reset. While a domain
-is in reset its port registers hold ready and valid low.
+Each reset input is synchronized by a two-flop ``lce_sync`` on ``clk`` and then stretched, so that even a
+short pulse keeps its domain in reset for at least four cycles of that domain's clock. Resets are applied
+synchronously, because the kit's scan flop has no asynchronous reset. While a domain is in reset its port
+registers hold ready and valid low.
 
 Core reset
 ~~~~~~~~~~
 
-The stretched core reset passes two more registers before any core flop uses it. For a slice these are
-the reset register of its spine stage and a register behind the slice's ``rst`` pin. The top's logic gets
-two matching registers in ``lce_clock_reset``. All core flops therefore enter and leave reset on the
-same ``clk`` edge. This matters because the feeders' credit counts and the slices' queues must start
-together, and a result must never meet a descriptor table that has already been cleared. The register
-behind the slice's pin also lets ``rst`` fan out inside the slice in a full cycle, which keeps its port
-budget the same in all four placements.
+The stretched core reset is registered once more before any core flop uses it. The top's logic takes it
+from a register in ``lce_clock_reset``, and each slice takes it from a register in its spine stage that
+is loaded from the same stretched signal. All core flops therefore enter and leave reset on the same
+``clk`` edge. This matters because the feeders' credit counts and the slices' queues must start together,
+and a result must never meet a descriptor table that has already been cleared. The spine stage's register
+sits beside the slice's ``rst`` pin, so the pin's budget is the same in all four placements.
 
 Control reset
 ~~~~~~~~~~~~~
 
-The control domain's reset register is clocked by ``clk``, not ``clk_axi``, because ``clk_axi`` stops
-while both resets are asserted. A register on ``clk_axi`` would get no edge then, and a power-up could
-leave the control domain unreset. The register is set from the synchronized ``s_axil_aresetn``. It
-changes only on ``clk`` edges on which ``clk_axi`` rises, or on any edge while the divider is held, so
-the control flops see it as a ``clk_axi`` signal. It is cleared after four ``clk_axi`` rising edges have
-passed with both the synchronized ``s_axil_aresetn`` and the divider released.
+The control reset is formed on ``clk``, not on ``clk_axi``, because ``clk_axi`` stops while both resets
+are asserted. A reset held only in the control domain would get no edge then, and a power-up could leave
+the control domain unreset. A ``clk`` register is set from the synchronized ``s_axil_aresetn`` and is
+cleared only after four ``clk_axi`` rising edges have passed without it, counted on the ``clk`` edges on
+which ``clk_axi`` rises. A flop on ``clk_axi`` follows that register, and the control logic is in reset
+while either of the two is set. The ``clk`` register is set even while the divider is held, so the
+control logic is reset on the first ``clk_axi`` edges after the divider restarts.
 
 Divider
 ~~~~~~~
@@ -549,10 +551,11 @@ Divider branch
 ~~~~~~~~~~~~~~
 
 ``clk_axi`` must reach the control registers at the same time as ``clk`` reaches the core registers, and
-in particular ``lce_ctrl``'s core-side registers. Its 420 ps insertion delay counts from the divider's
-output. If the divider were clocked at the full core latency, ``clk_axi`` would arrive later than the
-core registers by the divider, mux and ``clk_axi`` tree delays and could not be balanced. So the divider
-is fed from an early trunk point, ahead of the core registers' arrival by those three delays:
+in particular ``lce_ctrl``'s core-side registers. Its 420 ps insertion delay counts from the test clock
+mux's output, where ``clk_axi`` is defined. If the divider were clocked at the full core latency,
+``clk_axi`` would arrive later than the core registers by the divider, mux and ``clk_axi`` tree delays
+and could not be balanced. So the divider is fed from an early trunk point, ahead of the core registers'
+arrival by those three delays:
 
     595 ps - 420 ps - about 80 ps (divider) - about 30 ps (mux) = about 65 ps after the ``clk`` pin.
 

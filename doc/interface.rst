@@ -70,9 +70,10 @@ every port has 3 ns each way against ``clk`` at 10 ns.
 Clocks and resets
 -----------------
 
-Each reset is synchronized by two flops in its own clock and stretched to at least four cycles of that
-clock. A domain is in reset from the third rising edge of its clock after its reset input falls until at
-least four of its clock edges after the synchronized reset is released. While a domain is in reset, its
+Both resets are synchronized by two flops on ``clk``, because the control reset must take effect while
+``clk_axi`` is stopped. The core reset is stretched to at least four ``clk`` cycles, and the control reset
+lasts until at least four ``s_axil_aclk`` edges have passed with its cause removed. A domain enters reset
+no later than the fourth rising edge of its clock after its reset input falls. While a domain is in reset, its
 ports accept nothing and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are 0 during a core reset,
 and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0
 during a control reset. ``m_axis_tlast`` and ``m_axis_tuser`` are also 0 in a core reset.

@@ -7,8 +7,9 @@ module lce_class_map (
     input  wire [4:0]  write_word,
     input  wire [31:0] write_data,
 
-    input  wire [7:0]  lookup_byte,
-    output wire [3:0]  lookup_class,
+    input  wire [15:0] lookup_low,
+    input  wire [15:0] lookup_high,
+    output reg  [3:0]  lookup_class,
 
     input  wire [4:0]  read_word,
     output wire [31:0] read_data
@@ -36,7 +37,20 @@ module lce_class_map (
         end
     endgenerate
 
-    assign lookup_class = entries[4*lookup_byte +: 4];
+    // lookup by one-hot nibbles
+    reg  [63:0] column;
+    integer     h;
+    integer     l;
+
+    always @* begin
+        column = 64'd0;
+        for (h = 0; h < 16; h = h + 1)
+            for (l = 0; l < 16; l = l + 1)
+                column[4*h +: 4] = column[4*h +: 4] | ({4{lookup_low[l]}} & entries[64*h+4*l +: 4]);
+        lookup_class = 4'd0;
+        for (h = 0; h < 16; h = h + 1)
+            lookup_class = lookup_class | ({4{lookup_high[h]}} & column[4*h +: 4]);
+    end
     assign read_data = entries[32*read_word +: 32];
 
 endmodule

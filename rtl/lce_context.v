@@ -13,12 +13,10 @@ module lce_context #(
     input  wire          end_grant,
 
     input  wire          byte_update,
-    input  wire [3:0]    byte_update_context,
     input  wire [10:0]   byte_update_offset,
     input  wire [13:0]   byte_update_entry,
 
     input  wire          end_update,
-    input  wire [3:0]    end_update_context,
     input  wire [10:0]   end_update_length,
     input  wire [13:0]   end_update_word,
 
@@ -30,16 +28,13 @@ module lce_context #(
     output wire [175:0]  bounds
 );
 
-    wire byte_hit = byte_update && (byte_update_context == INDEX);
-    wire end_hit = end_update && (end_update_context == INDEX);
-
     // step in flight
     always @(posedge clk)
         if (rst)
             in_flight <= 1'b0;
         else if (byte_grant || end_grant)
             in_flight <= 1'b1;
-        else if (byte_hit || end_hit)
+        else if (byte_update || end_update)
             in_flight <= 1'b0;
 
     // state
@@ -47,7 +42,7 @@ module lce_context #(
 
     lce_clock_gate u_state_gate (
         .clk       (clk),
-        .enable    (line_start || byte_hit),
+        .enable    (line_start || byte_update),
         .scan_en   (scan_en),
         .gated_clk (state_clk)
     );
@@ -55,25 +50,20 @@ module lce_context #(
     always @(posedge state_clk)
         state <= line_start ? 9'd0 : byte_update_entry[8:0];
 
-    // offset of the next byte
-    wire offset_clk;
-
-    lce_clock_gate u_offset_gate (
-        .clk       (clk),
-        .enable    (line_start || byte_grant),
-        .scan_en   (scan_en),
-        .gated_clk (offset_clk)
-    );
-
-    always @(posedge offset_clk)
-        offset <= line_start ? 11'd0 : offset + 11'd1;
+    // Offset of the next byte. Its enable comes late from the issue arbiter, so it is a plain enable and
+    // not a clock gate, whose enable setup is longer.
+    always @(posedge clk)
+        if (line_start)
+            offset <= 11'd0;
+        else if (byte_grant)
+            offset <= offset + 11'd1;
 
     // end-of-line result
     wire result_clk;
 
     lce_clock_gate u_result_gate (
         .clk       (clk),
-        .enable    (end_hit),
+        .enable    (end_update),
         .scan_en   (scan_en),
         .gated_clk (result_clk)
     );
@@ -84,10 +74,10 @@ module lce_context #(
     end
 
     // boundaries
-    wire        byte_capture = byte_hit && byte_update_entry[9];
-    wire        end_capture = end_hit && end_update_word[9];
-    wire [3:0]  capture_index = end_hit ? end_update_word[13:10] : byte_update_entry[13:10];
-    wire [10:0] capture_value = end_hit ? end_update_length : byte_update_offset;
+    wire        byte_capture = byte_update && byte_update_entry[9];
+    wire        end_capture = end_update && end_update_word[9];
+    wire [3:0]  capture_index = end_update ? end_update_word[13:10] : byte_update_entry[13:10];
+    wire [10:0] capture_value = end_update ? end_update_length : byte_update_offset;
     wire [10:0] bound_next = line_start ? 11'd2047 : capture_value;
 
     genvar b;

@@ -2,19 +2,21 @@
 // A byte step reads bank {state[8], class[3]} and selects its entry by class[2:0]. The end-of-line step
 // reads bank {state[8], ~class[3]} of the byte step issued with it (bank {state[8], 0} without one), so the
 // two never meet, and gathers the end word from bits [15:14] of the eight entries of its row.
-module lce_dfa_table (
+module lce_dfa_table #(
+    parameter CONTEXTS = 8
+) (
     input  wire          clk,
     input  wire          rst,
     input  wire          scan_en,
 
     input  wire          byte_valid,
-    input  wire [3:0]    byte_context,
+    input  wire [CONTEXTS-1:0] byte_select,
     input  wire [8:0]    byte_state,
     input  wire [10:0]   byte_offset,
     input  wire [3:0]    byte_class,
 
     input  wire          end_valid,
-    input  wire [3:0]    end_context,
+    input  wire [CONTEXTS-1:0] end_select,
     input  wire [8:0]    end_state,
     input  wire [10:0]   end_length,
 
@@ -27,13 +29,11 @@ module lce_dfa_table (
     input  wire [1:0]    read_word,
     output reg  [31:0]   read_data,
 
-    output reg           byte_update,
-    output reg  [3:0]    byte_update_context,
+    output reg  [CONTEXTS-1:0] byte_update_select,
     output reg  [10:0]   byte_update_offset,
     output reg  [13:0]   byte_update_entry,
 
-    output reg           end_update,
-    output reg  [3:0]    end_update_context,
+    output reg  [CONTEXTS-1:0] end_update_select,
     output reg  [10:0]   end_update_length,
     output reg  [13:0]   end_update_word
 );
@@ -66,31 +66,27 @@ module lce_dfa_table (
         end
     endgenerate
 
-    reg          byte_valid_2;
-    reg  [3:0]   byte_context_2;
+    reg  [CONTEXTS-1:0] byte_select_2;
     reg  [10:0]  byte_offset_2;
     reg  [3:0]   byte_bank_2;
     reg  [2:0]   byte_entry_2;
-    reg          end_valid_2;
-    reg  [3:0]   end_context_2;
+    reg  [CONTEXTS-1:0] end_select_2;
     reg  [10:0]  end_length_2;
     reg  [3:0]   end_bank_2;
 
     always @(posedge clk)
         if (rst) begin
-            byte_valid_2 <= 1'b0;
-            end_valid_2 <= 1'b0;
+            byte_select_2 <= {CONTEXTS{1'b0}};
+            end_select_2 <= {CONTEXTS{1'b0}};
         end else begin
-            byte_valid_2 <= byte_valid;
-            end_valid_2 <= end_valid;
+            byte_select_2 <= byte_select;
+            end_select_2 <= end_select;
         end
 
     always @(posedge clk) begin
-        byte_context_2 <= byte_context;
         byte_offset_2 <= byte_offset;
         byte_bank_2 <= byte_bank;
         byte_entry_2 <= byte_class[2:0];
-        end_context_2 <= end_context;
         end_length_2 <= end_length;
         end_bank_2 <= end_bank;
     end
@@ -124,18 +120,16 @@ module lce_dfa_table (
 
     always @(posedge clk)
         if (rst) begin
-            byte_update <= 1'b0;
-            end_update <= 1'b0;
+            byte_update_select <= {CONTEXTS{1'b0}};
+            end_update_select <= {CONTEXTS{1'b0}};
         end else begin
-            byte_update <= byte_valid_2;
-            end_update <= end_valid_2;
+            byte_update_select <= byte_select_2;
+            end_update_select <= end_select_2;
         end
 
     always @(posedge clk) begin
-        byte_update_context <= byte_context_2;
         byte_update_offset <= byte_offset_2;
         byte_update_entry <= entry[13:0];
-        end_update_context <= end_context_2;
         end_update_length <= end_length_2;
         end_update_word <= end_word[13:0];
     end

@@ -1,5 +1,6 @@
 // Result port: ended lines wait with a pending flag and are presented one at a time, round-robin.
-// The output register reloads on the edge that takes the current result, so results can leave back to back.
+// A chosen result waits in a one-hot register while the output register is full, and the output register
+// reloads on the edge that takes the current result, so results can leave back to back.
 module lce_result #(
     parameter CONTEXTS = 8
 ) (
@@ -7,8 +8,7 @@ module lce_result #(
     input  wire                    rst,
     input  wire                    scan_en,
 
-    input  wire                    end_update,
-    input  wire [3:0]              end_update_context,
+    input  wire [CONTEXTS-1:0]     end_update_select,
     input  wire [CONTEXTS-1:0]     accepts,
     input  wire [8*CONTEXTS-1:0]   templates,
     input  wire [176*CONTEXTS-1:0] bounds,
@@ -24,11 +24,14 @@ module lce_result #(
 );
 
     reg  [CONTEXTS-1:0] pending_q;
+    reg  [CONTEXTS-1:0] chosen;
+    reg                 chosen_valid;
     reg                 valid_q;
     wire [CONTEXTS-1:0] pick;
-    wire                load = (!valid_q || result_ready) && (|pending_q);
+    wire                load = chosen_valid && (!valid_q || result_ready);
+    wire                choose = (!chosen_valid || load) && (|pending_q);
 
-    assign pending = pending_q;
+    assign pending = chosen_valid ? (pending_q | chosen) : pending_q;
 
     lce_round_robin #(
         .WIDTH (CONTEXTS)
@@ -36,22 +39,31 @@ module lce_result #(
         .clk     (clk),
         .rst     (rst),
         .request (pending_q),
-        .advance (load),
+        .advance (choose),
         .grant   (pick)
     );
 
     // pending flags
-    integer k;
 
     always @(posedge clk)
         if (rst)
             pending_q <= {CONTEXTS{1'b0}};
         else
-            for (k = 0; k < CONTEXTS; k = k + 1)
-                if (end_update && (end_update_context == k[3:0]))
-                    pending_q[k] <= 1'b1;
-                else if (load && pick[k])
-                    pending_q[k] <= 1'b0;
+            pending_q <= end_update_select | (pending_q & ~(choose ? pick : {CONTEXTS{1'b0}}));
+
+    // The choice is registered a cycle ahead of the output register, so the wide result mux is driven
+    // from flops and not from the arbiter.
+    always @(posedge clk)
+        if (rst)
+            chosen_valid <= 1'b0;
+        else if (choose)
+            chosen_valid <= 1'b1;
+        else if (load)
+            chosen_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (choose)
+            chosen <= pick;
 
     // chosen result
     reg  [3:0]   index;
@@ -66,7 +78,7 @@ module lce_result #(
         template_next = 8'd0;
         bound_next = 176'd0;
         for (i = 0; i < CONTEXTS; i = i + 1)
-            if (pick[i]) begin
+            if (chosen[i]) begin
                 index = index | i[3:0];
                 match_next = match_next | accepts[i];
                 template_next = template_next | templates[8*i +: 8];
@@ -109,8 +121,8 @@ module lce_result #(
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst && end_update)
-            assert (!pending_q[end_update_context]) else $error("line end for context %0d with a result pending", end_update_context);
+        if (!rst)
+            assert ((end_update_select & pending) == {CONTEXTS{1'b0}}) else $error("line end for a context with a result pending");
 `endif
 
 endmodule

@@ -12,10 +12,18 @@ module lce_round_robin #(
     reg  [WIDTH-1:0] above_last;
 
     wire [WIDTH-1:0] masked = request & above_last;
-    wire [WIDTH-1:0] masked_grant = masked & ~(masked - 1'b1);
-    wire [WIDTH-1:0] plain_grant = request & ~(request - 1'b1);
+    reg  [WIDTH-1:0] masked_below;
+    reg  [WIDTH-1:0] plain_below;
+    integer          i;
 
-    assign grant = (|masked) ? masked_grant : plain_grant;
+    // requests below each position
+    always @*
+        for (i = 0; i < WIDTH; i = i + 1) begin
+            masked_below[i] = |(masked & ~({WIDTH{1'b1}} << i));
+            plain_below[i] = |(request & ~({WIDTH{1'b1}} << i));
+        end
+
+    assign grant = (|masked) ? (masked & ~masked_below) : (request & ~plain_below);
 
     // bits strictly above the grant
     always @(posedge clk)

@@ -20,13 +20,14 @@ module lce_scheduler #(
     output wire [CONTEXTS-1:0]    end_grant,
 
     output reg                    byte_valid,
-    output reg  [3:0]             byte_context,
+    output reg  [CONTEXTS-1:0]    byte_select,
     output reg  [8:0]             byte_state,
     output reg  [10:0]            byte_offset,
-    output reg  [7:0]             byte_data,
+    output reg  [15:0]            byte_low,
+    output reg  [15:0]            byte_high,
 
     output reg                    end_valid,
-    output reg  [3:0]             end_context,
+    output reg  [CONTEXTS-1:0]    end_select,
     output reg  [8:0]             end_state,
     output reg  [10:0]            end_length
 );
@@ -60,24 +61,20 @@ module lce_scheduler #(
     assign end_grant = table_busy ? {CONTEXTS{1'b0}} : end_pick;
 
     // chosen contexts
-    reg  [3:0]  byte_index;
     reg  [8:0]  byte_state_next;
     reg  [10:0] byte_offset_next;
     reg  [7:0]  byte_data_next;
-    reg  [3:0]  end_index;
     reg  [8:0]  end_state_next;
     reg  [10:0] end_length_next;
     integer     i;
     integer     j;
 
     always @* begin
-        byte_index = 4'd0;
         byte_state_next = 9'd0;
         byte_offset_next = 11'd0;
         byte_data_next = 8'd0;
         for (i = 0; i < CONTEXTS; i = i + 1)
             if (byte_pick[i]) begin
-                byte_index = byte_index | i[3:0];
                 byte_state_next = byte_state_next | states[9*i +: 9];
                 byte_offset_next = byte_offset_next | offsets[11*i +: 11];
                 byte_data_next = byte_data_next | head_bytes[8*i +: 8];
@@ -85,33 +82,45 @@ module lce_scheduler #(
     end
 
     always @* begin
-        end_index = 4'd0;
         end_state_next = 9'd0;
         end_length_next = 11'd0;
         for (j = 0; j < CONTEXTS; j = j + 1)
             if (end_pick[j]) begin
-                end_index = end_index | j[3:0];
                 end_state_next = end_state_next | states[9*j +: 9];
                 end_length_next = end_length_next | offsets[11*j +: 11];
             end
     end
 
+    // The byte is registered as two one-hot nibbles, so the class map read in the next stage needs no decoder.
+    reg  [15:0] byte_low_next;
+    reg  [15:0] byte_high_next;
+    integer     n;
+
+    always @*
+        for (n = 0; n < 16; n = n + 1) begin
+            byte_low_next[n] = (byte_data_next[3:0] == n[3:0]);
+            byte_high_next[n] = (byte_data_next[7:4] == n[3:0]);
+        end
+
     // stage 1 registers
     always @(posedge clk)
         if (rst) begin
             byte_valid <= 1'b0;
+            byte_select <= {CONTEXTS{1'b0}};
             end_valid <= 1'b0;
+            end_select <= {CONTEXTS{1'b0}};
         end else begin
             byte_valid <= |byte_grant;
+            byte_select <= byte_grant;
             end_valid <= |end_grant;
+            end_select <= end_grant;
         end
 
     always @(posedge clk) begin
-        byte_context <= byte_index;
         byte_state <= byte_state_next;
         byte_offset <= byte_offset_next;
-        byte_data <= byte_data_next;
-        end_context <= end_index;
+        byte_low <= byte_low_next;
+        byte_high <= byte_high_next;
         end_state <= end_state_next;
         end_length <= end_length_next;
     end

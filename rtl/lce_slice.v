@@ -116,12 +116,13 @@ module lce_slice #(
     wire [9*CONTEXTS-1:0]  states;
     wire [11*CONTEXTS-1:0] offsets;
     wire                   byte_valid;
-    wire [3:0]             byte_context;
+    wire [CONTEXTS-1:0]    byte_select;
     wire [8:0]             byte_state;
     wire [10:0]            byte_offset;
-    wire [7:0]             byte_data;
+    wire [15:0]            byte_low;
+    wire [15:0]            byte_high;
     wire                   end_valid;
-    wire [3:0]             end_context;
+    wire [CONTEXTS-1:0]    end_select;
     wire [8:0]             end_state;
     wire [10:0]            end_length;
 
@@ -140,12 +141,13 @@ module lce_slice #(
         .byte_grant   (byte_grant),
         .end_grant    (end_grant),
         .byte_valid   (byte_valid),
-        .byte_context (byte_context),
+        .byte_select  (byte_select),
         .byte_state   (byte_state),
         .byte_offset  (byte_offset),
-        .byte_data    (byte_data),
+        .byte_low     (byte_low),
+        .byte_high    (byte_high),
         .end_valid    (end_valid),
-        .end_context  (end_context),
+        .end_select   (end_select),
         .end_state    (end_state),
         .end_length   (end_length)
     );
@@ -159,33 +161,34 @@ module lce_slice #(
         .write        (class_write),
         .write_word   (class_write_word),
         .write_data   (class_write_data),
-        .lookup_byte  (byte_data),
+        .lookup_low   (byte_low),
+        .lookup_high  (byte_high),
         .lookup_class (byte_class),
         .read_word    (class_read_word),
         .read_data    (class_read_data)
     );
 
     // stages 2 and 3: SRAM address and read
-    wire        byte_update;
-    wire [3:0]  byte_update_context;
+    wire [CONTEXTS-1:0] byte_update_select;
     wire [10:0] byte_update_offset;
     wire [13:0] byte_update_entry;
-    wire        end_update;
-    wire [3:0]  end_update_context;
+    wire [CONTEXTS-1:0] end_update_select;
     wire [10:0] end_update_length;
     wire [13:0] end_update_word;
 
-    lce_dfa_table u_table (
+    lce_dfa_table #(
+        .CONTEXTS (CONTEXTS)
+    ) u_table (
         .clk                 (clk),
         .rst                 (rst),
         .scan_en             (scan_en),
         .byte_valid          (byte_valid),
-        .byte_context        (byte_context),
+        .byte_select         (byte_select),
         .byte_state          (byte_state),
         .byte_offset         (byte_offset),
         .byte_class          (byte_class),
         .end_valid           (end_valid),
-        .end_context         (end_context),
+        .end_select          (end_select),
         .end_state           (end_state),
         .end_length          (end_length),
         .table_access        (table_access),
@@ -196,12 +199,10 @@ module lce_slice #(
         .read_bank           (read_bank),
         .read_word           (read_word),
         .read_data           (table_read_data),
-        .byte_update         (byte_update),
-        .byte_update_context (byte_update_context),
+        .byte_update_select  (byte_update_select),
         .byte_update_offset  (byte_update_offset),
         .byte_update_entry   (byte_update_entry),
-        .end_update          (end_update),
-        .end_update_context  (end_update_context),
+        .end_update_select   (end_update_select),
         .end_update_length   (end_update_length),
         .end_update_word     (end_update_word)
     );
@@ -220,15 +221,13 @@ module lce_slice #(
                 .clk                 (clk),
                 .rst                 (rst),
                 .scan_en             (scan_en),
-                .line_start          (feed_valid && feed_first && !rst && (feed_context == k)),
+                .line_start          (feed_valid && feed_first && (feed_context == k)),
                 .byte_grant          (byte_grant[k]),
                 .end_grant           (end_grant[k]),
-                .byte_update         (byte_update),
-                .byte_update_context (byte_update_context),
+                .byte_update         (byte_update_select[k]),
                 .byte_update_offset  (byte_update_offset),
                 .byte_update_entry   (byte_update_entry),
-                .end_update          (end_update),
-                .end_update_context  (end_update_context),
+                .end_update          (end_update_select[k]),
                 .end_update_length   (end_update_length),
                 .end_update_word     (end_update_word),
                 .in_flight           (in_flight[k]),
@@ -250,8 +249,7 @@ module lce_slice #(
         .clk                (clk),
         .rst                (rst),
         .scan_en            (scan_en),
-        .end_update         (end_update),
-        .end_update_context (end_update_context),
+        .end_update_select  (end_update_select),
         .accepts            (accepts),
         .templates          (templates),
         .bounds             (bounds),

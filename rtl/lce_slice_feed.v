@@ -48,7 +48,7 @@ module lce_slice_feed #(
             reg         last0;
             reg         last1;
 
-            wire        write = feed_valid && !rst && (feed_context == k);
+            wire        write = feed_valid && (feed_context == k);
             wire        write0 = write && !write_slot;
             wire        write1 = write && write_slot;
             wire        gated_clk0;
@@ -88,12 +88,27 @@ module lce_slice_feed #(
             wire        head_last = read_slot ? last1 : last0;
             wire        final_byte = (position + 4'd1 == head_count);
 
-            assign has_byte[k] = head_valid && (position < head_count);
-            assign has_end[k] = head_valid && head_last && (position == head_count);
             assign queue_empty[k] = (slot_valid == 2'b00);
             assign head_byte[8*k+7:8*k] = head_data[8*position[2:0] +: 8];
             assign leave[k] = (byte_grant[k] && final_byte && !head_last) || end_grant[k];
             assign credit_due[k] = (owed != 2'd0);
+
+            // The waiting flags are registered and so lag the queue by a cycle. They fall only when a step
+            // issues, and the context is then in flight for three more cycles, so a stale flag is never used.
+            reg byte_waiting;
+            reg end_waiting;
+
+            always @(posedge clk)
+                if (rst) begin
+                    byte_waiting <= 1'b0;
+                    end_waiting <= 1'b0;
+                end else begin
+                    byte_waiting <= head_valid && (position < head_count);
+                    end_waiting <= head_valid && head_last && (position == head_count);
+                end
+
+            assign has_byte[k] = byte_waiting;
+            assign has_end[k] = end_waiting;
 
             // queue pointers
             always @(posedge clk)

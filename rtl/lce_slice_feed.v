@@ -185,13 +185,14 @@ module lce_slice_feed #(
     end
 
     always @(posedge clk)
-        if (rst) begin
+        if (rst)
             credit_valid_q <= 1'b0;
-            credit_context_q <= 4'd0;
-        end else begin
+        else
             credit_valid_q <= |credit_due;
-            credit_context_q <= credit_index;
-        end
+
+    // reloaded every cycle, so it reads 0 after reset without a reset of its own
+    always @(posedge clk)
+        credit_context_q <= credit_index;
 
     // the port is closed while in reset
     assign credit_valid = credit_valid_q && !rst;

@@ -1,8 +1,8 @@
 // Feeder of one slice: sends each context's line as 8-byte beats, against the slice's credits.
-// A context holds its line's page, the beat position within the page and the bytes left. Each cycle one
-// context with a credit is picked round-robin and its beat's word is requested from the line buffer;
-// the beat's lane is cut from the word when it returns. After the last beat of a page the context waits
-// for the next page from the link table before it is picked again.
+// A context holds its line's page, the beat position within the page, the beats left and the byte count
+// of the last beat. Each cycle one context with a credit is picked round-robin and its beat's word and
+// lane are requested from the line buffer. After the last beat of a page the context waits for the next
+// page from the link table before it is picked again.
 module lce_feeder #(
     parameter CONTEXTS = 8
 ) (
@@ -19,14 +19,15 @@ module lce_feeder #(
     // Line buffer read
     output reg          read_valid,
     output reg  [8:0]   read_address,
+    output reg  [1:0]   read_lane,
     input  wire         read_ready,
-    input  wire [255:0] read_data_even,
-    input  wire [255:0] read_data_odd,
+    input  wire [63:0]  read_data_even,
+    input  wire [63:0]  read_data_odd,
 
     // Next page
     output reg          link_valid,
     output reg  [6:0]   link_page,
-    input  wire         link_grant,
+    input  wire         link_return,
     input  wire [6:0]   link_next,
 
     // Credits returned by the slice
@@ -45,40 +46,42 @@ module lce_feeder #(
     reg  [CONTEXTS-1:0]    active;
     reg  [CONTEXTS-1:0]    link_wait;
     reg  [CONTEXTS-1:0]    first;
+    reg  [CONTEXTS-1:0]    last_beat;
     reg  [2*CONTEXTS-1:0]  credits;
     reg  [7*CONTEXTS-1:0]  page;
     reg  [4*CONTEXTS-1:0]  position;
-    reg  [11*CONTEXTS-1:0] bytes_left;
+    reg  [8*CONTEXTS-1:0]  beats_left;
+    reg  [4*CONTEXTS-1:0]  tail_count;
 
     wire [CONTEXTS-1:0] eligible;
     wire [CONTEXTS-1:0] eligible_upper;
-    reg  [3:0]   select_turn;
-    reg  [3:0]   chosen;
-    reg  [3:0]   chosen_upper;
-    reg          found_upper;
-    wire         found;
-    wire         request_free;
-    wire         select;
-    wire [6:0]   chosen_page;
-    wire [3:0]   chosen_position;
-    wire [10:0]  chosen_bytes;
-    wire         chosen_last;
-    wire [3:0]   chosen_count;
+    reg  [CONTEXTS-1:0] turn_mask;
+    wire [CONTEXTS-1:0] pick_from;
+    wire [CONTEXTS-1:0] pick;
+    wire                found;
+    wire                request_free;
+    wire                select;
+    wire [7:0]          start_beats;
+    wire [3:0]          start_tail;
+
+    reg  [3:0]   pick_context;
+    reg  [6:0]   pick_page;
+    reg  [3:0]   pick_position;
+    reg          pick_first;
+    reg          pick_last;
+    reg  [3:0]   pick_count;
 
     reg  [3:0]   request_context;
     reg          request_first;
     reg          request_last;
     reg  [3:0]   request_count;
-    reg  [1:0]   request_lane;
     wire         granted;
     reg          return_valid;
     reg  [3:0]   return_context;
     reg          return_first;
     reg          return_last;
     reg  [3:0]   return_count;
-    reg  [1:0]   return_lane;
     reg          return_bank;
-    wire [255:0] return_word;
     wire         data_clk;
     reg  [63:0]  beat_data;
 
@@ -87,48 +90,49 @@ module lce_feeder #(
     reg          waiting_found;
     integer      index;
 
-    // Round-robin pick of a context with a beat and a credit
+    // Round-robin pick of a context with a beat and a credit, starting above the last one picked
     genvar c;
     generate
         for (c = 0; c < CONTEXTS; c = c + 1) begin : eligibility
             assign eligible[c] = active[c] & ~link_wait[c] & (credits[2 * c +: 2] != 2'd0);
-            assign eligible_upper[c] = eligible[c] & (c >= select_turn);
         end
     endgenerate
 
-    always @* begin
-        chosen = 4'd0;
-        chosen_upper = 4'd0;
-        found_upper = 1'b0;
-        for (index = CONTEXTS - 1; index >= 0; index = index - 1) begin
-            if (eligible[index])
-                chosen = index;
-            if (eligible_upper[index]) begin
-                chosen_upper = index;
-                found_upper = 1'b1;
-            end
-        end
-        if (found_upper)
-            chosen = chosen_upper;
-    end
-
-    assign found = |eligible;
+    assign eligible_upper = eligible & turn_mask;
+    assign pick_from = (eligible_upper != {CONTEXTS{1'b0}}) ? eligible_upper : eligible;
+    assign pick = pick_from & (~pick_from + {{(CONTEXTS-1){1'b0}}, 1'b1});
+    assign found = eligible != {CONTEXTS{1'b0}};
     assign request_free = ~read_valid | read_ready;
     assign select = request_free & found;
 
-    // The chosen context's beat
-    assign chosen_page = page[7 * chosen +: 7];
-    assign chosen_position = position[4 * chosen +: 4];
-    assign chosen_bytes = bytes_left[11 * chosen +: 11];
-    assign chosen_last = chosen_bytes <= 11'd8;
-    assign chosen_count = chosen_last ? chosen_bytes[3:0] : 4'd8;
-
     always @(posedge clk) begin
         if (rst)
-            select_turn <= 4'd0;
+            turn_mask <= {CONTEXTS{1'b1}};
         else if (select)
-            select_turn <= (chosen == CONTEXTS - 1) ? 4'd0 : chosen + 4'd1;
+            turn_mask <= ~((pick << 1) - {{(CONTEXTS-1){1'b0}}, 1'b1});
     end
+
+    // The picked context's beat
+    always @* begin
+        pick_context = 4'd0;
+        pick_page = 7'd0;
+        pick_position = 4'd0;
+        pick_first = 1'b0;
+        pick_last = 1'b0;
+        pick_count = 4'd0;
+        for (index = 0; index < CONTEXTS; index = index + 1) begin
+            pick_context = pick_context | ({4{pick[index]}} & index[3:0]);
+            pick_page = pick_page | ({7{pick[index]}} & page[7 * index +: 7]);
+            pick_position = pick_position | ({4{pick[index]}} & position[4 * index +: 4]);
+            pick_first = pick_first | (pick[index] & first[index]);
+            pick_last = pick_last | (pick[index] & last_beat[index]);
+            pick_count = pick_count | ({4{pick[index]}} & (last_beat[index] ? tail_count[4 * index +: 4] : 4'd8));
+        end
+    end
+
+    // A line of L bytes is max(1, ceil(L / 8)) beats, the last one holding the rest
+    assign start_beats = (start_length == 11'd0) ? 8'd1 : start_length[10:3] + {7'd0, start_length[2:0] != 3'd0};
+    assign start_tail = (start_length[2:0] != 3'd0) ? {1'b0, start_length[2:0]} : ((start_length == 11'd0) ? 4'd0 : 4'd8);
 
     // Context state
     generate
@@ -138,9 +142,9 @@ module lce_feeder #(
             wire linked;
             wire credit_back;
 
-            assign picked = select & (chosen == c);
+            assign picked = select & pick[c];
             assign started = start_valid & (start_context == c);
-            assign linked = link_grant & (link_context == c);
+            assign linked = link_return & (link_context == c);
             assign credit_back = credit_valid & (credit_context == c);
 
             always @(posedge clk) begin
@@ -151,9 +155,9 @@ module lce_feeder #(
                 end else begin
                     if (started)
                         active[c] <= 1'b1;
-                    else if (picked && chosen_last)
+                    else if (picked && last_beat[c])
                         active[c] <= 1'b0;
-                    if (picked && !chosen_last && chosen_position == 4'd15)
+                    if (picked && !last_beat[c] && position[4 * c +: 4] == 4'd15)
                         link_wait[c] <= 1'b1;
                     else if (linked)
                         link_wait[c] <= 1'b0;
@@ -164,18 +168,23 @@ module lce_feeder #(
             always @(posedge clk) begin
                 if (started) begin
                     first[c] <= 1'b1;
-                    page[7 * c +: 7] <= start_page;
+                    last_beat[c] <= start_beats == 8'd1;
                     position[4 * c +: 4] <= 4'd0;
-                    bytes_left[11 * c +: 11] <= start_length;
-                end else begin
-                    if (picked) begin
-                        first[c] <= 1'b0;
-                        position[4 * c +: 4] <= chosen_position + 4'd1;
-                        bytes_left[11 * c +: 11] <= chosen_last ? 11'd0 : chosen_bytes - 11'd8;
-                    end
-                    if (linked)
-                        page[7 * c +: 7] <= link_next;
+                    beats_left[8 * c +: 8] <= start_beats;
+                    tail_count[4 * c +: 4] <= start_tail;
+                end else if (picked) begin
+                    first[c] <= 1'b0;
+                    last_beat[c] <= beats_left[8 * c +: 8] == 8'd2;
+                    position[4 * c +: 4] <= position[4 * c +: 4] + 4'd1;
+                    beats_left[8 * c +: 8] <= beats_left[8 * c +: 8] - 8'd1;
                 end
+            end
+
+            always @(posedge clk) begin
+                if (started)
+                    page[7 * c +: 7] <= start_page;
+                else if (linked)
+                    page[7 * c +: 7] <= link_next;
             end
         end
     endgenerate
@@ -190,12 +199,12 @@ module lce_feeder #(
 
     always @(posedge clk) begin
         if (select) begin
-            read_address <= {chosen_page, chosen_position[3:2]};
-            request_context <= chosen;
-            request_first <= first[chosen];
-            request_last <= chosen_last;
-            request_count <= chosen_count;
-            request_lane <= chosen_position[1:0];
+            read_address <= {pick_page, pick_position[3:2]};
+            read_lane <= pick_position[1:0];
+            request_context <= pick_context;
+            request_first <= pick_first;
+            request_last <= pick_last;
+            request_count <= pick_count;
         end
     end
 
@@ -215,12 +224,9 @@ module lce_feeder #(
             return_first <= request_first;
             return_last <= request_last;
             return_count <= request_count;
-            return_lane <= request_lane;
             return_bank <= read_address[0];
         end
     end
-
-    assign return_word = return_bank ? read_data_odd : read_data_even;
 
     // Beat out
     always @(posedge clk) begin
@@ -247,17 +253,17 @@ module lce_feeder #(
     );
 
     always @(posedge data_clk)
-        beat_data <= return_word[64 * return_lane +: 64];
+        beat_data <= return_bank ? read_data_odd : read_data_even;
 
     assign feed_data = beat_data;
 
-    // Next page lookup, one context at a time
+    // Next page lookup, one context at a time. The request stays up until the page returns.
     always @* begin
         waiting = 4'd0;
         waiting_found = 1'b0;
         for (index = CONTEXTS - 1; index >= 0; index = index - 1) begin
             if (link_wait[index]) begin
-                waiting = index;
+                waiting = index[3:0];
                 waiting_found = 1'b1;
             end
         end
@@ -268,7 +274,7 @@ module lce_feeder #(
             link_valid <= 1'b0;
         else if (!link_valid)
             link_valid <= waiting_found;
-        else if (link_grant)
+        else if (link_return)
             link_valid <= 1'b0;
     end
 
@@ -280,12 +286,12 @@ module lce_feeder #(
     end
 
 `ifndef SYNTHESIS
-    // Credit and start checks
+    // Start and credit checks
     always @(posedge clk) begin
         if (!rst && start_valid)
             assert (!active[start_context]) else $error("line started on busy context %0d", start_context);
         if (!rst && credit_valid)
-            assert (credits[2 * credit_context +: 2] != 2'd2 || (select && chosen == credit_context)) else $error("credit overflow on context %0d", credit_context);
+            assert (credits[2 * credit_context +: 2] != 2'd2 || (select && pick[credit_context])) else $error("credit overflow on context %0d", credit_context);
     end
 `endif
 

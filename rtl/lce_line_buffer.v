@@ -1,8 +1,9 @@
 // Line buffer: 512 words of 32 bytes in two single-port banks, even and odd word addresses.
 // Each bank serves one access a cycle. The line input's write always goes first, so it never waits;
 // the extractor's read comes next, and the four feeders share what is left round-robin. Read data
-// appears at the bank outputs in the cycle after the grant; the extractor gets it one cycle later
-// from a register, in request order.
+// appears at the bank outputs in the cycle after the grant. A feeder asks for one 8-byte lane, which
+// is cut here once per bank for whichever feeder the bank served; the extractor gets the whole word
+// one cycle later from a register, in request order.
 module lce_line_buffer (
     input  wire         clk,
     input  wire         rst,
@@ -16,9 +17,10 @@ module lce_line_buffer (
     // Feeder reads
     input  wire [3:0]   feed_read_valid,
     input  wire [35:0]  feed_read_address,
+    input  wire [7:0]   feed_read_lane,
     output wire [3:0]   feed_read_ready,
-    output wire [255:0] read_data_even,
-    output wire [255:0] read_data_odd,
+    output wire [63:0]  feed_data_even,
+    output wire [63:0]  feed_data_odd,
 
     // Extractor reads
     input  wire         lb_read_valid,
@@ -43,6 +45,9 @@ module lce_line_buffer (
     reg        extract_pending_bank;
     wire       data_clk;
     reg  [255:0] extract_data;
+    wire [255:0] read_data_even;
+    wire [255:0] read_data_odd;
+    reg  [3:0]   feed_lane;
     integer    bank;
     integer    step;
 
@@ -125,6 +130,15 @@ module lce_line_buffer (
         .write_data (write_data),
         .read_data  (read_data_odd)
     );
+
+    // Feeder lanes
+    always @(posedge clk) begin
+        feed_lane[1:0] <= feed_read_lane[2 * feed_chosen[1:0] +: 2];
+        feed_lane[3:2] <= feed_read_lane[2 * feed_chosen[3:2] +: 2];
+    end
+
+    assign feed_data_even = read_data_even[64 * feed_lane[1:0] +: 64];
+    assign feed_data_odd = read_data_odd[64 * feed_lane[3:2] +: 64];
 
     // Extractor read data
     always @(posedge clk) begin

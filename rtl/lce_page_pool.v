@@ -1,7 +1,8 @@
 // Free map and next-page links of the line buffer's 128 pages.
 // The lowest free page is found ahead of time and held in alloc_page, so line_in can take one page a
 // cycle. Links are written as line_in chains pages and are read by the extractor and, through one shared
-// port, by the feeders.
+// port, by the feeders. A feeder's lookup is picked round-robin, its page registered, and the link
+// returned in the next cycle.
 module lce_page_pool (
     input  wire        clk,
     input  wire        rst,
@@ -25,10 +26,10 @@ module lce_page_pool (
     input  wire [6:0]  link_page,
     output wire [6:0]  link_next,
 
-    // Feeder link reads, one granted a cycle
+    // Feeder link reads, one a cycle
     input  wire [3:0]  feed_link_valid,
     input  wire [27:0] feed_link_page,
-    output reg  [3:0]  feed_link_grant,
+    output reg  [3:0]  feed_link_return,
     output wire [6:0]  feed_link_next,
 
     output reg  [7:0]  free_pages
@@ -50,6 +51,7 @@ module lce_page_pool (
     reg          link_found;
     reg  [1:0]   candidate;
     reg  [6:0]   feed_page;
+    wire [3:0]   feed_link_open;
     integer      group;
     integer      bit_index;
     integer      step;
@@ -131,31 +133,36 @@ module lce_page_pool (
 
     assign link_next = link_table[7 * link_page +: 7];
 
-    // Feeder link port, round-robin
+    // Feeder link port, round-robin over requests that are not being answered
+    assign feed_link_open = feed_link_valid & ~feed_link_return;
+
     always @* begin
         link_found = 1'b0;
         link_chosen = 2'd0;
         for (step = 0; step < 4; step = step + 1) begin
             candidate = link_turn + step[1:0];
-            if (!link_found && feed_link_valid[candidate]) begin
+            if (!link_found && feed_link_open[candidate]) begin
                 link_found = 1'b1;
                 link_chosen = candidate;
             end
         end
-        feed_link_grant = 4'd0;
-        if (link_found)
-            feed_link_grant[link_chosen] = 1'b1;
-        feed_page = feed_link_page[7 * link_chosen +: 7];
     end
-
-    assign feed_link_next = link_table[7 * feed_page +: 7];
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             link_turn <= 2'd0;
-        else if (link_found)
-            link_turn <= link_chosen + 2'd1;
+            feed_link_return <= 4'd0;
+        end else begin
+            if (link_found)
+                link_turn <= link_chosen + 2'd1;
+            feed_link_return <= link_found ? (4'd1 << link_chosen) : 4'd0;
+        end
     end
+
+    always @(posedge clk)
+        feed_page <= feed_link_page[7 * link_chosen +: 7];
+
+    assign feed_link_next = link_table[7 * feed_page +: 7];
 
 `ifndef SYNTHESIS
     // Page ownership checks

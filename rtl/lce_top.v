@@ -86,7 +86,7 @@ module lce_top (
     wire [6:0]   link_next;
     wire [3:0]   feed_link_valid;
     wire [27:0]  feed_link_page;
-    wire [3:0]   feed_link_grant;
+    wire [3:0]   feed_link_return;
     wire [6:0]   feed_link_next;
     wire [7:0]   free_pages;
     wire         write_valid;
@@ -94,9 +94,10 @@ module lce_top (
     wire [255:0] write_data;
     wire [3:0]   feed_read_valid;
     wire [35:0]  feed_read_address;
+    wire [7:0]   feed_read_lane;
     wire [3:0]   feed_read_ready;
-    wire [255:0] read_data_even;
-    wire [255:0] read_data_odd;
+    wire [63:0]  feed_data_even;
+    wire [63:0]  feed_data_odd;
     wire         lb_read_valid;
     wire         lb_read_ready;
     wire [8:0]   lb_read_address;
@@ -273,7 +274,7 @@ module lce_top (
         .link_next        (link_next),
         .feed_link_valid  (feed_link_valid),
         .feed_link_page   (feed_link_page),
-        .feed_link_grant  (feed_link_grant),
+        .feed_link_return (feed_link_return),
         .feed_link_next   (feed_link_next),
         .free_pages       (free_pages)
     );
@@ -287,9 +288,10 @@ module lce_top (
         .write_data         (write_data),
         .feed_read_valid    (feed_read_valid),
         .feed_read_address  (feed_read_address),
+        .feed_read_lane     (feed_read_lane),
         .feed_read_ready    (feed_read_ready),
-        .read_data_even     (read_data_even),
-        .read_data_odd      (read_data_odd),
+        .feed_data_even     (feed_data_even),
+        .feed_data_odd      (feed_data_odd),
         .lb_read_valid      (lb_read_valid),
         .lb_read_ready      (lb_read_ready),
         .lb_read_address    (lb_read_address),
@@ -330,12 +332,13 @@ module lce_top (
                 .start_length   (start_length),
                 .read_valid     (feed_read_valid[k]),
                 .read_address   (feed_read_address[9 * k +: 9]),
+                .read_lane      (feed_read_lane[2 * k +: 2]),
                 .read_ready     (feed_read_ready[k]),
-                .read_data_even (read_data_even),
-                .read_data_odd  (read_data_odd),
+                .read_data_even (feed_data_even),
+                .read_data_odd  (feed_data_odd),
                 .link_valid     (feed_link_valid[k]),
                 .link_page      (feed_link_page[7 * k +: 7]),
-                .link_grant     (feed_link_grant[k]),
+                .link_return    (feed_link_return[k]),
                 .link_next      (feed_link_next),
                 .credit_valid   (credit_valid[k]),
                 .credit_context (credit_context[4 * k +: 4]),

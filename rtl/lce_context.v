@@ -1,6 +1,6 @@
 // One line context: DFA state, byte offset, sixteen boundaries and the end-of-line result.
 // A line start clears the state and offset and sets every boundary to 2047. The context has at most one
-// step in flight, from its issue to its update four cycles later, so updates never meet a line start.
+// step in flight, from its issue in cycle t to its update in cycle t+3, so updates never meet a line start.
 module lce_context #(
     parameter INDEX = 0
 ) (

@@ -5,37 +5,37 @@
 module lce_dfa_table #(
     parameter CONTEXTS = 8
 ) (
-    input  wire          clk,
-    input  wire          rst,
-    input  wire          scan_en,
+    input  wire                  clk,
+    input  wire                  rst,
+    input  wire                  scan_en,
 
-    input  wire          byte_valid,
-    input  wire [CONTEXTS-1:0] byte_select,
-    input  wire [8:0]    byte_state,
-    input  wire [10:0]   byte_offset,
-    input  wire [3:0]    byte_class,
+    input  wire                  byte_valid,
+    input  wire [CONTEXTS-1:0]   byte_select,
+    input  wire [8:0]            byte_state,
+    input  wire [10:0]           byte_offset,
+    input  wire [3:0]            byte_class,
 
-    input  wire          end_valid,
-    input  wire [CONTEXTS-1:0] end_select,
-    input  wire [8:0]    end_state,
-    input  wire [10:0]   end_length,
+    input  wire                  end_valid,
+    input  wire [CONTEXTS-1:0]   end_select,
+    input  wire [8:0]            end_state,
+    input  wire [10:0]           end_length,
 
-    input  wire          table_access,
-    input  wire          table_write,
-    input  wire [1:0]    table_bank,
-    input  wire [7:0]    table_row,
-    input  wire [127:0]  table_write_data,
-    input  wire [1:0]    read_bank,
-    input  wire [1:0]    read_word,
-    output reg  [31:0]   read_data,
+    input  wire                  table_access,
+    input  wire                  table_write,
+    input  wire [1:0]            table_bank,
+    input  wire [7:0]            table_row,
+    input  wire [127:0]          table_write_data,
+    input  wire [1:0]            read_bank,
+    input  wire [1:0]            read_word,
+    output reg  [31:0]           read_data,
 
-    output reg  [CONTEXTS-1:0] byte_update_select,
-    output reg  [10:0]   byte_update_offset,
-    output reg  [13:0]   byte_update_entry,
+    output reg  [CONTEXTS-1:0]   byte_update_select,
+    output reg  [10:0]           byte_update_offset,
+    output reg  [13:0]           byte_update_entry,
 
-    output reg  [CONTEXTS-1:0] end_update_select,
-    output reg  [10:0]   end_update_length,
-    output reg  [13:0]   end_update_word
+    output reg  [CONTEXTS-1:0]   end_update_select,
+    output reg  [10:0]           end_update_length,
+    output reg  [13:0]           end_update_word
 );
 
     // stage 2: bank decode and SRAM pins
@@ -66,13 +66,14 @@ module lce_dfa_table #(
         end
     endgenerate
 
+    // step tags beside the SRAM's own input register
     reg  [CONTEXTS-1:0] byte_select_2;
-    reg  [10:0]  byte_offset_2;
-    reg  [3:0]   byte_bank_2;
-    reg  [2:0]   byte_entry_2;
+    reg  [10:0]         byte_offset_2;
+    reg  [3:0]          byte_bank_2;
+    reg  [2:0]          byte_entry_2;
     reg  [CONTEXTS-1:0] end_select_2;
-    reg  [10:0]  end_length_2;
-    reg  [3:0]   end_bank_2;
+    reg  [10:0]         end_length_2;
+    reg  [3:0]          end_bank_2;
 
     always @(posedge clk)
         if (rst) begin

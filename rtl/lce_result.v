@@ -44,7 +44,6 @@ module lce_result #(
     );
 
     // pending flags
-
     always @(posedge clk)
         if (rst)
             pending_q <= {CONTEXTS{1'b0}};

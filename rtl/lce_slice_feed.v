@@ -152,11 +152,11 @@ module lce_slice_feed #(
 
             always @(posedge clk)
                 if (!rst && byte_grant[k])
-                    assert (has_byte[k]) else $error("byte step for context %0d without a byte", k);
+                    assert (head_valid && (position < head_count)) else $error("byte step for context %0d without a byte", k);
 
             always @(posedge clk)
                 if (!rst && end_grant[k])
-                    assert (has_end[k]) else $error("end-of-line step for context %0d without a line end", k);
+                    assert (head_valid && head_last && (position == head_count)) else $error("end-of-line step for context %0d without a line end", k);
 `endif
         end
     endgenerate

@@ -1,8 +1,9 @@
 // Crossbar from 16-byte line steps to packed record beats. The first stage moves the masked bytes of a
-// step down to lane 0 with a four-level compaction network. The second rotates them to follow the bytes
-// held back from the previous step and sends a beat whenever 16 bytes are ready, or when the record's last
-// field byte has arrived. When that last byte leaves 1 to 15 bytes over a full beat, they follow in an
-// extra beat and the pipeline waits one cycle. Header tokens keep all their bytes and pass through unchanged.
+// step down to lane 0 through a four-level compaction network, each byte by the count of dropped bytes
+// below it. The second rotates them to follow the bytes held back from the previous step and sends a beat
+// whenever 16 bytes are ready, or when the record's last field byte has arrived. When that last byte leaves
+// 1 to 15 bytes over a full beat, they follow in an extra beat and the pipeline waits one cycle. Header
+// tokens keep all their bytes and pass through unchanged.
 module lce_crossbar (
     input  wire         clk,
     input  wire         rst,
@@ -14,6 +15,8 @@ module lce_crossbar (
     input  wire         token_first,
     input  wire [127:0] token_data,
     input  wire [15:0]  token_mask,
+    input  wire [63:0]  token_shift,
+    input  wire [4:0]   token_count,
     input  wire [10:0]  token_total,
 
     output reg          beat_valid,
@@ -31,18 +34,6 @@ module lce_crossbar (
     integer i;
     integer level;
 
-    // dropped bytes below each lane, Sklansky prefix sum
-    reg  [79:0] dropped;
-
-    always @* begin
-        for (i = 0; i < 16; i = i + 1)
-            dropped[5 * i +: 5] = {4'b0000, !token_mask[i]};
-        for (level = 0; level < 4; level = level + 1)
-            for (i = 0; i < 16; i = i + 1)
-                if (((i >> level) & 1) == 1)
-                    dropped[5 * i +: 5] = dropped[5 * i +: 5] + dropped[5 * (((i >> level) << level) - 1) +: 5];
-    end
-
     // compaction: a kept byte moves down by the number of dropped bytes below it
     reg  [255:0] lane_data;
     reg  [31:0]  lane_valid;
@@ -53,7 +44,6 @@ module lce_crossbar (
     reg          moving;
     reg          staying;
     reg  [127:0] compact_data;
-    reg  [4:0]   compact_count;
 
     always @* begin
         lane_data = 256'd0;
@@ -62,7 +52,7 @@ module lce_crossbar (
         for (i = 0; i < 16; i = i + 1) begin
             lane_data[8 * i +: 8] = token_mask[i] ? token_data[8 * i +: 8] : 8'h00;
             lane_valid[i] = token_mask[i];
-            lane_shift[4 * i +: 4] = dropped[5 * i +: 4];
+            lane_shift[4 * i +: 4] = token_shift[4 * i +: 4];
         end
         for (level = 0; level < 4; level = level + 1) begin
             next_data = 256'd0;
@@ -81,7 +71,6 @@ module lce_crossbar (
             lane_shift = next_shift;
         end
         compact_data = lane_data[127:0];
-        compact_count = 5'd16 - dropped[75 +: 5];
     end
 
     // packed step register
@@ -111,7 +100,7 @@ module lce_crossbar (
         packed_header <= token_header;
         packed_first <= token_first;
         packed_data <= compact_data;
-        packed_count <= compact_count;
+        packed_count <= token_count;
         packed_total <= token_total;
     end
 
@@ -121,8 +110,9 @@ module lce_crossbar (
     reg  [10:0]  remaining;
     reg          flush_pending;
     reg  [127:0] rotated;
+    reg  [127:0] incoming;
     reg  [127:0] merged;
-    reg  [127:0] flushed;
+    reg  [127:0] kept;
 
     wire        out_free = !beat_valid || beat_ready;
     wire [15:0] below_fill = ~(16'hFFFF << fill);
@@ -137,9 +127,11 @@ module lce_crossbar (
         for (level = 0; level < 4; level = level + 1)
             if (fill[level])
                 rotated = (rotated << (8 << level)) | (rotated >> (128 - (8 << level)));
+        // a flush beat carries only the held bytes
+        incoming = flush_pending ? 128'd0 : rotated;
         for (i = 0; i < 16; i = i + 1) begin
-            merged[8 * i +: 8] = below_fill[i] ? held[8 * i +: 8] : rotated[8 * i +: 8];
-            flushed[8 * i +: 8] = below_fill[i] ? held[8 * i +: 8] : 8'h00;
+            merged[8 * i +: 8] = below_fill[i] ? held[8 * i +: 8] : incoming[8 * i +: 8];
+            kept[8 * i +: 8] = (below_fill[i] && !have[4]) ? held[8 * i +: 8] : rotated[8 * i +: 8];
         end
     end
 
@@ -164,8 +156,9 @@ module lce_crossbar (
         end
     end
 
+    // the total comes with the second header token, one cycle behind the rest of the record
     always @(posedge clk) begin
-        if (send_header && packed_first)
+        if (send_header && !packed_first)
             remaining <= packed_total;
         else if (send_full)
             remaining <= remaining - 11'd16;
@@ -182,11 +175,9 @@ module lce_crossbar (
         .gated_clk (held_clk)
     );
 
+    // bytes past a full beat wrap round to the low lanes
     always @(posedge held_clk) begin
-        if (have[4])
-            held <= rotated;
-        else
-            held <= merged;
+        held <= kept;
     end
 
     // record beat
@@ -210,20 +201,17 @@ module lce_crossbar (
     always @(posedge beat_clk) begin
         beat_user <= send_header;
         beat_first <= send_header && packed_first;
+        beat_data <= merged;
         if (send_flush) begin
-            beat_data <= flushed;
             beat_keep <= below_fill;
             beat_last <= 1'b1;
         end else if (send_header) begin
-            beat_data <= merged;
             beat_keep <= 16'hFFFF;
-            beat_last <= !packed_first && (remaining == 11'd0);
+            beat_last <= !packed_first && (packed_total == 11'd0);
         end else if (send_full) begin
-            beat_data <= merged;
             beat_keep <= 16'hFFFF;
             beat_last <= (remaining == 11'd16);
         end else begin
-            beat_data <= merged;
             beat_keep <= ~(16'hFFFF << have[3:0]);
             beat_last <= 1'b1;
         end

@@ -71,6 +71,8 @@ module lce_extract (
     wire         token_first;
     wire [127:0] token_data;
     wire [15:0]  token_mask;
+    wire [63:0]  token_shift;
+    wire [4:0]   token_count;
     wire [10:0]  token_total;
 
     lce_field_map u_field_map (
@@ -160,6 +162,8 @@ module lce_extract (
         .token_first   (token_first),
         .token_data    (token_data),
         .token_mask    (token_mask),
+        .token_shift   (token_shift),
+        .token_count   (token_count),
         .token_total   (token_total)
     );
 
@@ -173,6 +177,8 @@ module lce_extract (
         .token_first      (token_first),
         .token_data       (token_data),
         .token_mask       (token_mask),
+        .token_shift      (token_shift),
+        .token_count      (token_count),
         .token_total      (token_total),
         .beat_valid       (beat_valid),
         .beat_ready       (beat_ready),

@@ -1,8 +1,9 @@
 // Beat tokens of one record. For each record we send two header tokens and then one token for every
-// 16 bytes of the line, carrying those bytes and a mask of the bytes that lie in a field. The field starts
-// and ends are copied out of the record buffer with the first header token, which frees the buffer for the
-// next record after the second. A field that is empty or broke the range rule is stored as 0 to 0 and
-// selects no byte.
+// 16 bytes of the line, carrying those bytes, a mask of the bytes that lie in a field and, for each byte,
+// the number of dropped bytes below it. The mask depends only on the field ends and the step number, so
+// it is worked out one step ahead of the data. The field starts and ends are copied out of the record
+// buffer with the first header token, which frees the buffer for the next record after the second. A field
+// that is empty or broke the range rule is stored as 0 to 0 and selects no byte.
 module lce_field_mask (
     input  wire         clk,
     input  wire         rst,
@@ -27,6 +28,8 @@ module lce_field_mask (
     output reg          token_first,
     output reg  [127:0] token_data,
     output reg  [15:0]  token_mask,
+    output reg  [63:0]  token_shift,
+    output reg  [4:0]   token_count,
     output reg  [10:0]  token_total
 );
 
@@ -36,6 +39,7 @@ module lce_field_mask (
 
     reg  [1:0] phase;
     reg  [5:0] half;
+    reg  [5:0] next_half;
     reg  [5:0] last_half;
     reg        empty_line;
 
@@ -62,10 +66,13 @@ module lce_field_mask (
     end
 
     always @(posedge clk) begin
-        if (advance && send_second)
+        if (advance && send_second) begin
             half <= 6'd0;
-        else if (advance && send_bytes)
-            half <= half + 6'd1;
+            next_half <= 6'd1;
+        end else if (advance && send_bytes) begin
+            half <= next_half;
+            next_half <= next_half + 6'd1;
+        end
     end
 
     // field starts and ends of the record in progress
@@ -88,7 +95,8 @@ module lce_field_mask (
         empty_line <= (record_length == 11'd0);
     end
 
-    // bytes of this 16-byte step that lie in a field
+    // bytes of the coming 16-byte step that lie in a field
+    wire [5:0]  mask_half = send_second ? 6'd0 : next_half;
     reg  [15:0] byte_mask;
     reg  [15:0] from_start;
     reg  [15:0] before_end;
@@ -105,20 +113,40 @@ module lce_field_mask (
             start_byte = field_start[11 * i +: 4];
             end_step = field_end[11 * i + 4 +: 7];
             end_byte = field_end[11 * i +: 4];
-            if (start_step < {1'b0, half})
+            if (start_step < {1'b0, mask_half})
                 from_start = 16'hFFFF;
-            else if (start_step == {1'b0, half})
+            else if (start_step == {1'b0, mask_half})
                 from_start = 16'hFFFF << start_byte;
             else
                 from_start = 16'h0000;
-            if (end_step > {1'b0, half})
+            if (end_step > {1'b0, mask_half})
                 before_end = 16'hFFFF;
-            else if (end_step == {1'b0, half})
+            else if (end_step == {1'b0, mask_half})
                 before_end = ~(16'hFFFF << end_byte);
             else
                 before_end = 16'h0000;
             byte_mask = byte_mask | (from_start & before_end);
         end
+    end
+
+    reg [15:0] step_mask;
+
+    always @(posedge clk) begin
+        if (advance && (send_second || send_bytes))
+            step_mask <= byte_mask;
+    end
+
+    // dropped bytes up to each lane, Sklansky prefix sum; a kept byte moves down by its count
+    reg  [79:0] dropped;
+    integer     level;
+
+    always @* begin
+        for (i = 0; i < 16; i = i + 1)
+            dropped[5 * i +: 5] = {4'b0000, !step_mask[i]};
+        for (level = 0; level < 4; level = level + 1)
+            for (i = 0; i < 16; i = i + 1)
+                if (((i >> level) & 1) == 1)
+                    dropped[5 * i +: 5] = dropped[5 * i +: 5] + dropped[5 * (((i >> level) << level) - 1) +: 5];
     end
 
     // token register
@@ -150,10 +178,16 @@ module lce_field_mask (
             token_data <= record_header[255:128];
         else
             token_data <= word_data;
-        if (send_bytes)
-            token_mask <= byte_mask;
-        else
+        if (send_bytes) begin
+            token_mask <= step_mask;
+            for (i = 0; i < 16; i = i + 1)
+                token_shift[4 * i +: 4] <= dropped[5 * i +: 4];
+            token_count <= 5'd16 - dropped[75 +: 5];
+        end else begin
             token_mask <= 16'hFFFF;
+            token_shift <= 64'd0;
+            token_count <= 5'd16;
+        end
     end
 
 `ifndef SYNTHESIS

@@ -118,7 +118,9 @@ module lce_line_reader (
     end
 
     // slot bookkeeping
-    integer s;
+    wire [1:0] issue_select = {issue && issue_slot, issue && !issue_slot};
+    wire [1:0] return_select = {lb_read_data_valid && return_slot, lb_read_data_valid && !return_slot};
+    wire [1:0] pop_select = {word_pop && read_slot, word_pop && !read_slot};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -128,16 +130,8 @@ module lce_line_reader (
             return_slot <= 1'b0;
             read_slot <= 1'b0;
         end else begin
-            for (s = 0; s < 2; s = s + 1) begin
-                if (issue && issue_slot == s)
-                    reserved[s] <= 1'b1;
-                else if (word_pop && read_slot == s)
-                    reserved[s] <= 1'b0;
-                if (lb_read_data_valid && return_slot == s)
-                    filled[s] <= 1'b1;
-                else if (word_pop && read_slot == s)
-                    filled[s] <= 1'b0;
-            end
+            reserved <= (reserved | issue_select) & ~pop_select;
+            filled <= (filled | return_select) & ~pop_select;
             if (issue)
                 issue_slot <= !issue_slot;
             if (lb_read_data_valid)

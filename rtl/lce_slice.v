@@ -3,7 +3,7 @@
 // four-stage loop (issue, address, read, update), and ended lines leave on the result port one at a time.
 // The transition table and class map are loaded through the table access port.
 module lce_slice #(
-    parameter CONTEXTS = 8
+    parameter CONTEXTS = 12
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -46,6 +46,9 @@ module lce_top (
     output wire [10:0]  scan_out
 );
 
+    // The slice is hardened with its own default, so the top repeats the value instead of passing it down.
+    localparam SLICE_CONTEXTS = 12;
+
     // Clocks and resets
     wire         clk_axi;
     wire         core_reset_next;
@@ -299,7 +302,9 @@ module lce_top (
         .lb_read_data_valid (lb_read_data_valid)
     );
 
-    lce_dealer u_dealer (
+    lce_dealer #(
+        .CONTEXTS (SLICE_CONTEXTS)
+    ) u_dealer (
         .clk             (clk),
         .rst             (core_reset),
         .scan_en         (scan_en),
@@ -322,7 +327,9 @@ module lce_top (
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : lanes
-            lce_feeder u_feeder (
+            lce_feeder #(
+                .CONTEXTS (SLICE_CONTEXTS)
+            ) u_feeder (
                 .clk            (clk),
                 .rst            (core_reset),
                 .scan_en        (scan_en),

@@ -136,7 +136,7 @@ module lce_field_mask (
             step_mask <= byte_mask;
     end
 
-    // dropped bytes up to each lane, Sklansky prefix sum; a kept byte moves down by its count
+    // dropped bytes up to each lane, Sklansky prefix sum
     reg  [79:0] dropped;
     integer     level;
 

@@ -140,7 +140,7 @@ module lce_field_range (
         end
     endfunction
 
-    // select stage: bounds of two fields; fields end at the first descriptor with equal indices
+    // select stage, two fields up to the first descriptor with equal indices
     wire        equal0 = (row[3:0] == row[7:4]);
     wire        equal1 = (row[11:8] == row[15:12]);
     reg  [21:0] select_start;

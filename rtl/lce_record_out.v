@@ -22,7 +22,7 @@ module lce_record_out (
     input  wire         m_axis_tready
 );
 
-    // a beat travels as {last, user, bytes - 1, data}; tkeep is always a run of ones from lane 0
+    // A beat travels as {last, user, bytes - 1, data}, since its tkeep is always a run of ones from lane 0.
     reg  [3:0] keep_code;
     integer    i;
 

@@ -299,7 +299,7 @@ transition table access against a lookup          the access takes the SRAM bank
 read of a row whose words 0 to 2 are staged       returns the stored row, not the staged words
 field map write during traffic                    a record whose header has been built uses the
                                                   old row, a later one the new row
-results of several slices in one cycle            taken one per cycle, round-robin in slice order
+results of several slices in one cycle            taken at most one per cycle, round-robin in slice order
                                                   from the slice after the last one taken; the
                                                   order of records is otherwise free
 write and read presented together                 the write first

@@ -6,6 +6,7 @@
 module lce_record_out (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_next,
 
     input  wire         beat_valid,
     output reg          beat_ready,
@@ -105,8 +106,9 @@ module lce_record_out (
     end
 
     // AXI4-Stream master stage
+    // The valid falls with rst_next, a cycle before the rest, so that no beat is offered while rst is high.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst || rst_next) begin
             m_axis_tvalid <= 1'b0;
             m_axis_tuser <= 1'b0;
             m_axis_tlast <= 1'b0;

@@ -583,6 +583,7 @@ module lce_top (
     lce_record_out u_record_out (
         .clk           (clk),
         .rst           (core_reset),
+        .rst_next      (core_reset_next),
         .beat_valid    (beat_valid),
         .beat_ready    (beat_ready),
         .beat_data     (beat_data),

@@ -1,0 +1,76 @@
+# lce_top in functional mode (ps, fF)
+
+set clk_period 943.4
+
+# Core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# AXI clock
+# clk_axi is clk divided by two in lce_clock_reset. It is created on the test clock mux, one cell after
+# the divider register, because a generated clock on the register's own output stops the tree builder.
+set axi_clock_pin [get_pins u_clock_reset.u_clock_mux.u_mux/Y]
+create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 2 $axi_clock_pin
+
+# clk_axi forwarded to the AXI4-Lite master, whose ports are timed against it
+create_generated_clock -name s_axil_aclk -source $axi_clock_pin -master_clock clk_axi -divide_by 1 \
+  [get_ports s_axil_aclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# test_mode 0 makes the test clock mux pass the divided clock, and scan_en 0 holds the scan muxes, the
+# clock gates' test enables and the SRAM chip enable gating on their functional inputs.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation at the signoff corner
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they are derated twice as far.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+# Lines in
+set s_axis_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 425 $s_axis_inputs
+set_input_delay {*}$core_outside -min 0 $s_axis_inputs
+set_output_delay {*}$core_outside -max 425 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# Records out
+set m_axis_outputs [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tuser m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 520 $m_axis_outputs
+set_output_delay {*}$core_outside -min 0 $m_axis_outputs
+set_input_delay {*}$core_outside -max 520 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+
+# Control, against s_axil_aclk at its pin
+set s_axil_inputs [get_ports -filter "direction == input" {s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready}]
+set s_axil_outputs [get_ports -filter "direction == output" {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
+set_input_delay -clock s_axil_aclk -max 940 $s_axil_inputs
+set_input_delay -clock s_axil_aclk -min 0 $s_axil_inputs
+set_output_delay -clock s_axil_aclk -max 940 $s_axil_outputs
+set_output_delay -clock s_axil_aclk -min 0 $s_axil_outputs
+
+# Test, 30% of the period each way
+set test_budget [expr {0.3 * $clk_period}]
+set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core_outside -max $test_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Asynchronous resets
+# rst_n and s_axil_aresetn are asynchronous, and each goes straight to a two-flop synchronizer on clk.
+# Their paths to the first stage are bounded by one clk period and take no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n s_axil_aresetn}] $clk_period
+set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}]

@@ -28,6 +28,7 @@ def write_lines(stem, tables, lines, phases=()):
     beats_out = []
     records = []
     for beats in lines:
+        assert [last for _, _, last in beats] == [0] * (len(beats) - 1) + [1]
         record = process_line(tables, beats)
         records.append(record)
         for data, keep, last in beats:
@@ -88,6 +89,13 @@ class Lines:
 
     def beats(self, data, **options):
         return line_beats(list(data), garbage=lambda lane: self.rng.randrange(256), **options)
+
+    def beats_with_empty_last(self, data):
+        """The line's bytes in full beats, then a last beat with tkeep 0."""
+        beats = self.beats(data)
+        chunk, keep, _ = beats[-1]
+        beats[-1] = (chunk, keep, 0)
+        return beats + [([self.rng.randrange(256) for _ in range(8)], 0, 1)]
 
 
 # tables
@@ -200,7 +208,7 @@ def errors(rng, tables, templates):
     special.append(lines.beats(b"end=" + lines.printable(1096)))
     special.append(lines.beats(b"user=" + lines.printable(1995, b" ")))
     special.append(lines.beats(lines.printable(1032)))
-    special.append(lines.beats(b"end=" + lines.printable(1020)) + [([0] * 8, 0, 1)])
+    special.append(lines.beats_with_empty_last(b"end=" + lines.printable(1020)))
     special.append(lines.beats(b"end=" + lines.printable(1020)))
     special[-1][-1] = (special[-1][-1][0], 0xFF, 0)
     special[-1].append((special[-1][-1][0], 0x0F, 1))
@@ -208,7 +216,7 @@ def errors(rng, tables, templates):
     # allowed keeps on the last beat
     for k in range(9):
         special.append(lines.beats(b"end=abcd" + lines.printable(k)))
-    special.append(lines.beats(b"end=abcd") + [([rng.randrange(256) for _ in range(8)], 0, 1)])
+    special.append(lines.beats_with_empty_last(b"end=abcd"))
 
     # keeps that are not allowed
     for keep in (0x05, 0xFE, 0x80, 0xF0, 0x0B, 0x7F):

@@ -1,0 +1,40 @@
+# Bench vectors and quick bench runs with Verilator, outside signoff
+
+BENCH_DIR ?= build/verif/bench
+BENCH_TESTS ?= workload short resets powerup errors tables protocol
+BENCH_PERIOD_NS ?= 0.9434
+BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
+BENCH_MODELS ?= sim/fakeram_256x128.v sim/fakeram7_256x256.v sim/ICGx1_ASAP7_75t_R.v
+
+# Close to the flags that signoff builds the bench with, so that run times compare
+BENCH_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: cases bench
+
+cases:
+	cd model && python3 -m unittest -q test_lce_model
+	python3 model/gen_cases.py --out tests/cases
+
+$(BENCH_DIR)/obj/lce_top_tb: tb/lce_top_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj --top-module lce_top_tb -o lce_top_tb \
+		$(BENCH_MODELS) $(BENCH_RTL) tb/lce_top_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
+		|| { grep -m5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run's log is kept in $(BENCH_DIR); a run passes on a last verdict of BENCH PASS
+bench: $(BENCH_DIR)/obj/lce_top_tb
+	@failed=0; total=0; \
+	for test in $(BENCH_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(BENCH_DIR)/obj/lce_top_tb +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		total=$$(echo "$$total + $$seconds" | bc); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$test.log | tail -n 1); \
+		[ "$$verdict" = "BENCH PASS" ] || { failed=1; verdict="$${verdict:-no verdict}"; }; \
+		printf '%-10s %6.2f s  %s  %s\n' $$test $$seconds "$$verdict" \
+			"$$(grep '^FIGURE [a-z_]*kcycle ' $(BENCH_DIR)/$$test.log | cut -d' ' -f2-)"; \
+		grep -m3 '^ERROR' $(BENCH_DIR)/$$test.log | sed 's/^/    /'; \
+	done; \
+	printf 'all runs %6.2f s\n' $$total; \
+	exit $$failed

@@ -7,6 +7,7 @@ THREADS ?= 8
 
 -include mk/bench.mk
 -include mk/flow.mk
+-include mk/backend.mk
 
 .PHONY: ci check-ci lint-docs signoff-function signoff-early
 

@@ -29,12 +29,12 @@ line fits in one page (two words). When the last beat has been taken, the line's
 dealer's queue. The descriptor holds the first page, the length, the sequence number and the status flags
 found on input.
 
-``lce_dealer`` gives the line to a free context of the next slice that has one, and keeps the descriptor
-under that slice and context. That slice's ``lce_feeder`` reads the line out of the buffer in 8-byte
-beats and sends them up the spine against credits. In the slice, the context steps its DFA once for each
-byte and once more at the end of the line. Say the line matches template 5, whose fields are the date,
-the time, the process number, the user, the port and the address. The slice returns template 5 and the
-offsets of the delimiters around each field.
+``lce_dealer`` gives the line to a free context of the slice that holds the fewest lines, and keeps the
+descriptor under that slice and context. That slice's ``lce_feeder`` reads the line out of the buffer in
+8-byte beats and sends them up the spine against credits. In the slice, the context steps its DFA once
+for each byte and once more at the end of the line. Say the line matches template 5, whose fields are the
+date, the time, the process number, the user, the port and the address. The slice returns template 5 and
+the offsets of the delimiters around each field.
 
 ``lce_result_arb`` takes the result. ``lce_extract`` reads template 5's row of the field map, works out
 the six field ranges, builds the two header beats and reads the line's two words again. Its crossbar
@@ -202,10 +202,18 @@ The scheduler applies these rules in each cycle:
 Feed and credits
 ----------------
 
-The dealer keeps a queue of complete lines. It visits the slices in the order 0, 1, 2, 3, skips a slice
-with no free context, and gives the line at the head of the queue to the lowest-numbered free context of
-the chosen slice. It deals at most one line a cycle. The line's descriptor stays in the dealer's table
-under that slice and context until the slice's result for it has been taken.
+The dealer keeps a queue of complete lines and counts the lines that each slice holds, from dealing until
+the result has been taken. It gives the line at the head of the queue to the slice with a free context
+that holds the fewest lines, and there to the lowest-numbered free context. Slices that hold equally few
+lines take turns in the order 0, 1, 2, 3, starting after the slice dealt to last. It deals at most one
+line a cycle. The line's descriptor stays in the dealer's table under that slice and context until the
+slice's result for it has been taken.
+
+The count matters once the line buffer is full. The buffer then holds about 40 lines in the slices, and
+new lines enter only as pages are freed. Dealt strictly in turn, a slice that happens to draw several short
+lines in a row soon holds only two or three, while the buffer is held by the other slices' long lines,
+and its issue slots go empty until it gets new lines. Dealing to the slice that holds the fewest keeps
+every slice at six lines or more in the workload run.
 
 Each slice has a feeder, which keeps for each context a read pointer (page and offset), the bytes left
 and a credit count. Each context starts with two credits after reset, matching the slice's two-beat

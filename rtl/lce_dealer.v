@@ -1,7 +1,7 @@
 // Dealer: queue of complete lines and the choice of slice and context for each.
-// Lines are dealt round-robin over slices 0 to 3, skipping a slice with no free context, to the lowest
-// free context of the chosen slice. The descriptor stays in the table of that slice and context until
-// the result arbiter frees the context, after the line's result has been taken.
+// Each line goes to the slice that holds the fewest lines, ties broken round-robin from the slice after
+// the last one dealt, and to the lowest free context of that slice. The descriptor stays in the table of
+// that slice and context until the result arbiter frees the context, after the line's result has been taken.
 module lce_dealer #(
     parameter CONTEXTS = 8
 ) (
@@ -42,8 +42,10 @@ module lce_dealer #(
     reg  [ENTRIES-1:0] context_free;
     reg  [3:0]   slice_has_free;
     reg  [1:0]   deal_turn;
+    reg  [15:0]  lines_held;
+    reg  [7:0]   rank;
+    reg  [3:0]   slice_pick;
     reg  [1:0]   chosen_slice;
-    reg  [1:0]   candidate;
     reg          slice_found;
     reg  [3:0]   chosen_context;
     wire [ENTRIES-1:0] claim_mask;
@@ -56,7 +58,10 @@ module lce_dealer #(
     reg  [35:0]  deal_descriptor;
     integer      slice;
     integer      context_index;
-    integer      step;
+    integer      other;
+`ifndef SYNTHESIS
+    reg          reset_seen = 1'b0;
+`endif
 
     // Line queue, eight entries
     assign line_ready = queue_count != 4'd8;
@@ -98,19 +103,25 @@ module lce_dealer #(
         end
     end
 
-    // Slice and context choice
+    // Slice and context choice. Round-robin alone lets a slice that drew short lines run down to fewer
+    // than four lines while the full buffer holds the others' long ones, and its issue slots then go empty.
     always @* begin
         for (slice = 0; slice < 4; slice = slice + 1)
             slice_has_free[slice] = |context_free[CONTEXTS * slice +: CONTEXTS];
-        slice_found = 1'b0;
-        chosen_slice = 2'd0;
-        for (step = 0; step < 4; step = step + 1) begin
-            candidate = deal_turn + step[1:0];
-            if (!slice_found && slice_has_free[candidate]) begin
-                slice_found = 1'b1;
-                chosen_slice = candidate;
+        for (slice = 0; slice < 4; slice = slice + 1)
+            rank[2 * slice +: 2] = slice[1:0] - deal_turn;
+        for (slice = 0; slice < 4; slice = slice + 1) begin
+            slice_pick[slice] = slice_has_free[slice];
+            for (other = 0; other < 4; other = other + 1) begin
+                if (other != slice && slice_has_free[other]
+                    && (lines_held[4 * other +: 4] < lines_held[4 * slice +: 4]
+                        || (lines_held[4 * other +: 4] == lines_held[4 * slice +: 4]
+                            && rank[2 * other +: 2] < rank[2 * slice +: 2])))
+                    slice_pick[slice] = 1'b0;
             end
         end
+        slice_found = |slice_pick;
+        chosen_slice = {slice_pick[3] | slice_pick[2], slice_pick[3] | slice_pick[1]};
         chosen_context = 4'd0;
         for (context_index = CONTEXTS - 1; context_index >= 0; context_index = context_index - 1) begin
             if (context_free[CONTEXTS * chosen_slice + context_index])
@@ -134,6 +145,29 @@ module lce_dealer #(
             deal_valid <= pop;
         end
     end
+
+    // Lines held per slice, dealt and not yet freed
+    genvar held;
+    generate
+        for (held = 0; held < 4; held = held + 1) begin : held_counts
+            always @(posedge clk) begin
+                if (rst)
+                    lines_held[4 * held +: 4] <= 4'd0;
+                else
+                    lines_held[4 * held +: 4] <= lines_held[4 * held +: 4]
+                                                 + {3'd0, pop && chosen_slice == held}
+                                                 - {3'd0, free_valid && free_slice == held};
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge clk) begin
+                if (!rst && reset_seen)
+                    assert (lines_held[4 * held +: 4] + $countones(context_free[CONTEXTS * held +: CONTEXTS]) == CONTEXTS)
+                        else $error("slice %0d holds %0d lines against its free contexts", held, lines_held[4 * held +: 4]);
+            end
+`endif
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (pop) begin
@@ -177,6 +211,8 @@ module lce_dealer #(
 `ifndef SYNTHESIS
     // Context ownership checks
     always @(posedge clk) begin
+        if (rst)
+            reset_seen <= 1'b1;
         if (!rst && free_valid)
             assert (!context_free[CONTEXTS * free_slice + free_context]) else $error("slice %0d context %0d freed while free", free_slice, free_context);
     end

@@ -1,10 +1,13 @@
 # Bench vectors and quick bench runs with Verilator, outside signoff
 
+# This file is included ahead of the root Makefile's own targets, which keep the default goal
+bench_default_goal := $(.DEFAULT_GOAL)
+
 BENCH_DIR ?= build/verif/bench
 BENCH_TESTS ?= workload short resets powerup errors tables protocol
 BENCH_PERIOD_NS ?= 0.9434
 BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
-BENCH_MODELS ?= sim/fakeram_256x128.v sim/fakeram7_256x256.v sim/ICGx1_ASAP7_75t_R.v
+BENCH_MODELS ?= $(sort $(wildcard sim/*.v))
 
 # Close to the flags that signoff builds the bench with, so that run times compare
 BENCH_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -38,3 +41,5 @@ bench: $(BENCH_DIR)/obj/lce_top_tb
 	done; \
 	printf 'all runs %6.2f s\n' $$total; \
 	exit $$failed
+
+.DEFAULT_GOAL := $(bench_default_goal)

@@ -5,7 +5,7 @@ import argparse
 import os
 import random
 
-from lce_model import line_beats, process_line
+from lce_model import OKAY, ControlMap, line_beats, process_line
 from lce_templates import (PLACEHOLDERS, Template, compile_templates, random_tables,
                            sixteen_class_map)
 
@@ -17,6 +17,14 @@ def write_table(path, words):
         out.write(HEADER)
         for address, data in words:
             out.write(f"1{address:04x}{data:08x}\n")
+
+
+def write_accesses(path, accesses):
+    """Writes (kind 1) and reads with their expected data (kind 2)."""
+    with open(path, "w") as out:
+        out.write(HEADER)
+        for kind, address, data in accesses:
+            out.write(f"{kind}{address:04x}{data:08x}\n")
 
 
 def table_words(tables, states=None, templates=None):
@@ -234,8 +242,8 @@ def errors(rng, tables, templates):
     for _ in range(30):
         special.append(lines.beats(mixed_line(lines, rng, templates)))
 
-    # back-to-back single-beat lines
-    burst = []
+    # back-to-back single-beat lines, among them a run of empty ones
+    burst = [lines.beats(b"") for _ in range(6)]
     for _ in range(48):
         size = rng.randint(0, 8)
         pick = rng.random()
@@ -267,6 +275,44 @@ def classes_lines(rng, tables, limit=256):
     return result
 
 
+def address_map(rng):
+    """Every row of the transition table and field map gets its own word 3; words 0 to 2 are staged again
+    every 64 rows. Each transition row is then read back through each slice, and the field map once."""
+    port = ControlMap()
+    accesses = []
+
+    def write(address, data):
+        assert port.write(address, data) == OKAY
+        accesses.append((1, address, data))
+
+    def read(address):
+        accesses.append((2, address, port.read(address)[1]))
+
+    for k in range(32):
+        write(0x4000 + 4 * k, rng.getrandbits(32))
+    for base, rows in ((0x0000, 1024), (0x5000, 256)):
+        for row in range(rows):
+            if row % 64 == 0:
+                for k in range(3):
+                    write(base + 16 * row + 4 * k, rng.getrandbits(32))
+            write(base + 16 * row + 12, rng.getrandbits(32))
+    for slice_number in range(4):
+        accesses.append((1, 0x6004, slice_number))
+        for row in range(1024):
+            read(16 * row + 12)
+            if row % 64 == slice_number:
+                for k in range(3):
+                    read(16 * row + 4 * k)
+        for k in range(32):
+            read(0x4000 + 4 * k)
+    for row in range(256):
+        read(0x5000 + 16 * row + 12)
+        if row % 64 == 0:
+            for k in range(3):
+                read(0x5000 + 16 * row + 4 * k)
+    return accesses
+
+
 def live_writes(rng, tables):
     """Writes during traffic, to entries that the class lines never use."""
     words = []
@@ -285,6 +331,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--workload-lines", type=int, default=900)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     path = lambda name: os.path.join(args.out, name)
@@ -294,7 +341,7 @@ def main():
     # full-size random tables: workload, and the address map test
     full = random_tables(rng)
     write_table(path("random.tbl.hex"), table_words(full))
-    write_lines(path("workload"), full, workload(rng, full, 620))
+    write_lines(path("workload"), full, workload(rng, full, args.workload_lines))
 
     # short lines with the sixteen-field template
     templates = short_templates()
@@ -320,6 +367,7 @@ def main():
     live = classes_lines(rng, tables, 0xF0)
     write_lines(path("tables"), tables, every + live, [len(every)])
     write_table(path("tables.live.hex"), live_writes(rng, tables))
+    write_accesses(path("tables.map.hex"), address_map(rng))
     assert states < 400
 
 

@@ -222,3 +222,76 @@ def line_beats(data, last_keep=None, keep_pattern=None, garbage=None):
             keep = keep_pattern[i]
         beats.append((chunk, keep, 1 if last else 0))
     return beats
+
+
+OKAY = 0
+SLVERR = 2
+DECERR = 3
+
+
+class ControlMap:
+    """Table words as the control port writes and reads them, with the staging of rows of four words."""
+
+    def __init__(self, tables=None):
+        self.tables = tables or Tables()
+        self.transition_stage = [0, 0, 0]
+        self.field_stage = [0, 0, 0]
+
+    @staticmethod
+    def target(address):
+        word = address & 0xFFFC
+        if word < 0x4000:
+            return "transition"
+        if 0x4000 <= word < 0x4080:
+            return "class"
+        if 0x5000 <= word < 0x6000:
+            return "field"
+        if word in (0x6000, 0x6004, 0x6008) or 0x6010 <= word <= 0x6028:
+            return "register"
+        return None
+
+    def write(self, address, data, strobe=0xF):
+        target = self.target(address)
+        if target is None:
+            return DECERR
+        if strobe != 0xF:
+            return SLVERR
+        word = (address & 0xFFFC) >> 2
+        if target == "transition":
+            if word % 4 != 3:
+                self.transition_stage[word % 4] = data
+            else:
+                for k, value in enumerate(self.transition_stage + [data]):
+                    w = word - 3 + k
+                    self.tables.transition[2 * w] = value & 0xFFFF
+                    self.tables.transition[2 * w + 1] = value >> 16
+        elif target == "class":
+            k = word - 0x1000
+            for j in range(8):
+                self.tables.class_map[8 * k + j] = (data >> (4 * j)) & 15
+        elif target == "field":
+            w = word - 0x1400
+            if w % 4 != 3:
+                self.field_stage[w % 4] = data
+            else:
+                row = self.field_stage + [data]
+                template = w // 4
+                for quarter in range(4):
+                    for j in range(4):
+                        self.tables.field_map[template][4 * quarter + j] = (row[quarter] >> (8 * j)) & 0xFF
+        return OKAY
+
+    def read(self, address):
+        target = self.target(address)
+        if target is None:
+            return DECERR, 0
+        word = (address & 0xFFFC) >> 2
+        if target == "transition":
+            return OKAY, self.tables.transition[2 * word] | self.tables.transition[2 * word + 1] << 16
+        if target == "class":
+            k = word - 0x1000
+            return OKAY, sum(self.tables.class_map[8 * k + j] << (4 * j) for j in range(8))
+        if target == "field":
+            w = word - 0x1400
+            return OKAY, sum(self.tables.field_map[w // 4][4 * (w % 4) + j] << (8 * j) for j in range(4))
+        raise ValueError("registers are not modelled")

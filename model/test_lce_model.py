@@ -2,8 +2,8 @@
 
 import unittest
 
-from lce_model import (Tables, classify, end_word, entry, field_ranges, line_beats, line_bytes,
-                       process_line)
+from lce_model import (DECERR, OKAY, SLVERR, ControlMap, Tables, classify, end_word, entry, field_ranges,
+                       line_beats, line_bytes, process_line)
 from lce_templates import Template, compile_templates, sixteen_class_map
 
 EXAMPLE = b'2024-05-01 12:00:07 sshd[311]: user="" port=22 from 10.0.0.7'
@@ -52,6 +52,27 @@ class Encodings(unittest.TestCase):
         self.assertEqual(tables.end_word(300, 1), word)
         words = dict(tables.transition_words([300]))
         self.assertEqual(words[0x2580] >> 16, 0x812C)
+
+
+class Control(unittest.TestCase):
+    def test_staging(self):
+        port = ControlMap()
+        for k in range(3):
+            self.assertEqual(port.write(0x0100 + 4 * k, 0xA0 + k), OKAY)
+        self.assertEqual(port.read(0x0100), (OKAY, 0))
+        port.write(0x020C, 0xA3)
+        self.assertEqual([port.read(0x0200 + 4 * k)[1] for k in range(4)], [0xA0, 0xA1, 0xA2, 0xA3])
+        self.assertEqual(port.read(0x0100), (OKAY, 0))
+        port.write(0x030C, 0xB3)
+        self.assertEqual(port.read(0x0304), (OKAY, 0xA1))
+
+    def test_responses(self):
+        port = ControlMap()
+        self.assertEqual(port.write(0x4080, 1), DECERR)
+        self.assertEqual(port.write(0x600C, 1), DECERR)
+        self.assertEqual(port.write(0x4000, 1, strobe=0x7), SLVERR)
+        self.assertEqual(port.read(0x4000), (OKAY, 0))
+        self.assertEqual(port.read(0x7000), (DECERR, 0))
 
 
 class Rules(unittest.TestCase):

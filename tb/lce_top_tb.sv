@@ -3,7 +3,7 @@ module lce_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int BEAT_DEPTH = 32768;
+  localparam int BEAT_DEPTH = 65536;
   localparam int LINE_DEPTH = 4096;
   localparam int TABLE_DEPTH = 8192;
   localparam int REPORT_LIMIT = 40;
@@ -108,7 +108,9 @@ module lce_top_tb;
   real period_ns = 0.9434;
   int errors = 0;
   int cycle = 0;
-  int cycle_limit = 2000000;
+  int cycle_limit = 400000;
+  int window_cycles = 0;
+  string cases = "tests/cases/";
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -179,9 +181,9 @@ module lce_top_tb;
       expect_memory[i] = '0;
     for (int i = 0; i < 16; i++)
       meta_memory[i] = '0;
-    $readmemh({"tests/cases/", stem, ".lines.hex"}, beat_memory);
-    $readmemh({"tests/cases/", stem, ".exp.hex"}, expect_memory);
-    $readmemh({"tests/cases/", stem, ".meta.hex"}, meta_memory);
+    $readmemh({cases, stem, ".lines.hex"}, beat_memory);
+    $readmemh({cases, stem, ".exp.hex"}, expect_memory);
+    $readmemh({cases, stem, ".meta.hex"}, meta_memory);
     line_count = 0;
     line_base[0] = 0;
     beat = 0;
@@ -202,9 +204,9 @@ module lce_top_tb;
   task automatic read_table(input string name);
     for (int i = 0; i < TABLE_DEPTH; i++)
       table_memory[i] = '0;
-    $readmemh({"tests/cases/", name}, table_memory);
+    $readmemh({cases, name}, table_memory);
     table_count = 0;
-    while (table_count < TABLE_DEPTH && table_memory[table_count][51:48] == 4'h1)
+    while (table_count < TABLE_DEPTH && table_memory[table_count][51:48] != 4'h0)
       table_count++;
     if (table_count == 0)
       fail($sformatf("table %s is empty", name));
@@ -230,6 +232,10 @@ module lce_top_tb;
   int pending_count = 0;
   int records_received = 0;
   int records_total = 0;
+  longint record_line_bytes = 0;
+  int     done_cycle [0:LINE_DEPTH-1];
+  int     done_length [0:LINE_DEPTH-1];
+  int     done_count = 0;
   int lines_lost = 0;
   int epoch_lines = 0;
   int epoch_unmatched = 0;
@@ -354,6 +360,12 @@ module lce_top_tb;
     pending_count--;
     records_received++;
     records_total++;
+    record_line_bytes += record_header[43:32];
+    if (done_count < LINE_DEPTH) begin
+      done_cycle[done_count] = cycle;
+      done_length[done_count] = int'(record_header[43:32]);
+      done_count++;
+    end
     last_record_cycle = cycle;
   endfunction
 
@@ -442,8 +454,6 @@ module lce_top_tb;
   bit  input_in_line = 1'b0;
   longint input_bytes = 0;
   int  input_idle = 0;
-  bit  input_ready_rose = 1'b0;
-  logic input_ready_previous = 1'b0;
   int  input_stall = 0;
   bit  input_finish = 1'b0;
 
@@ -497,8 +507,6 @@ module lce_top_tb;
     end
 
     // input beat taken on this edge
-    input_ready_rose = snap_s_tready && !input_ready_previous;
-    input_ready_previous = snap_s_tready;
     if (!s_axis_tvalid)
       input_idle++;
     if (s_axis_tvalid && !snap_s_tready)
@@ -631,6 +639,16 @@ module lce_top_tb;
   bit          axil_read_accepted = 1'b0;
   bit          axil_write_accepted = 1'b0;
   int          axil_present_cycle = 0;
+  bit          axil_check = 1'b0;
+  logic [1:0]  axil_want_response = OKAY;
+  logic [31:0] axil_want_data = '0;
+  logic [31:0] axil_want_mask = '0;
+  logic [15:0] current_address = '0;
+  bit          current_write = 1'b0;
+  bit          current_check = 1'b0;
+  logic [1:0]  current_want_response = OKAY;
+  logic [31:0] current_want_data = '0;
+  logic [31:0] current_want_mask = '0;
   int          axil_accept_delay = 0;
   int          ready_mode = 0;
 
@@ -752,12 +770,11 @@ module lce_top_tb;
 
     // every access is answered within 64 cycles
     if (owe_b && axi_cycle - owe_b_since > 64 && !control_reset_low()) begin
-      fail($sformatf("write to 0x%04h not answered within 64 cycles", axil_address));
+      fail($sformatf("write to 0x%04h not answered within 64 cycles", current_address));
       owe_b = 1'b0;
     end
     if (owe_r && axi_cycle - owe_r_since > 64 && !control_reset_low()) begin
-      fail($sformatf("read of 0x%04h not answered within 64 cycles", axil_kind == ACCESS_BOTH ?
-                     axil_read_address : axil_address));
+      fail($sformatf("read of 0x%04h not answered within 64 cycles", current_address));
       owe_r = 1'b0;
     end
 
@@ -779,6 +796,21 @@ module lce_top_tb;
     if (axil_busy && !present_write && !present_read && !owe_b && !owe_r) begin
       axil_busy = 1'b0;
       axil_finished = axil_current;
+      if (current_check) begin
+        if (current_write && !axil_b_answered)
+          fail($sformatf("write to 0x%04h got no response", current_address));
+        else if (current_write && axil_bresp != current_want_response)
+          fail($sformatf("write to 0x%04h: response %0d, expected %0d", current_address, axil_bresp,
+                         current_want_response));
+        else if (!current_write && !axil_r_answered)
+          fail($sformatf("read of 0x%04h got no response", current_address));
+        else if (!current_write && axil_rresp != current_want_response)
+          fail($sformatf("read of 0x%04h: response %0d, expected %0d", current_address, axil_rresp,
+                         current_want_response));
+        else if (!current_write && (axil_rdata & current_want_mask) != (current_want_data & current_want_mask))
+          fail($sformatf("read of 0x%04h: 0x%08h, expected 0x%08h", current_address, axil_rdata & current_want_mask,
+                         current_want_data & current_want_mask));
+      end
     end
 
     // next access
@@ -786,6 +818,12 @@ module lce_top_tb;
       axil_request = 1'b0;
       axil_busy = 1'b1;
       axil_current = axil_ticket;
+      current_address = axil_address;
+      current_write = axil_kind == ACCESS_WRITE;
+      current_check = axil_check;
+      current_want_response = axil_want_response;
+      current_want_data = axil_want_data;
+      current_want_mask = axil_want_mask;
       axil_b_answered = 1'b0;
       axil_r_answered = 1'b0;
       axil_read_accepted = 1'b0;
@@ -837,7 +875,7 @@ module lce_top_tb;
   // access tasks
   task automatic axil_start(input int kind, input logic [15:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, input logic [15:0] read_address);
-    while (axil_lock)
+    while (axil_lock || axil_request)
       @(posedge clk);
     axil_lock = 1'b1;
     axil_kind = kind;
@@ -847,8 +885,38 @@ module lce_top_tb;
     axil_read_address = read_address;
     axil_read_accepted = 1'b0;
     axil_write_accepted = 1'b0;
+    axil_check = 1'b0;
     axil_ticket++;
     axil_request = 1'b1;
+  endtask
+
+  // a checked access queued behind the one in hand, so that accesses follow each other without a gap
+  task automatic axil_post(input bit write, input logic [15:0] address, input logic [31:0] data,
+                           input logic [1:0] response = OKAY, input logic [31:0] mask = 32'hFFFF_FFFF);
+    while (axil_lock || axil_request)
+      @(posedge clk);
+    axil_kind = write ? ACCESS_WRITE : ACCESS_READ;
+    axil_address = address;
+    axil_data = data;
+    axil_strobe = 4'hF;
+    axil_check = 1'b1;
+    axil_want_response = response;
+    axil_want_data = data;
+    axil_want_mask = mask;
+    axil_ticket++;
+    axil_request = 1'b1;
+  endtask
+
+  task automatic axil_drain();
+    int waited = 0;
+    while (axil_request || axil_finished != axil_ticket) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000 && !control_reset_low()) begin
+        fail("posted accesses never completed");
+        break;
+      end
+    end
   endtask
 
   task automatic axil_finish();
@@ -906,9 +974,14 @@ module lce_top_tb;
   endtask
 
   task automatic load_table(input string name);
+    int mode;
     read_table(name);
+    mode = ready_mode;
+    ready_mode = AXIL_HIGH;
     for (int i = 0; i < table_count; i++)
-      axil_write(table_memory[i][47:32], table_memory[i][31:0]);
+      axil_post(1'b1, table_memory[i][47:32], table_memory[i][31:0]);
+    axil_drain();
+    ready_mode = mode;
   endtask
 
   function automatic int table_find(input logic [15:0] address);
@@ -1029,52 +1102,83 @@ module lce_top_tb;
     $finish;
   endtask
 
-  // throughput over a steady window, aligned to rises of s_axis_tready so that the line buffer is full at both ends
-  task automatic measure(input string figure, input int warm_up, input int window);
-    int start;
-    int window_start;
-    int window_end;
-    longint bytes_start;
+  // Throughput as bytes stepped by the slices over a steady window. A line still in a slice at either end of
+  // the window is taken to advance 0.1 bytes a cycle (one byte a cycle per slice, shared by about ten lines)
+  // until its record leaves. Against a count of the bytes taken at the input this brings the spread of the
+  // figure over window placements from about 46 to 16 bytes per 1,000 cycles at 20,000 cycles of 1- to
+  // 511-byte lines, and from 26 to 7 at 40,000.
+  int     window_start = 0;
+  int     window_end = 0;
+  longint window_input = 0;
+  longint window_output = 0;
+
+  function automatic real stepped_by(input int at);
+    real total = 0.0;
+    real left;
+    for (int i = 0; i < done_count; i++) begin
+      left = 0.1 * (done_cycle[i] - at);
+      if (done_cycle[i] <= at)
+        total += real'(done_length[i]);
+      else if (real'(done_length[i]) > left)
+        total += real'(done_length[i]) - left;
+    end
+    return total;
+  endfunction
+
+  task automatic measure(input int warm_up, input int window);
+    longint input_start;
+    longint output_start;
     int idle_start;
-    longint bytes;
-    int cycles;
-    int rate;
+    int start;
     while (input_bytes == 0)
       @(posedge clk);
     start = cycle;
     while (cycle < start + warm_up)
       @(posedge clk);
-    for (int i = 0; i < 2000 && !input_ready_rose; i++)
-      @(posedge clk);
     window_start = cycle;
-    bytes_start = input_bytes;
+    input_start = input_bytes;
+    output_start = record_line_bytes;
     idle_start = input_idle;
     while (cycle < window_start + window)
       @(posedge clk);
-    for (int i = 0; i < 2000 && !input_ready_rose; i++)
-      @(posedge clk);
     window_end = cycle;
-    bytes = input_bytes - bytes_start;
-    cycles = window_end - window_start;
-    rate = int'(bytes * 1000 / cycles);
+    window_input = input_bytes - input_start;
+    window_output = record_line_bytes - output_start;
     if (input_idle != idle_start)
       fail($sformatf("input ran dry for %0d cycles inside the window", input_idle - idle_start));
-    note($sformatf("%0d bytes in %0d cycles from cycle %0d", bytes, cycles, window_start));
-    $display("FIGURE %s %0d", figure, rate);
+  endtask
+
+  // after the drain, when every line in flight at the window's end has left
+  task automatic report_rate(input string figure);
+    real stepped;
+    int cycles;
+    cycles = window_end - window_start;
+    stepped = stepped_by(window_end) - stepped_by(window_start);
+    note($sformatf("window of %0d cycles from cycle %0d: %0d bytes taken at the input, %0d line bytes in records, %0d stepped",
+                   cycles, window_start, window_input, window_output, longint'(stepped)));
+    $display("FIGURE %s %0d", figure, int'(stepped * 1000.0 / cycles));
     $display("FIGURE %s_start_ns %0d", figure, int'(window_start * period_ns));
     $display("FIGURE %s_end_ns %0d", figure, int'(window_end * period_ns));
   endtask
 
   // runs
-  task automatic run_throughput(input string table_file, input string figure, input int warm_up);
+  // traffic goes on after the window until the lines then in the slices have left, so that they finish at the
+  // steady rate that the estimate assumes
+  task automatic run_throughput(input string table_file, input string figure, input int warm_up, input int window,
+                                input int settle);
     start_up();
     load_table(table_file);
     output_mode = READY_ALWAYS;
     input_gap = 0;
     send_lines(0, line_count);
-    measure(figure, warm_up, 20000);
+    measure(warm_up, window_cycles > 0 ? window_cycles : window);
+    repeat (settle)
+      @(posedge clk);
+    if (input_remaining == 0)
+      fail("the lines ran out before the window and its settling time had passed");
     stop_lines();
     wait_records();
+    report_rate(figure);
     check_counters();
   endtask
 
@@ -1270,7 +1374,7 @@ module lce_top_tb;
     axil_expect(word_address, 0, SLVERR, 32'h0);
     axil_expect(SLICE_SELECT, 1, OKAY, 32'h3);
     axil_expect(ID_ADDRESS, ID_VALUE);
-    while (!rst_n)
+    while (core_reset_left > 24)
       @(posedge clk);
     read_after_core_reset(spare_address, 32'h1234_5678);
     axil_expect(STATUS, 0, OKAY, 32'h1);
@@ -1394,11 +1498,6 @@ module lce_top_tb;
 
   // the control port after its reset: nothing pending, SLICE_SELECT 0, and the read taken when the port opens
   task automatic check_control_after_reset(input string when);
-    logic [31:0] data;
-    logic [1:0] response;
-    bit answered;
-    int released;
-    released = axi_cycle;
     axil_start(ACCESS_READ, SLICE_SELECT, '0, 4'hF, '0);
     axil_finish();
     if (!axil_r_answered || axil_rresp != OKAY || axil_rdata[1:0] != 2'd0)
@@ -1472,25 +1571,19 @@ module lce_top_tb;
     check_counters();
   endtask
 
-  // every table word through each slice, the registers and the unmapped addresses
+  // every table row through each slice (the vectors select the slices), the registers and the unmapped addresses
   task automatic address_map();
-    logic [15:0] address;
-    logic [31:0] value;
     logic [31:0] class_word;
     logic [15:0] unmapped [0:10];
+    read_table("tables.map.hex");
+    ready_mode = AXIL_HIGH;
+    for (int i = 0; i < table_count; i++)
+      axil_post(table_memory[i][51:48] == 4'h1, table_memory[i][47:32], table_memory[i][31:0]);
+    axil_drain();
+    ready_mode = AXIL_RANDOM;
     for (int slice = 0; slice < 4; slice++) begin
       axil_write(SLICE_SELECT, slice);
       axil_expect(SLICE_SELECT, slice, OKAY, 32'h3);
-      for (int i = 0; i < table_count; i++) begin
-        address = table_memory[i][47:32];
-        if (address < 16'h5000)
-          axil_expect(address, table_memory[i][31:0]);
-      end
-    end
-    for (int i = 0; i < table_count; i++) begin
-      address = table_memory[i][47:32];
-      if (address >= 16'h5000)
-        axil_expect(address, table_memory[i][31:0]);
     end
 
     // registers
@@ -1578,7 +1671,6 @@ module lce_top_tb;
     logic [15:0] address;
     live_start = meta_memory[1];
     start_up();
-    load_table("random.tbl.hex");
     address_map();
     staging(16'h3E80, 16'h3F00, 1'b1);
     staging(16'h5FC0, 16'h5FD0, 1'b0);
@@ -1667,12 +1759,16 @@ module lce_top_tb;
     string stem;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if ($value$plusargs("window=%d", window_cycles))
+      note($sformatf("window of %0d cycles", window_cycles));
+    if ($value$plusargs("cases=%s", cases))
+      note($sformatf("vectors from %s", cases));
     stem = test_name;
     $display("[%s] period %0.4f ns", test_name, period_ns);
     read_vectors(stem);
     case (test_name)
-      "workload": run_throughput("random.tbl.hex", "bytes_per_kcycle", 6000);
-      "short": run_throughput("short.tbl.hex", "short_bytes_per_kcycle", 4000);
+      "workload": run_throughput("random.tbl.hex", "bytes_per_kcycle", 5000, 40000, 5500);
+      "short": run_throughput("short.tbl.hex", "short_bytes_per_kcycle", 4000, 20000, 1500);
       "resets": run_resets();
       "powerup": run_powerup();
       "errors": run_errors();

@@ -4,8 +4,8 @@ Amagasaki-LCE design review
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Every fault found is listed below with the case that shows it,
 its severity, the fix or the reason for none, and the test or run that must show the case handled.
-Rows R1 to R13 come from the review, S1 to S5 from a second reading of the plan, and S6 to S8 came up
-while the specification was being written.
+Rows R1 to R13 come from the review, S1 to S5 from a second reading of the plan, S6 to S8 came up
+while the specification was being written, and S9 came from a probe of the built RTL.
 
 Bench runs are named by their test (``test=workload`` and so on). The runs table in runs/ records which
 runs have been made.
@@ -168,7 +168,7 @@ runs have been made.
        is stopped (S1) and the divider's hold is formed from both synchronized resets. A testbench or
        a clock-crossing check written from that sentence would expect a synchronizer on ``clk_axi``.
      - The design keeps both synchronizers on ``clk``, as the specification describes. The interface
-       description's sentence is to be corrected to match.
+       description now says so.
      - ``test=powerup`` and ``test=resets``
    * - S7
      - medium
@@ -186,3 +186,13 @@ runs have been made.
      - None needed. The specification gives the corrected figure, and 28 pages remain for lines being
        written, queued or extracted.
      - ``test=workload``, which holds the rate with the buffer full
+   * - S9
+     - medium
+     - With twelve contexts a slice and the line buffer full, about 40 lines sit in the slices. Round-robin
+       dealing let a slice that drew several short lines in a row fall to two or three lines while long
+       lines elsewhere held the pages. A 1,900-line random workload left slice 0 idle 0.14% of 100,000
+       cycles, and 0.69% in its worst 20,000-cycle window, against the 0.25% that the goal allows.
+     - The dealer gives each line to the slice with a free context that holds the fewest lines, and
+       slices holding equally many take turns. The same workload then kept at least six lines in every
+       slice and stepped 4,000 bytes per 1,000 cycles.
+     - ``test=workload``, and an RTL assertion that each slice's line count matches its free contexts

@@ -1,10 +1,10 @@
-# Layout picture of a stage's database
+# Layout picture of a stage's database, with the supply nets hidden so that the cells show
 
-set level $::env(LEVEL)
 set run_dir $::env(RUN_DIR)
 set stage $::env(IMAGE_STAGE)
 read_db $run_dir/$stage.odb
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 900 $run_dir/$stage.png
+save_image -width 800 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
+  $run_dir/$stage.png

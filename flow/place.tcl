@@ -22,6 +22,11 @@ repair_design
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 
 # Detailed placement
+# Legalization moves cells off their repaired places, so setup is repaired once more on the legal
+# placement and the few cells that this adds are legalized again.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

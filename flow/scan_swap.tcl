@@ -2,7 +2,8 @@
 #
 # The kit's scan flop has only QN, like DFFHQN, so D, CLK and QN keep their nets and the chains will
 # invert. SE goes to scan_en. Until the chains are stitched, each flop's SI takes its own QN, which
-# keeps SI driven and local without a high-fanout tie net.
+# keeps SI driven and local without a high-fanout tie net. A flop that the floorplan placed keeps its
+# place.
 
 set design_input pdn.odb
 source flow/setup.tcl
@@ -29,8 +30,16 @@ foreach flop $flops {
   if {[dict get $nets QN] eq "NULL"} {
     dict set nets QN [odb::dbNet_create $block ${name}_QN]
   }
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orientation [$inst getOrient]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster $scan_master_name] $name]
+  if {$status ne "NONE" && $status ne "UNPLACED"} {
+    $scan_flop setOrient $orientation
+    $scan_flop setLocation {*}$location
+    $scan_flop setPlacementStatus $status
+  }
   foreach pin {CLK D QN} {
     [$scan_flop findITerm $pin] connect [dict get $nets $pin]
   }

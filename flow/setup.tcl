@@ -48,6 +48,26 @@ source $platform_dir/setRC.tcl
 # access, and ICG sizes stay as the RTL instantiated them.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDFL* ICG*}
 
+# Standard cell area of the netlist in um2. Every DFFHQN becomes an SDFH of the same drive before
+# placement, so flops are counted at SDFH area.
+proc standard_cell_area {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return $area
+}
+
 # Pin helpers for the floorplans
 proc ports_like {patterns} {
   set names {}

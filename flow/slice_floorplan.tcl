@@ -8,20 +8,12 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # Core size
-# Every DFFHQN becomes an SDFH of the same drive before placement, so flops are counted at SDFH area.
-set cell_area 0.0
+set cell_area [standard_cell_area]
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set name [$master getName]
-  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
-    set master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]

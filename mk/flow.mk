@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= openroad
-NUM_CORES ?= 8
+NUM_CORES ?= $(if $(THREADS),$(THREADS),8)
 RTL_DIR ?= rtl
 BUILD_DIR ?= build
 
@@ -88,13 +88,17 @@ $(SLICE_DIR)/lce_slice.lef $(SLICE_DIR)/lce_slice.lib &: $(SLICE_DIR)/place.odb 
 $(SLICE_DIR)/place.png: $(SLICE_DIR)/place.odb flow/image.tcl
 	$(call openroad_stage,lce_slice,flow/image.tcl,image,IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen)
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-gpl slice-views slice-image slice-check check-floorplan slice-early
+$(SLICE_DIR)/logs/route_estimate.log: $(SLICE_DIR)/place.odb flow/route_estimate.tcl
+	$(call openroad_stage,lce_slice,flow/route_estimate.tcl,route_estimate)
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-gpl slice-congestion slice-views slice-image slice-check check-floorplan slice-early
 slice-synth: $(SLICE_DIR)/synth/1_2_yosys.v
 slice-floorplan: $(SLICE_DIR)/floorplan.odb
 slice-pdn: $(SLICE_DIR)/pdn.odb
 slice-scan: $(SLICE_DIR)/scan.odb
 slice-place: $(SLICE_DIR)/place.odb $(SLICE_DIR)/reports/place_timing_func.rpt $(SLICE_DIR)/reports/place_timing_shift.rpt
 slice-gpl: slice-place
+slice-congestion: $(SLICE_DIR)/logs/route_estimate.log
 slice-views: $(SLICE_DIR)/lce_slice.lef $(SLICE_DIR)/lce_slice.lib
 slice-image: $(SLICE_DIR)/place.png
 slice-check: $(SLICE_DIR)/place.odb
@@ -159,11 +163,15 @@ $(TOP_DIR)/reports/place_timing_%.rpt: $(TOP_DIR)/place.odb flow/report_timing.t
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/image.tcl
 	$(call openroad_stage,lce_top,flow/image.tcl,image,IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen $(TOP_ENVIRONMENT))
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-image top-check top-early
+$(TOP_DIR)/logs/route_estimate.log: $(TOP_DIR)/place.odb flow/route_estimate.tcl
+	$(call openroad_stage,lce_top,flow/route_estimate.tcl,route_estimate,$(TOP_ENVIRONMENT))
+
+.PHONY: top-floorplan top-pdn top-scan top-place top-congestion top-image top-check top-early
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-scan: $(TOP_DIR)/scan.odb
 top-place: $(TOP_DIR)/place.odb $(TOP_DIR)/reports/place_timing_func.rpt $(TOP_DIR)/reports/place_timing_shift.rpt
+top-congestion: $(TOP_DIR)/logs/route_estimate.log
 top-image: $(TOP_DIR)/place.png
 top-check: $(TOP_DIR)/place.odb
 	FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_DIR)/lce_slice $(OPENROAD_EXE) -python -no_init -no_splash -exit \

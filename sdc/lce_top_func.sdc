@@ -55,7 +55,8 @@ set_input_delay {*}$core_outside -max 520 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
 # Control, against s_axil_aclk at its pin
-set s_axil_inputs [get_ports -filter "direction == input" {s_axil_aw* s_axil_w* s_axil_bready s_axil_ar* s_axil_rready}]
+set s_axil_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready
+  s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set s_axil_outputs [get_ports -filter "direction == output" {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
 set_input_delay -clock s_axil_aclk -max 940 $s_axil_inputs
 set_input_delay -clock s_axil_aclk -min 0 $s_axil_inputs

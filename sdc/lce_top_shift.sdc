@@ -26,16 +26,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets, 30% of the period each way. s_axil_aclk carries clk and has no data budget.
+# Port budgets, 30% of the period each way. s_axil_aclk carries clk in shift and takes the same output
+# budget as the other outputs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {0.3 * $clk_period}]
 
-set inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* scan_en test_mode scan_in*}]
+set inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* s_axil_aw* s_axil_w* s_axil_b* s_axil_araddr* s_axil_arvalid s_axil_r* scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-set outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* scan_out*}]
+set outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* s_axil_* scan_out*}]
 set_output_delay {*}$outside -max $port_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -1,0 +1,37 @@
+# Physical settings of the top, by stage
+
+# Views
+set kit_macros {fakeram_256x128 fakeram7_256x256}
+set block_views $::env(SLICE_VIEWS)
+
+# Floorplan
+set spine_width 12.0
+set row_channel 4.0
+set edge_margin 2.0
+set north_margin 10.0
+set core_margin 0.54
+set macro_halo 2.0
+set sram_channel 12.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_distance 25
+set top_utilization 0.55
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 4.32
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 43.2
+
+# Placement
+set place_density 0.70
+set min_routing_layer M2
+set max_routing_layer M7
+set setup_repair_margin 20

@@ -1,0 +1,174 @@
+# Top floorplan: four slices either side of the spine, the band under them, the notch at the south-east
+
+set design_input synth/1_2_yosys.v
+source flow/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# Outline
+# The slices set the width: two slices, the spine and the edge margins. A strip along the north edge
+# holds the record FIFO and the AXI4-Stream master beside the m_axis_ pins. The band under the slices is
+# made just tall enough for the top's own cells, at the placement utilization set, in the rows of the
+# band, of the strip above the notch, of the spine and of the north strip (the slices' halos leave no
+# rows in the row channel or the edge margins). The notch stays half the width and a third of the
+# height, a sixth of the box, so it is at most as tall as the band.
+set slice_master [$db findMaster lce_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set spine_center [expr {$edge_margin + $slice_width + $spine_width / 2}]
+set die_width [expr {$site_width * ceil((2 * $spine_center) / $site_width)}]
+set slice_rows_height [expr {2 * $slice_height + $row_channel + $north_margin}]
+
+set sram_keep_out 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "lce_slice"} {
+    set sram_keep_out [expr {$sram_keep_out + ([$master getWidth] / double($dbu) + 2 * $macro_halo) * \
+      ([$master getHeight] / double($dbu) + $macro_halo)}]
+  }
+}
+set cell_area [standard_cell_area]
+set spine_rows [expr {($spine_width - 2 * $macro_halo) * ($slice_rows_height - $north_margin)}]
+set north_rows [expr {($die_width - 2 * $core_margin) * ($north_margin - $macro_halo - $core_margin)}]
+set band_height [expr {$row_height * ceil(($slice_height + ($row_channel + $north_margin) / 2) / $row_height)}]
+while 1 {
+  set notch_height [expr {$row_height * round(($band_height + $slice_rows_height) / 3 / $row_height)}]
+  set band_rows [expr {($spine_center - $core_margin) * ($band_height - $core_margin - $macro_halo) - $sram_keep_out}]
+  set strip_rows [expr {($die_width - $core_margin - $spine_center) * max(0, $band_height - $notch_height - $macro_halo)}]
+  if {$cell_area <= $top_utilization * ($band_rows + $strip_rows + $spine_rows + $north_rows)} {
+    break
+  }
+  set band_height [expr {$band_height + 2 * $row_height}]
+}
+set die_height [expr {$band_height + $slice_rows_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "Cells %.0f um2, die %.2f x %.2f um, band %.2f um, notch %.2f um, spine centre at %.2f um" \
+  $cell_area $die_width $die_height $band_height $notch_height $spine_center]
+
+# Notch
+# The decompressor sits in the south-east corner: no cell, row or wire of this block goes there. The
+# wiring obstruction stops half a row short of the notch's top, so that the bottom rail of the first row
+# above it keeps its vias.
+set notch [list $spine_center 0 $die_width $notch_height]
+create_blockage -region $notch
+set notch_wiring [lmap value [lreplace $notch 3 3 [expr {$notch_height - $row_height / 2}]] {expr {round($value * $dbu)}}]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch_wiring
+  }
+}
+
+# Slices
+# West slices are mirrored (MY), so that every slice has its pins on the spine edge.
+set east_x [expr {$spine_center + $spine_width / 2}]
+set north_y [expr {$band_height + $slice_height + $row_channel}]
+place_macro -macro_name u_slice0 -location [list $edge_margin $band_height] -orientation MY -exact
+place_macro -macro_name u_slice1 -location [list $east_x $band_height] -orientation R0 -exact
+place_macro -macro_name u_slice2 -location [list $edge_margin $north_y] -orientation MY -exact
+place_macro -macro_name u_slice3 -location [list $east_x $north_y] -orientation R0 -exact
+
+# Band SRAMs
+# The line buffer banks stand on the south edge against the notch as a pair whose pin edges face a
+# shared channel (MY beside R0), where the line input and the readers meet them. The field map stands
+# west of them with its pins facing east, onto the extractor between it and the line buffer.
+proc macro_named {master_name} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+lassign [macro_named fakeram7_256x256] bank0 bank1
+set field_map [macro_named fakeram_256x128]
+set bank_width [expr {[[$db findMaster fakeram7_256x256] getWidth] / double($dbu)}]
+set field_map_width [expr {[[$db findMaster fakeram_256x128] getWidth] / double($dbu)}]
+set sram_height [expr {[[$db findMaster fakeram7_256x256] getHeight] / double($dbu)}]
+set bank1_x [expr {$spine_center - $macro_halo - $bank_width}]
+set bank0_x [expr {$bank1_x - $sram_channel - $bank_width}]
+set field_map_x [expr {$bank0_x - $sram_channel - $field_map_width}]
+place_macro -macro_name $bank0 -location [list $bank0_x $core_margin] -orientation MY -exact
+place_macro -macro_name $bank1 -location [list $bank1_x $core_margin] -orientation R0 -exact
+place_macro -macro_name $field_map -location [list $field_map_x $core_margin] -orientation MY -exact
+
+# Rows and taps
+# Rows under the notch are cut back to its west face before the taps go in.
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($notch_height * $dbu) && [$box xMax] > round($spine_center * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+set band_sites [expr {int(floor(($spine_center - $core_margin) / $site_width))}]
+set row_count [expr {int(round(($notch_height - $core_margin) / $row_height))}]
+for {set index 0} {$index < $row_count} {incr index} {
+  set y [expr {round(($core_margin + $index * $row_height) * $dbu)}]
+  odb::dbRow_create $block BAND_$index $site [expr {round($core_margin * $dbu)}] $y \
+    [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $band_sites [expr {round($site_width * $dbu)}]
+}
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+set pin_step 0.24
+
+# Lines in, on the notch's west face above the line buffer
+set s_axis [ports_like {s_axis_*}]
+set line_in_y [expr {$core_margin + $sram_height + $macro_halo + 1}]
+place_pin_row $s_axis $pin_layer_horizontal [expr {$spine_center - 0.048}] $line_in_y \
+  [expr {($notch_height - 1 - $line_in_y) / [llength $s_axis]}]
+
+# Clock and core reset, at the foot of the spine on the notch's top face
+place_pin_row {clk rst_n} $pin_layer_vertical [expr {$spine_center + 2}] [expr {$notch_height + 0.048}] 2
+
+# Records out, on the north edge centred on the spine
+set m_axis [ports_like {m_axis_*}]
+set records_step 0.144
+place_pin_row $m_axis $pin_layer_vertical [expr {$spine_center - [llength $m_axis] * $records_step / 2}] \
+  [expr {$die_height - 0.048}] $records_step
+
+# Record output registers
+# m_axis_tready drives the master stage's load enables directly, so each output register of the
+# stage is placed under its pin in the north strip, ten rows deep, and kept there (FIRM). The FIFO in
+# front of it then gathers beside it.
+set output_rows 10
+set index 0
+foreach port [ports_like {m_axis_t*}] {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set flop [[[$bterm getNet] getFirstOutput] getInst]
+  if {![string match DFF* [[$flop getMaster] getName]]} {
+    continue
+  }
+  set flop_width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+  set x [expr {$site_width * floor((([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu - $flop_width / 2) / $site_width)}]
+  set row [expr {int(round(($die_height - 2 * $core_margin) / $row_height)) - 1 - $index % $output_rows}]
+  set y [expr {$core_margin + $row * $row_height}]
+  $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $flop setPlacementStatus FIRM
+  incr index
+}
+
+# Control, on the west edge of the band
+set s_axil [ports_like {s_axil_*}]
+place_pin_row $s_axil $pin_layer_horizontal 0.048 2 [expr {($band_height - 4) / [llength $s_axil]}]
+
+# Test, on the south edge of the band west of the SRAMs
+set test [concat [ports_like {scan_en test_mode}] [ports_like {scan_in*}] [ports_like {scan_out*}]]
+place_pin_row $test $pin_layer_vertical 2 0.048 [expr {($field_map_x - 2 * $macro_halo - 2) / [llength $test]}]
+
+write_db $run_dir/floorplan.odb

@@ -1,0 +1,73 @@
+# Back end of the match slice: scan stitch, clock tree, routing, finish, views and sign-off
+
+SLICE_STAGES = flow/corners.tcl flow/lce_slice/settings.tcl
+
+# Scan stitch
+
+$(SLICE_DIR)/stitch.md5: $(SLICE_DIR)/place.odb FORCE
+	$(call content_stamp,$@,$< flow/setup.tcl flow/slice_scan_stitch.tcl)
+$(SLICE_DIR)/stitch.odb $(SLICE_DIR)/stitch.v &: $(SLICE_DIR)/stitch.md5
+	$(call openroad_stage,lce_slice,flow/slice_scan_stitch.tcl,stitch)
+
+# Scan shift simulation
+# The chains' lengths and polarity come from the stitch report, and the simulation must find them
+# in the netlist. The broken case ties the SI of chain 0's middle flop low and must fail.
+SCAN_SHIFT_DIR = $(BUILD_DIR)/scan_shift
+SCAN_NETLIST ?= $(SLICE_DIR)/stitch.v
+SCAN_SHIFT = FLOW_HOME=$(FLOW_HOME) scripts/scan_shift/run.sh
+
+.PHONY: scan-shift scan-shift-broken
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) $< $(SLICE_DIR)/reports/scan_chains.rpt $(SCAN_SHIFT_DIR)/good
+
+scan-shift-broken: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_SHIFT_DIR)/broken
+	python3 scripts/scan_shift/break_chain.py $(SLICE_DIR)/reports/scan_chain0.txt $< $(SCAN_SHIFT_DIR)/broken/netlist.v
+	@if $(SCAN_SHIFT) $(SCAN_SHIFT_DIR)/broken/netlist.v $(SLICE_DIR)/reports/scan_chains.rpt \
+	    $(SCAN_SHIFT_DIR)/broken > $(SCAN_SHIFT_DIR)/broken.log 2>&1; then \
+	  echo "the scan shift simulation passed a broken chain"; exit 1; fi
+	@grep -q "^SCAN FAIL chain 0 " $(SCAN_SHIFT_DIR)/broken.log || \
+	  { echo "the scan shift simulation failed, but not on chain 0"; tail -5 $(SCAN_SHIFT_DIR)/broken.log; exit 1; }
+	@if grep -q "^SCAN FAIL chain 1 " $(SCAN_SHIFT_DIR)/broken.log; then \
+	  echo "the scan shift simulation failed the intact chain 1"; exit 1; fi
+	@grep "^SCAN FAIL\|^chain" $(SCAN_SHIFT_DIR)/broken.log
+	@echo "the scan shift simulation failed the broken chain as expected"
+
+# Clock tree and repair
+
+$(SLICE_DIR)/cts.md5: $(SLICE_DIR)/stitch.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_cts.tcl)
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.md5
+	$(call openroad_stage,lce_slice,flow/slice_cts.tcl,cts)
+
+# Routing
+# The detailed route starts only from a global route without overflow that meets timing within a
+# few picoseconds at both corners, which slice_route.tcl checks.
+
+$(SLICE_DIR)/grt.md5: $(SLICE_DIR)/cts.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_route.tcl)
+$(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.md5
+	$(call openroad_stage,lce_slice,flow/slice_route.tcl,grt,ROUTE_STEP=global)
+
+$(SLICE_DIR)/route.md5: $(SLICE_DIR)/grt.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_route.tcl)
+$(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.md5
+	$(call openroad_stage,lce_slice,flow/slice_route.tcl,route,ROUTE_STEP=detail)
+
+# Finish: fill, final database, parasitics and GDS
+
+$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/route.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_finish.tcl)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/finish.md5
+	$(call openroad_stage,lce_slice,flow/slice_finish.tcl,finish)
+
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/image.tcl
+	$(call openroad_stage,lce_slice,flow/image.tcl,final_image,IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen)
+
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-final-image
+slice-stitch: $(SLICE_DIR)/stitch.odb
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-grt: $(SLICE_DIR)/grt.odb
+slice-route: $(SLICE_DIR)/route.odb
+slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
+slice-final-image: $(SLICE_DIR)/final.png

@@ -9,9 +9,9 @@ BENCH_PERIOD_NS ?= 0.9434
 BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
 BENCH_MODELS ?= $(sort $(wildcard sim/*.v))
 
-# Close to the flags that signoff builds the bench with, so that run times compare
-BENCH_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+# The flags that signoff builds the bench with, so that run times compare
+BENCH_FLAGS ?= --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
 
 .PHONY: cases bench
 
@@ -24,6 +24,7 @@ $(BENCH_DIR)/obj/lce_top_tb: tb/lce_top_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
 	verilator $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj --top-module lce_top_tb -o lce_top_tb \
 		$(BENCH_MODELS) $(BENCH_RTL) tb/lce_top_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
 		|| { grep -m5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vlce_top_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH_DIR)/build.log 2>&1
 
 # Each run's log is kept in $(BENCH_DIR); a run passes on a last verdict of BENCH PASS
 bench: $(BENCH_DIR)/obj/lce_top_tb

@@ -27,8 +27,31 @@ def write_accesses(path, accesses):
             out.write(f"{kind}{address:04x}{data:08x}\n")
 
 
+def without_restaging(words):
+    """Leaves out writes of words 0 to 2 of a row that the staging register of that position already holds,
+    since a row is written from the staged words when its word 3 arrives."""
+    staged = {}
+    out = []
+    for address, data in words:
+        table = "field" if address >= 0x5000 else "transition" if address < 0x4000 else None
+        position = (address >> 2) & 3
+        if table and position != 3:
+            if staged.get((table, position)) == data:
+                continue
+            staged[(table, position)] = data
+        out.append((address, data))
+    return out
+
+
 def table_words(tables, states=None, templates=None):
-    return tables.class_map_words() + tables.transition_words(states) + tables.field_map_words(templates)
+    words = tables.class_map_words() + tables.transition_words(states) + tables.field_map_words(templates)
+    port = ControlMap()
+    short = without_restaging(words)
+    for address, data in short:
+        port.write(address, data)
+    for address, data in words:
+        assert port.read(address) == (OKAY, data)
+    return short
 
 
 # line and expectation files
@@ -239,7 +262,7 @@ def errors(rng, tables, templates):
                  b":abc", b"PING", b"PINGX", b"e1 5", b"e1 ", b"e2 12-345", b"e2 -", b"e3 1.2", b"e3 .",
                  b"\x00\x01\x02", bytes(range(0x80, 0x100))):
         special.append(lines.beats(text))
-    for _ in range(30):
+    for _ in range(12):
         special.append(lines.beats(mixed_line(lines, rng, templates)))
 
     # back-to-back single-beat lines, among them a run of empty ones

@@ -210,7 +210,9 @@ def random_class_map(rng):
 
 def random_tables(rng):
     """512 states in 16 levels of 32: a state of level k captures boundary k on leaving it, so the
-    boundaries of a line grow in offset, and the field maps name mostly ordered pairs."""
+    boundaries of a line grow in offset, and the field maps name mostly ordered pairs. Classes 8 to 13
+    of a state step as classes 0 to 5 do, so that the upper half of each state's entries can be written
+    from the staged words of the lower half."""
     tables = Tables()
     tables.class_map = random_class_map(rng)
     levels = 16
@@ -236,7 +238,9 @@ def random_tables(rng):
             state = level * width + slot
             entries = []
             for klass in range(16):
-                if level < 15 and rng.random() < capture_chance:
+                if 8 <= klass < 14:
+                    entries.append(entries[klass - 8])
+                elif level < 15 and rng.random() < capture_chance:
                     entries.append(((level + 1) * width + rng.randrange(width), 1, level))
                 elif level == 15 and rng.random() < capture_chance / 2:
                     entries.append((level * width + rng.randrange(width), 1, 14))

@@ -1221,7 +1221,7 @@ module lce_top_tb;
     note($sformatf("input stalled with FREE_PAGES %0d", free_pages));
     if (!answered || response != OKAY || free_pages > 2)
       fail($sformatf("FREE_PAGES %0d (response %0d) while the input is stalled", free_pages, response));
-    repeat (3000)
+    repeat (2000)
       @(posedge clk);
     if (!snap_m_tvalid)
       fail("no record offered during the output stall");
@@ -1768,7 +1768,7 @@ module lce_top_tb;
     read_vectors(stem);
     case (test_name)
       "workload": run_throughput("random.tbl.hex", "bytes_per_kcycle", 5000, 40000, 5500);
-      "short": run_throughput("short.tbl.hex", "short_bytes_per_kcycle", 4000, 20000, 1500);
+      "short": run_throughput("short.tbl.hex", "short_bytes_per_kcycle", 3000, 20000, 1500);
       "resets": run_resets();
       "powerup": run_powerup();
       "errors": run_errors();

@@ -637,7 +637,6 @@ module lce_top_tb;
   logic [1:0]  axil_rresp = '0;
   logic [31:0] axil_rdata = '0;
   bit          axil_read_accepted = 1'b0;
-  bit          axil_write_accepted = 1'b0;
   int          axil_present_cycle = 0;
   bit          axil_check = 1'b0;
   logic [1:0]  axil_want_response = OKAY;
@@ -748,7 +747,6 @@ module lce_top_tb;
       present_write = 1'b0;
       owe_b = 1'b1;
       owe_b_since = axi_cycle;
-      axil_write_accepted = 1'b1;
       axil_accept_delay = axi_cycle - axil_present_cycle;
       s_axil_awvalid <= 1'b0;
       s_axil_wvalid <= 1'b0;
@@ -827,7 +825,6 @@ module lce_top_tb;
       axil_b_answered = 1'b0;
       axil_r_answered = 1'b0;
       axil_read_accepted = 1'b0;
-      axil_write_accepted = 1'b0;
       axil_present_cycle = axi_cycle;
       if (axil_kind != ACCESS_READ) begin
         s_axil_awaddr <= axil_address;
@@ -884,7 +881,6 @@ module lce_top_tb;
     axil_strobe = strobe;
     axil_read_address = read_address;
     axil_read_accepted = 1'b0;
-    axil_write_accepted = 1'b0;
     axil_check = 1'b0;
     axil_ticket++;
     axil_request = 1'b1;
@@ -1339,16 +1335,13 @@ module lce_top_tb;
     repeat (600)
       @(posedge clk);
 
-    // control reset alone: no line may be lost
-    begin
-      int lost;
-      lost = lines_lost;
-      control_reset(4);
-      repeat (800)
-        @(posedge clk);
-      if (lines_lost != lost)
-        fail("a control reset lost lines");
-    end
+    // control reset alone: traffic goes on, and every line sent around it must give its record
+    control_reset(4);
+    repeat (800)
+      @(posedge clk);
+    stop_lines();
+    wait_records();
+    send_lines(input_line, 1 << 30);
 
     // short core reset pulses
     for (int width = 1; width <= 3; width++) begin
@@ -1358,6 +1351,11 @@ module lce_top_tb;
     end
     control_reset(1);
     repeat (500)
+      @(posedge clk);
+    stop_lines();
+    wait_records();
+    send_lines(input_line, 1 << 30);
+    repeat (200)
       @(posedge clk);
     background_running = 1'b0;
     while (axil_lock)

@@ -544,7 +544,7 @@ module lce_top_tb;
           || {snap_m_tuser, snap_m_tlast} != output_held_flags)
         fail("m_axis beat changed or withdrawn before it was taken");
     end
-    output_hold = snap_m_tvalid && !m_axis_tready;
+    output_hold = core_checks_on && snap_m_tvalid && !m_axis_tready;
     output_held_data = snap_m_tdata;
     output_held_keep = snap_m_tkeep;
     output_held_flags = {snap_m_tuser, snap_m_tlast};
@@ -609,7 +609,7 @@ module lce_top_tb;
   int   reset_on_accept = 0;
   bit   reset_due = 1'b0;
   int   reset_on_accept_cycles = 6;
-  bit   restart_window = 1'b0;
+  bit   restart_window = 1'b1;
   int   restart_edges = 0;
 
   localparam int RESET_NONE = 0;
@@ -735,9 +735,9 @@ module lce_top_tb;
       if (r_hold && (!snap_rvalid || {snap_rresp, snap_rdata} != r_held))
         fail("RVALID, RRESP or RDATA changed before the response was taken");
     end
-    b_hold = snap_bvalid && !s_axil_bready;
+    b_hold = control_checks_on && snap_bvalid && !s_axil_bready;
     b_held = snap_bresp;
-    r_hold = snap_rvalid && !s_axil_rready;
+    r_hold = control_checks_on && snap_rvalid && !s_axil_rready;
     r_held = {snap_rresp, snap_rdata};
 
     // accesses accepted on this edge
@@ -1007,6 +1007,7 @@ module lce_top_tb;
     s_axil_aresetn = 1'b0;
     repeat (24)
       @(posedge clk);
+    restart_edges = 0;
     rst_n <= 1'b1;
     s_axil_aresetn <= 1'b1;
     core_checks_on = 1'b1;
@@ -1517,12 +1518,13 @@ module lce_top_tb;
     // together, from time zero
     rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
-    repeat (4)
+    repeat (16)
       @(posedge clk);
     core_checks_on = 1'b1;
     control_checks_on = 1'b1;
     check_clock_held("power-up");
     @(posedge clk);
+    restart_edges = 0;
     rst_n <= 1'b1;
     s_axil_aresetn <= 1'b1;
     input_hold = 1'b0;

@@ -1580,6 +1580,21 @@ module lce_top_tb;
     for (int i = 0; i < table_count; i++)
       axil_post(table_memory[i][51:48] == 4'h1, table_memory[i][47:32], table_memory[i][31:0]);
     axil_drain();
+
+    // a read right behind the write of its own word sees the new value
+    for (int round = 0; round < 4; round++) begin
+      axil_post(1'b1, SLICE_SELECT, round);
+      axil_post(1'b1, 16'h4000 + 16'(4 * (7 + round)), 32'h1234_5678 + round);
+      axil_post(1'b0, 16'h4000 + 16'(4 * (7 + round)), 32'h1234_5678 + round);
+      for (int w = 0; w < 4; w++)
+        axil_post(1'b1, 16'h0140 + 16'(64 * round) + 16'(4 * w), 32'h5A5A_0000 + 16 * round + w);
+      axil_post(1'b0, 16'h014C + 16'(64 * round), 32'h5A5A_0003 + 16 * round);
+      axil_post(1'b0, 16'h0140 + 16'(64 * round), 32'h5A5A_0000 + 16 * round);
+      for (int w = 0; w < 4; w++)
+        axil_post(1'b1, 16'h5090 + 16'(16 * round) + 16'(4 * w), 32'hC3C3_0000 + 16 * round + w);
+      axil_post(1'b0, 16'h509C + 16'(16 * round), 32'hC3C3_0003 + 16 * round);
+    end
+    axil_drain();
     ready_mode = AXIL_RANDOM;
     for (int slice = 0; slice < 4; slice++) begin
       axil_write(SLICE_SELECT, slice);

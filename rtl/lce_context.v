@@ -101,8 +101,15 @@ module lce_context #(
     endgenerate
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk)
-        if (!rst && line_start)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (!rst && reset_seen && line_start)
             assert (!in_flight) else $error("line start for context %0d with a step in flight", INDEX);
 `endif
 

@@ -233,8 +233,15 @@ module lce_crossbar (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && reset_seen) begin
             assert (!(send_header && packed_first && fill != 4'd0)) else $error("record started with bytes held back");
             assert (!(advance && data_step && {6'd0, have} > remaining)) else $error("more field bytes than the header counts");
         end

@@ -61,6 +61,10 @@ module lce_dealer #(
     integer      other;
 `ifndef SYNTHESIS
     reg          reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (!rst && reset_seen)
+            assert (!(free_valid && free_context >= CONTEXTS)) else $error("context %0d freed, beyond the slice's contexts", free_context);
 `endif
 
     // Line queue, eight entries
@@ -213,7 +217,7 @@ module lce_dealer #(
     always @(posedge clk) begin
         if (rst)
             reset_seen <= 1'b1;
-        if (!rst && free_valid)
+        if (!rst && reset_seen && free_valid)
             assert (!context_free[CONTEXTS * free_slice + free_context]) else $error("slice %0d context %0d freed while free", free_slice, free_context);
     end
 `endif

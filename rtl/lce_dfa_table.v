@@ -136,12 +136,19 @@ module lce_dfa_table #(
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk)
-        if (!rst && table_access)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (!rst && reset_seen && table_access)
             assert (!byte_valid && !end_valid) else $error("table access met a lookup at the SRAM");
 
     always @(posedge clk)
-        if (!rst)
+        if (!rst && reset_seen)
             assert ((byte_bank & end_bank) == 4'd0) else $error("byte and end-of-line steps read one bank");
 `endif
 

@@ -286,11 +286,18 @@ module lce_feeder #(
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // Start and credit checks
     always @(posedge clk) begin
-        if (!rst && start_valid)
+        if (!rst && reset_seen && start_valid)
             assert (!active[start_context]) else $error("line started on busy context %0d", start_context);
-        if (!rst && credit_valid)
+        if (!rst && reset_seen && credit_valid)
             assert (credits[2 * credit_context +: 2] != 2'd2 || (select && pick[credit_context])) else $error("credit overflow on context %0d", credit_context);
     end
 `endif

@@ -124,8 +124,15 @@ module lce_field_map (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (!rst)
+        if (!rst && reset_seen)
             assert (!(lookup_request && control_uses_ram)) else $error("field map lookup during a control access");
     end
 `endif

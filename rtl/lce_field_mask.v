@@ -191,8 +191,15 @@ module lce_field_mask (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (!rst)
+        if (!rst && reset_seen)
             assert (!(advance && send_second && !record_valid)) else $error("second header token without a record");
     end
 `endif

@@ -338,8 +338,15 @@ module lce_field_range (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && reset_seen) begin
             assert (!(record_free && !record_valid)) else $error("record buffer freed while empty");
             assert (!(take && selecting && !select_done)) else $error("job taken while the row is still in use");
         end

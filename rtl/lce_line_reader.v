@@ -225,6 +225,13 @@ module lce_line_reader (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     reg [127:0] owned;
 
     always @(posedge clk) begin
@@ -243,7 +250,7 @@ module lce_line_reader (
     end
 
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && reset_seen) begin
             assert (!(lb_read_data_valid && (!reserved[return_slot] || filled[return_slot]))) else $error("line buffer data with no read outstanding");
             assert (!(word_pop && !filled[read_slot])) else $error("word slot popped while empty");
             assert (!(activate && owned[queued_page])) else $error("first page of a line is already held by a line in flight");

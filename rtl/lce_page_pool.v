@@ -165,8 +165,13 @@ module lce_page_pool (
     assign feed_link_next = link_table[7 * feed_page +: 7];
 
 `ifndef SYNTHESIS
-    // Page ownership checks
+    // Page ownership checks, from the first reset on, since the state before it is arbitrary
+    reg         reset_seen = 1'b0;
     reg [127:0] owned;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
 
     always @(posedge clk) begin
         if (rst)
@@ -176,9 +181,9 @@ module lce_page_pool (
     end
 
     always @(posedge clk) begin
-        if (!rst && alloc_take)
+        if (!rst && reset_seen && alloc_take)
             assert (alloc_valid && !owned[alloc_page]) else $error("page %0d allocated twice without release", alloc_page);
-        if (!rst && release_valid)
+        if (!rst && reset_seen && release_valid)
             assert (owned[release_page] && !(alloc_take && alloc_page == release_page)) else $error("page %0d released while not allocated", release_page);
     end
 `endif

@@ -147,8 +147,13 @@ module lce_record_out (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst)
+            reset_seen <= 1'b1;
+        if (!rst && reset_seen) begin
             assert (!(beat_valid && (beat_keep & (beat_keep + 16'd1)) != 16'd0)) else $error("beat keep is not a run from lane 0");
             assert (!(beat_valid && beat_keep == 16'd0)) else $error("beat with no byte");
             assert (!(high_valid && count == 3'd4 && !pop)) else $error("record FIFO overflow");

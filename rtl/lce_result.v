@@ -119,8 +119,15 @@ module lce_result #(
     assign result_valid = valid_q && !rst;
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk)
-        if (!rst)
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (!rst && reset_seen)
             assert ((end_update_select & pending) == {CONTEXTS{1'b0}}) else $error("line end for a context with a result pending");
 `endif
 

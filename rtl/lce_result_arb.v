@@ -108,7 +108,13 @@ module lce_result_arb (
     end
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg       reset_seen = 1'b0;
     reg [3:0] waiting;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
 
     always @(posedge clk) begin
         if (rst)
@@ -118,7 +124,7 @@ module lce_result_arb (
     end
 
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && reset_seen) begin
             assert ((waiting & ~result_valid) == 4'b0000) else $error("result withdrawn before it was taken");
             assert (!(taken && job_valid)) else $error("result taken while the job register was full");
         end

@@ -263,12 +263,19 @@ module lce_slice #(
     );
 
 `ifndef SYNTHESIS
+    // Checks start once a reset has been seen, since the state before it is arbitrary.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // a line is fed to a free context only
     wire context_busy = !queue_empty[feed_context] || in_flight[feed_context] || pending[feed_context]
                         || (result_valid && (result_context == feed_context));
 
     always @(posedge clk)
-        if (!rst && feed_valid && feed_first && (feed_context < CONTEXTS))
+        if (!rst && reset_seen && feed_valid && feed_first && (feed_context < CONTEXTS))
             assert (!context_busy) else $error("line start for context %0d before its result was taken", feed_context);
 `endif
 

@@ -142,20 +142,27 @@ module lce_slice_feed #(
                     owed <= owed - 2'd1;
 
 `ifndef SYNTHESIS
+            // Checks start once a reset has been seen, since the state before it is arbitrary.
+            reg reset_seen = 1'b0;
+
             always @(posedge clk)
-                if (!rst && write)
+                if (rst)
+                    reset_seen <= 1'b1;
+
+            always @(posedge clk)
+                if (!rst && reset_seen && write)
                     assert (slot_valid != 2'b11) else $error("feed beat for context %0d with a full queue", k);
 
             always @(posedge clk)
-                if (!rst && leave[k] && !credit_grant[k])
+                if (!rst && reset_seen && leave[k] && !credit_grant[k])
                     assert (owed != 2'd2) else $error("context %0d owes more than two credits", k);
 
             always @(posedge clk)
-                if (!rst && byte_grant[k])
+                if (!rst && reset_seen && byte_grant[k])
                     assert (head_valid && (position < head_count)) else $error("byte step for context %0d without a byte", k);
 
             always @(posedge clk)
-                if (!rst && end_grant[k])
+                if (!rst && reset_seen && end_grant[k])
                     assert (head_valid && head_last && (position == head_count)) else $error("end-of-line step for context %0d without a line end", k);
 `endif
         end
@@ -199,16 +206,23 @@ module lce_slice_feed #(
     assign credit_context = credit_context_q;
 
 `ifndef SYNTHESIS
+// Checks start once a reset has been seen, since the state before it is arbitrary.
+reg reset_seen = 1'b0;
+
+always @(posedge clk)
+    if (rst)
+        reset_seen <= 1'b1;
+
     always @(posedge clk)
-        if (!rst && feed_valid)
+        if (!rst && reset_seen && feed_valid)
             assert (feed_context < CONTEXTS) else $error("feed beat for context %0d, above the last context", feed_context);
 
     always @(posedge clk)
-        if (!rst && feed_valid)
+        if (!rst && reset_seen && feed_valid)
             assert (feed_count <= 4'd8) else $error("feed beat with %0d bytes", feed_count);
 
     always @(posedge clk)
-        if (!rst && feed_valid && (feed_count == 4'd0))
+        if (!rst && reset_seen && feed_valid && (feed_count == 4'd0))
             assert (feed_first && feed_last) else $error("empty feed beat inside a line");
 `endif
 

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 through it and recomputing its budgets. Every fault found is listed below with the case that shows it,
 its severity, the fix or the reason for none, and the test or run that must show the case handled.
 Rows R1 to R13 come from the review, S1 to S5 from a second reading of the plan, S6 to S8 came up
-while the specification was being written, and S9 came from a probe of the built RTL.
+while the specification was being written, S9 came from a probe of the built RTL, and S10
+from writing the test vectors.
 
 Bench runs are named by their test (``test=workload`` and so on). The runs table in runs/ records which
 runs have been made.
@@ -196,3 +197,12 @@ runs have been made.
        slices holding equally many take turns. The same workload then kept at least six lines in every
        slice and stepped 4,000 bytes per 1,000 cycles.
      - ``test=workload``, and an RTL assertion that each slice's line count matches its free contexts
+   * - S10
+     - low
+     - A template's fields lie between boundaries, and a line has sixteen. Sixteen back-to-back fields that
+       each hold bytes need seventeen boundary values (an uncaptured start and sixteen ends), so R10's case
+       of sixteen fields on a 64-byte line cannot be built with every field holding bytes.
+     - None needed. Sixteen descriptors and sixteen boundaries stay. The short run's template has fifteen
+       fields with bytes and a sixteenth that is empty, so all sixteen header lengths and the packing of
+       fifteen fields are exercised.
+     - ``test=short``

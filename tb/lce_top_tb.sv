@@ -228,11 +228,13 @@ module lce_top_tb;
   // scoreboard: lines by sequence number since the last core reset
   int sequence_line [0:65535];
   bit sequence_pending [0:65535];
+  int sequence_cycle [0:65535];
   int sequence_next = 0;
   int pending_count = 0;
   int records_received = 0;
   int records_total = 0;
   longint record_line_bytes = 0;
+  int     done_start [0:LINE_DEPTH-1];
   int     done_cycle [0:LINE_DEPTH-1];
   int     done_length [0:LINE_DEPTH-1];
   int     done_count = 0;
@@ -258,6 +260,7 @@ module lce_top_tb;
       fail($sformatf("sequence %0d reused while its record is outstanding", serial));
     sequence_line[serial] = line;
     sequence_pending[serial] = 1'b1;
+    sequence_cycle[serial] = cycle;
     sequence_next++;
     pending_count++;
     status = expect_memory[line][31:24];
@@ -292,6 +295,7 @@ module lce_top_tb;
   int           record_beats = 0;
   int           record_total = 0;
   int           record_count = 0;
+  int           record_cycle = 0;
   logic [7:0]   record_payload [0:2047];
   int           last_record_cycle = 0;
 
@@ -362,7 +366,8 @@ module lce_top_tb;
     records_total++;
     record_line_bytes += record_header[43:32];
     if (done_count < LINE_DEPTH) begin
-      done_cycle[done_count] = cycle;
+      done_start[done_count] = sequence_cycle[serial];
+      done_cycle[done_count] = record_cycle;
       done_length[done_count] = int'(record_header[43:32]);
       done_count++;
     end
@@ -383,6 +388,7 @@ module lce_top_tb;
         fail($sformatf("header beat %0d with tuser %0b tkeep 0x%04h", record_beats, snap_m_tuser, snap_m_tkeep));
       if (record_beats == 0) begin
         record_header[127:0] = snap_m_tdata;
+        record_cycle = cycle;
         if (snap_m_tlast)
           fail("tlast on header beat 0");
       end else begin
@@ -1099,25 +1105,21 @@ module lce_top_tb;
     $finish;
   endtask
 
-  // Throughput as bytes stepped by the slices over a steady window. A line still in a slice at either end of
-  // the window is taken to advance 0.1 bytes a cycle (one byte a cycle per slice, shared by about ten lines)
-  // until its record leaves. Against a count of the bytes taken at the input this brings the spread of the
-  // figure over window placements from about 46 to 16 bytes per 1,000 cycles at 20,000 cycles of 1- to
-  // 511-byte lines, and from 26 to 7 at 40,000.
+  // Throughput as bytes stepped by the slices over a steady window. The ports can't show when a byte is stepped,
+  // so each line's bytes are spread evenly from the cycle its tlast beat is taken to the cycle its record starts.
   int     window_start = 0;
   int     window_end = 0;
+  int     window_lines = 0;
   longint window_input = 0;
   longint window_output = 0;
 
   function automatic real stepped_by(input int at);
     real total = 0.0;
-    real left;
     for (int i = 0; i < done_count; i++) begin
-      left = 0.1 * (done_cycle[i] - at);
       if (done_cycle[i] <= at)
         total += real'(done_length[i]);
-      else if (real'(done_length[i]) > left)
-        total += real'(done_length[i]) - left;
+      else if (done_start[i] < at)
+        total += real'(done_length[i]) * real'(at - done_start[i]) / real'(done_cycle[i] - done_start[i]);
     end
     return total;
   endfunction
@@ -1139,10 +1141,21 @@ module lce_top_tb;
     while (cycle < window_start + window)
       @(posedge clk);
     window_end = cycle;
+    window_lines = sequence_next;
     window_input = input_bytes - input_start;
     window_output = record_line_bytes - output_start;
     if (input_idle != idle_start)
       fail($sformatf("input ran dry for %0d cycles inside the window", input_idle - idle_start));
+  endtask
+
+  // Traffic goes on until every line taken in the window has left, so that those lines end at the steady rate.
+  task automatic settle_window();
+    int serial = 0;
+    while (serial < window_lines) begin
+      @(posedge clk);
+      while (serial < window_lines && !sequence_pending[serial])
+        serial++;
+    end
   endtask
 
   // after the drain, when every line in flight at the window's end has left
@@ -1159,20 +1172,16 @@ module lce_top_tb;
   endtask
 
   // runs
-  // traffic goes on after the window until the lines then in the slices have left, so that they finish at the
-  // steady rate that the estimate assumes
-  task automatic run_throughput(input string table_file, input string figure, input int warm_up, input int window,
-                                input int settle);
+  task automatic run_throughput(input string table_file, input string figure, input int warm_up, input int window);
     start_up();
     load_table(table_file);
     output_mode = READY_ALWAYS;
     input_gap = 0;
     send_lines(0, line_count);
     measure(warm_up, window_cycles > 0 ? window_cycles : window);
-    repeat (settle)
-      @(posedge clk);
+    settle_window();
     if (input_remaining == 0)
-      fail("the lines ran out before the window and its settling time had passed");
+      fail("the lines ran out before the window's lines had left");
     stop_lines();
     wait_records();
     report_rate(figure);
@@ -1782,8 +1791,8 @@ module lce_top_tb;
     $display("[%s] period %0.4f ns", test_name, period_ns);
     read_vectors(stem);
     case (test_name)
-      "workload": run_throughput("random.tbl.hex", "bytes_per_kcycle", 5000, 40000, 5500);
-      "short": run_throughput("short.tbl.hex", "short_bytes_per_kcycle", 3000, 20000, 1500);
+      "workload": run_throughput("random.tbl.hex", "bytes_per_kcycle", 5000, 40000);
+      "short": run_throughput("short.tbl.hex", "short_bytes_per_kcycle", 3000, 20000);
       "resets": run_resets();
       "powerup": run_powerup();
       "errors": run_errors();

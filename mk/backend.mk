@@ -42,17 +42,17 @@ $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.md5
 
 # Routing
 # The detailed route starts only from a global route without overflow that meets timing within a
-# few picoseconds at both corners, which slice_route.tcl checks.
+# few picoseconds at both corners, which slice_detail_route.tcl checks.
 
 $(SLICE_DIR)/grt.md5: $(SLICE_DIR)/cts.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_route.tcl)
 $(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.md5
-	$(call openroad_stage,lce_slice,flow/slice_route.tcl,grt,ROUTE_STEP=global)
+	$(call openroad_stage,lce_slice,flow/slice_route.tcl,grt)
 
 $(SLICE_DIR)/route.md5: $(SLICE_DIR)/grt.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_route.tcl)
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_detail_route.tcl)
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.md5
-	$(call openroad_stage,lce_slice,flow/slice_route.tcl,route,ROUTE_STEP=detail)
+	$(call openroad_stage,lce_slice,flow/slice_detail_route.tcl,route)
 
 # Finish: fill, final database, parasitics and GDS
 
@@ -64,10 +64,27 @@ $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/
 $(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/image.tcl
 	$(call openroad_stage,lce_slice,flow/image.tcl,final_image,IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen)
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-final-image
+# Views for the top, one corner a session
+
+SLICE_VIEW_INPUTS = $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef flow/slice_final_views.tcl $(SLICE_STAGES) \
+  sdc/lce_slice_func.sdc
+$(SLICE_DIR)/views/lce_slice.lef $(SLICE_DIR)/views/lce_slice_SS.lib &: $(SLICE_VIEW_INPUTS)
+	$(call openroad_stage,lce_slice,flow/slice_final_views.tcl,views_SS,CORNERS=SS)
+$(SLICE_DIR)/views/lce_slice_TT.lib: $(SLICE_VIEW_INPUTS)
+	$(call openroad_stage,lce_slice,flow/slice_final_views.tcl,views_TT,CORNERS=TT)
+$(SLICE_DIR)/views/lce_slice_FF.lib: $(SLICE_VIEW_INPUTS)
+	$(call openroad_stage,lce_slice,flow/slice_final_views.tcl,views_FF,CORNERS=FF)
+
+# Sign-off of the slice
+.PHONY: slice-signoff
+slice-signoff: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
+	signoff run signoff/lce_slice.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lce_slice
+
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-final-image slice-final-views
 slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-grt: $(SLICE_DIR)/grt.odb
 slice-route: $(SLICE_DIR)/route.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 slice-final-image: $(SLICE_DIR)/final.png
+slice-final-views: $(SLICE_DIR)/views/lce_slice.lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/lce_slice_$(corner).lib)

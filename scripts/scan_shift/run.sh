@@ -28,4 +28,4 @@ NETLIST=$netlist MODEL=$out/model.v yosys -q -c scripts/scan_shift/model.tcl > "
 iverilog -g2005 -o "$out/scan_shift.vvp" -s scan_shift_tb scripts/scan_shift/scan_shift_tb.v "$out/model.v" \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "SCAN FAIL compile"; exit 1; }
 vvp -n "$out/scan_shift.vvp" "${plusargs[@]}" | tee "$out/scan_shift.log"
-tail -1 "$out/scan_shift.log" | grep -qx "SCAN PASS"
+grep -qx "SCAN PASS" "$out/scan_shift.log" && ! grep -q "^SCAN FAIL" "$out/scan_shift.log"

@@ -1,0 +1,23 @@
+# Abstract and timing view of the finished slice for the top, written with one corner loaded
+#
+# With several corners in one session every view would take the slow corner's clock-to-output, so
+# make runs this once for each of SS, TT and FF (CORNERS), and the SS session also writes the LEF.
+# The functional SDC leaves set_driving_cell out while writing_views is set, because
+# write_timing_model would count the driver into every arc that the top then times again.
+
+set writing_views 1
+set ::clock_tree_built 1
+set design_input final.odb
+source flow/corners.tcl
+if {[llength $corners] != 1} {
+  error "views are written with one corner loaded, not $corners"
+}
+set corner [lindex $corners 0]
+set_propagated_clock [all_clocks]
+read_spef $run_dir/final.spef
+
+file mkdir $run_dir/views
+write_timing_model -library_name lce_slice_$corner -cell_name lce_slice $run_dir/views/lce_slice_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $run_dir/views/lce_slice.lef
+}

@@ -2,3 +2,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 first_synthesis,lce_slice,synth,,,,,,3173
 first_synthesis,lce_top,synth,,,,,,8236
 lce_slice_placement,lce_slice,place,154.3,0.0,25.8,0,,3726
+lce_slice_scan,lce_slice,stitch,,,,,,3726
+lce_slice_cts,lce_slice,cts,42.8,0.0,8.1,,,4305
+lce_slice_route,lce_slice,grt,,,,12,,4305
+lce_slice_route,lce_slice,grt,-10.6,-17.0,-4.3,0,,4349

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/lce_top/config.mk",
     "sdc": [
-      "sdc/lce_top_func.sdc",
-      "sdc/lce_top_shift.sdc"
+      "sdc/lce_top_func.sdc"
     ]
   },
   "goal": {

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/lce_slice/config.mk",
     "sdc": [
-      "sdc/lce_slice_func.sdc",
-      "sdc/lce_slice_shift.sdc"
+      "sdc/lce_slice_func.sdc"
     ]
   },
   "goal": {

@@ -15,6 +15,31 @@ sdc = ["sdc/lce_slice_func.sdc"]
 name = "shift"
 sdc = ["sdc/lce_slice_shift.sdc"]
 
+# Port budgets of the slice, first estimated from the spine stage registers beside its pins (see the
+# functional SDC) and to be rebudgeted once from flat timing.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst", "feed_*", "credit_*", "result_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -210,7 +210,19 @@ module lce_dealer #(
         end
     endgenerate
 
-    assign desc_data = table_flat[36 * (CONTEXTS * desc_slice + desc_context) +: 36];
+    // Descriptor read, as a one-hot AND-OR. Written as an indexed part-select it became a 1,728-bit
+    // shifter in synthesis.
+    reg  [35:0] desc_read;
+    integer     read_index;
+
+    always @* begin
+        desc_read = 36'd0;
+        for (read_index = 0; read_index < ENTRIES; read_index = read_index + 1)
+            if (read_index == CONTEXTS * desc_slice + desc_context)
+                desc_read = desc_read | table_flat[36 * read_index +: 36];
+    end
+
+    assign desc_data = desc_read;
 
 `ifndef SYNTHESIS
     // Context ownership checks

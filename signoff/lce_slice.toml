@@ -44,6 +44,11 @@ output_pct = [0.0, 40.0]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# The slice's bench is the top's, so the top's line buffer SRAM needs its model here too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -46,7 +46,7 @@ and hold buffers stay at 7.2% of the cell area.
 Detailed route
 --------------
 
-The first three detailed routes stopped in the first iteration, a few minutes in, on pins of bank 0
+The detailed route stopped in its first iteration, a few minutes in, on pins of bank 0
 only:
 
 .. code-block:: text
@@ -56,16 +56,20 @@ only:
    [ERROR DRT-0255] Maze Route cannot find path of net u_table.bank\[0\].u_sram.read_data\[12\]
    in worker of routeBox ( 71820 15960 ) ( 75810 19950 ).
 
-Every failure was in a router tile whose east edge lies at x = 75.81 um, 0.34 um east of bank 0's
-pin edge (75.47 um). The router works in tiles of seven 0.57 um global routing cells counted from the
-cell grid's origin, and the other banks' pin edges lie 1.2 to 3.7 um inside their tiles. Two changes
-that did not help were tried first: an M5 blockage over each SRAM's pin edge, in case pin access went
-up to M5 over the macro, and cutting the M5 straps within 2 um of each pin edge. The global router's
-``-grid_origin`` did not help either, because the cell grid that the detailed router reads still
-starts at 0. A detailed route with the cell grid moved 1.53 um west, which puts every SRAM pin edge at
-least 1.22 um inside its tile, passed the point of failure without an error, so the detailed routing
-stage now moves the grid that way before it routes.
+The failures were all at pins of bank 0 at first. The router works in tiles of seven 0.57 um global
+routing cells, and bank 0's pin edge (75.47 um) lies 0.34 um inside a tile edge, where the other banks
+have 1.2 to 3.7 um. Three changes were tried against that reading and did not help: the global
+router's ``-grid_origin`` (the cell grid that the detailed router reads still starts at 0), an M5
+blockage over each SRAM's pin edge, and cutting the M5 straps within 2 um outside each pin edge. With
+the cell grid itself moved 1.53 um west, so that every pin edge lay at least 1.22 um inside its tile,
+the route passed the first point of failure but stopped at 70% of the first iteration with 23 of the
+same errors, now on pins of banks 0 and 3 in tiles that hold the pin edges well inside them.
 
-The lasting fix belongs to the floorplan: with the SRAM channels at 13.13 um instead of 12 um (a
-multiple of the 0.054 um site), every pin edge lies at least 1.24 um inside its tile with the grid at
-0, and the grid move can go.
+What sets banks 0 and 3 apart is where the M5 tracks (x = 0.012 + 0.048k um) fall. The pins are M4
+squares of 0.024 um at the macro edge, under an M4 obstruction that covers the whole macro. An M5
+track crosses the pins of banks 0 and 3 (at 75.468 and 132.924 um) and misses those of banks 1 and 2,
+which route. Pin access then most likely offers a via up to M5, from where a path would have to run
+over the macro beyond the tile. The SRAMs are placed with ``place_macro -exact``, which keeps them off
+the track grid; the placement should put every bank at the same M5 track phase as banks 1 and 2 (or
+let ``place_macro`` snap them to the tracks). The grid move was taken out again, and the slice has no
+detailed route yet.

@@ -6,3 +6,4 @@ lce_slice_scan,lce_slice,stitch,,,,,,3726
 lce_slice_cts,lce_slice,cts,42.8,0.0,8.1,,,4305
 lce_slice_route,lce_slice,grt,,,,12,,4305
 lce_slice_route,lce_slice,grt,-10.6,-17.0,-4.3,0,,4349
+lce_slice_route,lce_slice,route,,,,0,,

@@ -65,20 +65,21 @@ Scan chains
 -----------
 
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. In scan shift ``test_mode`` is held at 1 and every
-flop runs on ``clk``. The chains are not stitched yet, so their lengths and polarities are not yet known.
-They will be filled in after scan insertion.
+flop runs on ``clk``. The slice's two chains are stitched by location (chain 0 the south half, chain 1
+the north half) and shifted in a netlist simulation of the stitched slice. The top's chains are not
+stitched yet. A chain that "inverts" gives at ``scan_out`` the complement of what entered ``scan_in``.
 
 =====  ==========================  ========  ======================  =========  =========
 chain  ports                       domain    place                   length     polarity
 =====  ==========================  ========  ======================  =========  =========
-0      scan_in[0], scan_out[0]     core      u_slice0, its chain 0   not known  not known
-1      scan_in[1], scan_out[1]     core      u_slice0, its chain 1   not known  not known
-2      scan_in[2], scan_out[2]     core      u_slice1, its chain 0   not known  not known
-3      scan_in[3], scan_out[3]     core      u_slice1, its chain 1   not known  not known
-4      scan_in[4], scan_out[4]     core      u_slice2, its chain 0   not known  not known
-5      scan_in[5], scan_out[5]     core      u_slice2, its chain 1   not known  not known
-6      scan_in[6], scan_out[6]     core      u_slice3, its chain 0   not known  not known
-7      scan_in[7], scan_out[7]     core      u_slice3, its chain 1   not known  not known
+0      scan_in[0], scan_out[0]     core      u_slice0, its chain 0   3,026      true
+1      scan_in[1], scan_out[1]     core      u_slice0, its chain 1   3,025      inverts
+2      scan_in[2], scan_out[2]     core      u_slice1, its chain 0   3,026      true
+3      scan_in[3], scan_out[3]     core      u_slice1, its chain 1   3,025      inverts
+4      scan_in[4], scan_out[4]     core      u_slice2, its chain 0   3,026      true
+5      scan_in[5], scan_out[5]     core      u_slice2, its chain 1   3,025      inverts
+6      scan_in[6], scan_out[6]     core      u_slice3, its chain 0   3,026      true
+7      scan_in[7], scan_out[7]     core      u_slice3, its chain 1   3,025      inverts
 8      scan_in[8], scan_out[8]     core      top                     not known  not known
 9      scan_in[9], scan_out[9]     core      top                     not known  not known
 10     scan_in[10], scan_out[10]   control   top                     not known  not known

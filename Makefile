@@ -13,7 +13,16 @@ THREADS ?= 8
 
 # Checks run on every landing: documents, the bench with mutants, the slice through placement with its
 # floorplan check, and the constraints of both levels
-ci: lint-docs signoff-function slice-place check-floorplan check-floorplan-bad signoff-early
+CI_STEPS = lint-docs signoff-function slice-place check-floorplan check-floorplan-bad signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 lint-docs:
 	for file in doc/*.rst runs/*.rst; do /usr/bin/python3 -m docutils --halt=warning $$file /dev/null || exit 1; done

@@ -7,3 +7,4 @@ lce_slice_cts,lce_slice,cts,42.8,0.0,8.1,,,4305
 lce_slice_route,lce_slice,grt,,,,12,,4305
 lce_slice_route,lce_slice,grt,-10.6,-17.0,-4.3,0,,4349
 lce_slice_route,lce_slice,route,,,,0,,
+lce_top_descriptor_read,lce_top,synth,,,,,,7121

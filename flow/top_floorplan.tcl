@@ -138,29 +138,74 @@ place_pin_row $m_axis $pin_layer_vertical [expr {$spine_center - [llength $m_axi
   [expr {$die_height - 0.048}] $records_step
 
 # Record output registers
-# m_axis_tready drives the master stage's load enables directly, so each output register of the
-# stage is placed under its pin in the north strip, ten rows deep, and kept there (FIRM). The FIFO in
-# front of it then gathers beside it.
+# m_axis_tready drives the master stage's load enables directly. Every flop that it reaches through
+# logic alone is therefore placed in the north strip and kept there (FIRM): each output register under
+# its pin, ten rows deep, and the stage's control flops in the rows below, under the m_axis_tready pin.
+set ready_net [[$block findBTerm m_axis_tready] getNet]
+set frontier [list $ready_net]
+set seen [list [$ready_net getName]]
+set ready_flops {}
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match DFF* $master_name]} {
+      lappend ready_flops $inst
+      continue
+    }
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master_name]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL" && [$next getName] ni $seen} {
+        lappend seen [$next getName]
+        lappend frontier $next
+      }
+    }
+  }
+}
+
 set output_rows 10
-set index 0
-foreach port [ports_like {m_axis_t*}] {
-  set bterm [$block findBTerm $port]
-  if {[$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set flop [[[$bterm getNet] getFirstOutput] getInst]
-  if {![string match DFF* [[$flop getMaster] getName]]} {
-    continue
-  }
+set top_row [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6)) - 1}]
+set ready_box [[lindex [[$block findBTerm m_axis_tready] getBPins] 0] getBBox]
+set control_x [expr {([$ready_box xMin] + [$ready_box xMax]) / 2.0 / $dbu}]
+set output_index 0
+set control_index 0
+foreach flop [lsort -unique $ready_flops] {
   set flop_width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
-  set x [expr {$site_width * floor((([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu - $flop_width / 2) / $site_width)}]
-  set row [expr {int(round(($die_height - 2 * $core_margin) / $row_height)) - 1 - $index % $output_rows}]
-  set y [expr {$core_margin + $row * $row_height}]
+  # Synthesis puts an inverter between a DFFHQN and its port, so the port is looked for one cell on.
+  set output_net [[$flop findITerm QN] getNet]
+  set ports [$output_net getBTerms]
+  foreach iterm [$output_net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [$cell getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set ports [concat $ports [[$output getNet] getBTerms]]
+        }
+      }
+    }
+  }
+  if {[llength $ports]} {
+    set pin_box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu - $flop_width / 2}]
+    set row [expr {$top_row - $output_index % $output_rows}]
+    incr output_index
+  } else {
+    set x [expr {$control_x + ($control_index / 2 - 2) * 1.62}]
+    set row [expr {$top_row - $output_rows - $control_index % 2}]
+    incr control_index
+  }
   $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
-  $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $flop setLocation [expr {round($site_width * floor($x / $site_width) * $dbu)}] \
+    [expr {round(($core_margin + $row * $row_height) * $dbu)}]
   $flop setPlacementStatus FIRM
-  incr index
 }
 
 # Control, on the west edge of the band

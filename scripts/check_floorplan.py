@@ -213,6 +213,39 @@ if args.level == "lce_slice":
     check("supply pins", supply_layers == {top_supply_layer},
           f"supply pins on {sorted(supply_layers)}, expected {top_supply_layer}")
 
+if args.level == "lce_top":
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    notch = max(blockages, key=lambda box: box.getDX() * box.getDY()) if blockages else None
+    share = notch.getDX() * notch.getDY() / (die.dx() * die.dy()) if notch else 0.0
+    check("notch", notch is not None and notch.xMax() >= die.xMax() and notch.yMin() <= die.yMin()
+          and abs(share - 1 / 6) < 0.02, f"south-east blockage {100 * share:.1f}% of the box")
+    # Lines enter on the notch's west face, clock and core reset at the foot of the spine on its top face.
+    sides = [("s_axil_", "west"), ("m_axis_", "north"), ("scan_", "south"), ("test_mode", "south"),
+             ("s_axis_", "notch west"), ("clk", "notch top"), ("rst_n", "notch top")]
+    astray = []
+    for bterm in signal_terms:
+        name = bterm.getName()
+        side = next((side for prefix, side in sides if name == prefix or name.startswith(prefix)), None)
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if side is None or not boxes:
+            astray.append(name)
+            continue
+        box = boxes[0]
+        if side == "notch west":
+            placed = notch is not None and box.xMax() == notch.xMin() and box.yMax() <= notch.yMax()
+        elif side == "notch top":
+            placed = notch is not None and box.yMin() == notch.yMax() and box.xMin() >= notch.xMin()
+        else:
+            placed = edge_of(box) == [side]
+        if not placed:
+            astray.append(name)
+    check("pin side", not astray, f"{len(signal_terms) - len(astray)} of {len(signal_terms)} signal pins on their "
+          f"interface's edge, astray {astray[:5]}")
+    supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms()
+                     if bterm.getSigType() in ("POWER", "GROUND") for pin in bterm.getBPins() for box in pin.getBoxes()}
+    check("supply pins", supply_layers == {top_supply_layer},
+          f"supply pins on {sorted(supply_layers)}, expected {top_supply_layer}")
+
 # Macros
 if args.level == "lce_slice":
     srams = sorted(macros, key=lambda inst: inst.getBBox().xMin())
@@ -243,6 +276,12 @@ else:
               f"west to east slices {spine} um apart, spine {targets['spine_um']} um")
         check("row channel", all(0 < height <= targets["row_channel_max_um"] for height in rows),
               f"rows {rows} um apart, at most {targets['row_channel_max_um']} um")
+    banks = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeram7_256x256"),
+                   key=lambda inst: inst.getBBox().xMin())
+    field_maps = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x128"]
+    found = [inst.getOrient() for inst in banks] + [inst.getOrient() for inst in field_maps]
+    check("sram orientation", found == ["MY", "R0", "MY"],
+          f"line buffer banks west to east and field map {found}, expected ['MY', 'R0', 'MY']")
 
 # Scan chains
 flops = [inst for inst in cells if inst.getMaster().getName().startswith("DFFHQN")]

@@ -28,7 +28,7 @@ run's stage and figures). "Estimate" marks a figure that rests on the typical-on
 | cells, slice (synthesis) | 24,000 planned, size check 72,000 | 20,382 (18,996 logic cells) | runs/first_synthesis.rst |
 | cells, top (synthesis) | 16,000 planned, size check 48,000 | 50,838 (47,517 logic cells), passes the size check | runs/lce_top_descriptor_read.rst |
 | placed setup WNS at SS, slice | no worse than -47 ps | +154 ps (estimate) | runs/lce_slice_placement.rst |
-| placed setup WNS at SS, top | no worse than -47 ps | **-81.4 ps** (estimate; -30.2 ps before 19826ce) | runs/lce_top_placement.rst |
+| placed setup WNS at SS, top | no worse than -47 ps | -8.3 ps (estimate, ideal clocks) | runs/lce_top_placement.rst, commit 051f6dc |
 | setup and hold, slice, after global route | met | -10.6 ps setup at SS, -4.3 ps hold at FF (estimate) | runs/lce_slice_route.rst |
 | setup and hold, routed, both modes, SS and FF | met | open | not routed |
 | hold buffers, slice | under 10% of cell area | 7.2% after the clock tree | runs/lce_slice_cts.rst |
@@ -48,15 +48,15 @@ Closed:
 - The RTL of both levels, with twelve line contexts per slice. The top's cell count passes the size
   check.
 - Constraints of both levels in both modes, and the flow through placement of both levels on the
-  designed floorplan. The slice meets its placement target, and both levels' constraints pass
+  designed floorplan. Both levels meet the placement target of -47 ps, and both levels' constraints pass
   `signoff run --early`.
 - The slice's two scan chains (3,026 and 3,025 flops), with a shift simulation that fails on a broken
   chain, and the slice's clock tree.
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The top's placed setup WNS is -81.4 ps at SS, on paths from `m_axis_tready` into the record output
-  stage. The fix is planned in runs/lce_top_placement.rst and not yet run.
+- The top still has 162 pins over the 320 ps slew limit on long data nets after placement, to be
+  repaired after the clock tree.
 - The slice's detailed routing stops with DRT-0255 on the pins of SRAM banks 0 and 3, which an M5 track
   crosses because the SRAMs are placed off the track grid. The final database, GDS, views and the
   slice's sign-off run wait on the floorplan fix (runs/lce_slice_route.rst).

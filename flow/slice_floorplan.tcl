@@ -109,7 +109,43 @@ set srams [lsort [lmap inst [$block getInsts] {
 }]]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set core_east [expr {$margin + round($core_width / $site_width) * $site}]
-set sram_y [expr {$row_height * round(($die_height - $sram_height) / 2 / $row_height)}]
+# The bank's y is a whole number of rows that also puts the centre of every M4 pin on an M4 track:
+# with the pins 12 nm off their tracks, each wire into a pin overlaps the macro's M4 obstruction
+# beside it, and the detailed router leaves thousands of shorts at the pin columns.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_offset [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_offset}]
+set pin_centres {}
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        lappend pin_centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set pin_phases [lsort -unique [lmap centre $pin_centres {expr {$centre % $m4_pitch}}]]
+if {[llength $pin_phases] != 1} {
+  error "the SRAM's M4 pins are not on one pitch of $m4_pitch nm: phases $pin_phases"
+}
+set row [expr {round($row_height * $dbu)}]
+set centred_rows [expr {round(($die_height - $sram_height) / 2 / $row_height)}]
+set sram_rows ""
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+  set y [expr {($centred_rows + $step) * $row}]
+  if {($y + [lindex $pin_phases 0] - $m4_offset) % $m4_pitch == 0} {
+    set sram_rows [expr {$centred_rows + $step}]
+    break
+  }
+}
+if {$sram_rows eq ""} {
+  error "no row within eight of the centre puts the SRAM's M4 pins on M4 tracks"
+}
+set sram_y [expr {$sram_rows * $row_height}]
+puts [format "SRAMs at y %.3f um, %d rows from centred, M4 pins on tracks" $sram_y [expr {$sram_rows - $centred_rows}]]
 foreach sram $srams {x orientation} [sram_columns $core_east] {
   place_macro -macro_name $sram -location [list [expr {$x / double($dbu)}] $sram_y] -orientation $orientation -exact
 }

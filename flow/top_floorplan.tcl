@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 set cell_area [standard_cell_area]
 set spine_rows [expr {($spine_width - 2 * $macro_halo) * ($slice_rows_height - $north_margin)}]
-set north_rows [expr {($die_width - 2 * $core_margin) * ($north_margin - $macro_halo - $core_margin)}]
+set north_rows [expr {$north_window * ($north_margin - $macro_halo - $core_margin)}]
 set band_height [expr {$row_height * ceil(($slice_height + ($row_channel + $north_margin) / 2) / $row_height)}]
 while 1 {
   set notch_height [expr {$row_height * round(($band_height + $slice_rows_height) / 3 / $row_height)}]
@@ -149,9 +149,43 @@ proc on_track_x {master_name x orientation} {
 set bank1_x [on_track_x fakeram7_256x256 [expr {$spine_center - $macro_halo - $bank_width}] R0]
 set bank0_x [on_track_x fakeram7_256x256 [expr {$bank1_x - $sram_channel - $bank_width}] MY]
 set field_map_x [on_track_x fakeram_256x128 [expr {$bank0_x - $sram_channel - $field_map_width}] MY]
-place_macro -macro_name $bank0 -location [list $bank0_x $core_margin] -orientation MY -exact
-place_macro -macro_name $bank1 -location [list $bank1_x $core_margin] -orientation R0 -exact
-place_macro -macro_name $field_map -location [list $field_map_x $core_margin] -orientation MY -exact
+
+# Each SRAM stands at the lowest y from the core's edge that puts the centre of every M4 pin on an M4
+# track. With the pins 12 nm off their tracks, each wire into a pin overlaps the macro's M4 obstruction
+# beside it, which left thousands of shorts at the slice's pin columns in its detailed route.
+proc on_track_y {master_name y} {
+  global db dbu
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set tracks [$grid getGridY]
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $offset}]
+  set phases {}
+  foreach mterm [[$db findMaster $master_name] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend phases [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
+        }
+      }
+    }
+  }
+  set phases [lsort -unique $phases]
+  if {[llength $phases] != 1} {
+    error "the M4 pins of $master_name are not on one pitch of $pitch nm: phases $phases"
+  }
+  set origin [expr {round($y * $dbu)}]
+  while {($origin + [lindex $phases 0] - $offset) % $pitch != 0} {
+    incr origin
+  }
+  return [expr {$origin / double($dbu)}]
+}
+place_macro -macro_name $bank0 -location [list $bank0_x [on_track_y fakeram7_256x256 $core_margin]] -orientation MY -exact
+place_macro -macro_name $bank1 -location [list $bank1_x [on_track_y fakeram7_256x256 $core_margin]] -orientation R0 -exact
+place_macro -macro_name $field_map -location [list $field_map_x [on_track_y fakeram_256x128 $core_margin]] \
+  -orientation MY -exact
 
 # Rows and taps
 # Rows under the notch are cut back to its west face before the taps go in.
@@ -159,6 +193,21 @@ set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < round($notch_height * $dbu) && [$box xMax] > round($spine_center * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+# Rows in the north strip are kept only in a window centred on the spine, for the record output and the
+# top ends of the spine stages. With rows across the whole width the placer spread the record FIFO and
+# other cells over the strip, and the global route overflowed on M6 over slice 3, the only horizontal
+# layer over a slice.
+set north_floor [expr {round(($north_y + $slice_height) * $dbu)}]
+set window_west [expr {round($site_width * floor(($spine_center - $north_window / 2) / $site_width) * $dbu)}]
+set window_sites [expr {int(round($north_window / $site_width))}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_floor} {
+    odb::dbRow_create $block [$row getName]_window $site $window_west [$box yMin] [$row getOrient] \
+      HORIZONTAL $window_sites [expr {round($site_width * $dbu)}]
     odb::dbRow_destroy $row
   }
 }

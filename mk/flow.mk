@@ -115,7 +115,7 @@ check-floorplan-bad:
 	    > $(BUILD_DIR)/checks/floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad slice"; exit 1; fi
 	@for item in "settings top layer" "settings halo" "macro keep-out" "pin side" "sram orientation" \
-	    "sram flush" "sram tracks" "flops swapped"; do \
+	    "sram flush" "sram tracks" "sram pin rows" "flops swapped"; do \
 	  grep -q "^FAIL $$item:" $(BUILD_DIR)/checks/floorplan_bad.log || \
 	    { echo "check_floorplan missed: $$item"; exit 1; }; done
 	@grep "^FAIL" $(BUILD_DIR)/checks/floorplan_bad.log
@@ -135,12 +135,14 @@ $(TOP_DIR)/synth/1_2_yosys.v: $(TOP_DIR)/synth.md5
 top-synth: $(TOP_DIR)/synth/1_2_yosys.v
 
 # Slice views
-# The top reads the slice's views as they stand and stamps their content, so a newer slice never
-# starts a rebuild of the slice from here. Until the finished slice's views exist, the placed slice's
-# abstract and its SS timing view stand in, for every corner. The links in $(TOP_DIR)/slice_views
-# give the stages one name for either set.
-SLICE_VIEWS = $(SLICE_DIR)/lce_slice.lef $(SLICE_DIR)/lce_slice.lib
-SLICE_CORNER_VIEWS = $(foreach corner,SS TT FF,$(SLICE_DIR)/lce_slice.lib)
+# The top reads the slice's views (make slice-final-views) as they stand and stamps their content, so
+# a newer slice never starts a rebuild of the slice from here; it stops if they are missing. Views
+# written by the same script from the slice's global route may stand at these paths while the slice's
+# detailed route runs: the abstract is the same at either stage, since it covers every layer up to M5
+# whole, and the timing views differ by the parasitics. The links in $(TOP_DIR)/slice_views give the
+# stages one name for the views.
+SLICE_VIEWS = $(SLICE_DIR)/views/lce_slice.lef $(SLICE_DIR)/views/lce_slice_SS.lib
+SLICE_CORNER_VIEWS = $(foreach corner,SS TT FF,$(SLICE_DIR)/views/lce_slice_$(corner).lib)
 TOP_ENVIRONMENT = SLICE_VIEWS=$(TOP_DIR)/slice_views/lce_slice
 
 .PHONY: top-slice-views

@@ -305,6 +305,28 @@ else:
     check("sram orientation", found == ["MY", "R0", "MY"],
           f"line buffer banks west to east and field map {found}, expected ['MY', 'R0', 'MY']")
 
+# Every SRAM at either level: an M4 pin whose centre is off the M4 tracks gets wires that overlap the
+# macro's obstruction beside it, thousands of shorts at the pin columns in detailed routing.
+sram_macros = [inst for inst in macros if inst.getMaster().getName() != "lce_slice"]
+m4 = tech.findLayer("M4")
+grid = block.findTrackGrid(m4)
+if grid is not None and grid.getNumGridPatternsY() > 0:
+    tracks = grid.getGridY()
+    offset, pitch = tracks[0], tracks[1] - tracks[0]
+else:
+    with open(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "openRoad", "make_tracks.tcl")) as file:
+        found = re.search(r"make_tracks M4 -x_offset \S+ -x_pitch \S+ -y_offset (\S+) -y_pitch (\S+)", file.read())
+    offset, pitch = round(float(found.group(1)) * dbu), round(float(found.group(2)) * dbu)
+off_track = []
+for sram in sram_macros:
+    centres = [(box.yMin() + box.yMax()) // 2 for iterm in sram.getITerms()
+               if iterm.getSigType() not in ("POWER", "GROUND")
+               for layer, box in iterm.getGeometries() if layer.getName() == "M4"]
+    missed = [centre for centre in centres if (centre - offset) % pitch != 0]
+    if not centres or missed:
+        off_track.append(f"{sram.getName()} ({len(missed)} of {len(centres)} pins)")
+check("sram pin rows", not off_track, f"M4 pins off the M4 tracks: {off_track}")
+
 # Scan chains
 flops = [inst for inst in cells if inst.getMaster().getName().startswith("DFFHQN")]
 scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]

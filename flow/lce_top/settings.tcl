@@ -8,7 +8,10 @@ set block_views $::env(SLICE_VIEWS)
 set spine_width 12.0
 set row_channel 4.0
 set edge_margin 2.0
-set north_margin 10.0
+# The north strip's rows stand only in a window of this width centred on the spine, so the strip is
+# made taller to give the record output the same area in a compact block
+set north_margin 20.0
+set north_window 80.0
 set core_margin 0.54
 set macro_halo 2.0
 set sram_channel 12.0

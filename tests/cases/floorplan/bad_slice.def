@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 540 540 N DO 2634 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 540 109350 FS DO 2634 BY 1 STEP 54 0 ;
 COMPONENTS 7 ;
 - bank0 fakeram_256x128 + FIXED ( 30000 12960 ) N ;
-- bank1 fakeram_256x128 + FIXED ( 58720 12960 ) N ;
+- bank1 fakeram_256x128 + FIXED ( 58720 13230 ) N ;
 - bank2 fakeram_256x128 + FIXED ( 75440 12960 ) N ;
 - bank3 fakeram_256x128 + FIXED ( 104160 12960 ) N ;
 - near_bank0 NAND2xp5_ASAP7_75t_L + PLACED ( 29000 20000 ) N ;

@@ -311,6 +311,46 @@ foreach flop [lsort -unique $ready_flops] {
   $flop setPlacementStatus FIRM
 }
 
+# Record pipeline
+# Beats climb the spine through two register stages of the record output on their way to its FIFO at
+# the north edge. Left to itself the placer put both stages beside the FIFO, so it pulled the crossbar's
+# output registers up the spine too and their paths from the line buffer missed setup by 141 ps. Each
+# stage is set out as a column down the middle of the spine, one register a row and kept there (FIRM):
+# the low stage, with the credit count and the last register of the credit return, from the foot of
+# the spine, where the crossbar and the result arbiter are; the high stage centred on the row channel.
+proc record_stage {patterns first_row} {
+  global site_width core_margin row_height spine_center dbu
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  if {![llength $flops]} {
+    error "no record output register matches $patterns"
+  }
+  set row $first_row
+  foreach flop [lsort -dictionary $flops] {
+    set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+    $flop setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $flop setLocation [expr {round($site_width * floor(($spine_center - $width / 2) / $site_width) * $dbu)}] \
+      [expr {round(($core_margin + $row * $row_height) * $dbu)}]
+    $flop setPlacementStatus FIRM
+    incr row
+  }
+  return [llength $flops]
+}
+set foot_row [expr {int(ceil(($notch_height - $core_margin) / $row_height)) + 2}]
+set low_count [record_stage {u_record_out.low_word* u_record_out.low_valid* u_record_out.credits*
+  u_record_out.beat_ready* u_record_out.returned_low*} $foot_row]
+set high_flops [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] {u_record_out.high_*}]]
+set centre_row [expr {int(round(($south_y + $slice_height + $row_channel / 2 - $core_margin) / $row_height))}]
+set high_count [record_stage {u_record_out.high_word* u_record_out.high_valid*} [expr {$centre_row - $high_flops / 2}]]
+puts "Record pipeline: $low_count registers from row $foot_row, $high_count centred on row $centre_row"
+
 # Control, on the west edge of the band
 set s_axil [ports_like {s_axil_*}]
 place_pin_row $s_axil $pin_layer_horizontal 0.048 2 [expr {($band_height - 4) / [llength $s_axil]}]

@@ -351,6 +351,63 @@ set centre_row [expr {int(round(($south_y + $slice_height + $row_channel / 2 - $
 set high_count [record_stage {u_record_out.high_word* u_record_out.high_valid*} [expr {$centre_row - $high_flops / 2}]]
 puts "Record pipeline: $low_count registers from row $foot_row, $high_count centred on row $centre_row"
 
+# Result arbiter
+# The result arbiter takes each slice's result from its spine stage and hands the job to the extractor,
+# both at the foot of the spine. Its inputs come from stages spread along the whole spine, so the placer
+# set about a hundred of its registers up the spine and in the north strip, drew the extractor's job
+# registers after them, and the clock gate that those share then drove a tree 320 um tall (arrivals of
+# 550 to 1,000 ps against 480 for the rest). Its registers are set out in a block in the band just
+# west of the spine's foot, in columns two registers apart, and kept there (FIRM).
+proc register_block {patterns west south east north pitch} {
+  global dbu row_height core_margin
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend flops $inst
+        break
+      }
+    }
+  }
+  set flops [lsort -dictionary $flops]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($south * $dbu) && [$box yMax] <= round($north * $dbu)} {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer -decreasing -index 0 $rows]
+  set site [expr {round(0.054 * $dbu)}]
+  set index 0
+  foreach row $rows {
+    lassign $row y row_west row_east orient
+    for {set x [expr {round($east * $dbu)}]} {$x >= round($west * $dbu)} {set x [expr {$x - round($pitch * $dbu)}]} {
+      if {$index >= [llength $flops]} {
+        break
+      }
+      set flop [lindex $flops $index]
+      set width [[$flop getMaster] getWidth]
+      set left [expr {$site * (($x - $width) / $site)}]
+      if {$left < $row_west || $left + $width > $row_east} {
+        continue
+      }
+      $flop setOrient $orient
+      $flop setLocation $left $y
+      $flop setPlacementStatus FIRM
+      incr index
+    }
+  }
+  if {$index < [llength $flops]} {
+    error "the block from $west $south to $east $north holds $index of [llength $flops] registers"
+  }
+  return $index
+}
+set arbiter_count [register_block {u_result_arb.*} [expr {$spine_center - 28}] [expr {$band_height - 24}] \
+  [expr {$spine_center - 6 - $macro_halo}] [expr {$band_height - $macro_halo}] 2.7]
+puts "Result arbiter: $arbiter_count registers at the foot of the spine"
+
 # Control, on the west edge of the band
 set s_axil [ports_like {s_axil_*}]
 place_pin_row $s_axil $pin_layer_horizontal 0.048 2 [expr {($band_height - 4) / [llength $s_axil]}]

@@ -19,3 +19,57 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
+
+source flow/top_clock_branches.tcl
+
+# The divided clock's path from the divider register to the test clock mux carries clk_axi, though
+# repair sees it as data. The divider takes the clock early, so its data loads (its own next state and
+# the AXI edge registers) see hold misses, and hold repair answered them with twelve buffers on that
+# path (340 ps), which made clk_axi about 480 ps late. The path's nets are kept from repair, so that
+# the hold buffers for those loads go on their own nets.
+proc divider_path_nets {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_reset.u_clock_mux.u_mux]
+  set found {}
+  foreach input [$mux getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set nets {}
+    set net [$input getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      lappend nets [$net getName]
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match {u_clock_reset.divider$*} [$driver getName]]} {
+        lappend found {*}$nets
+        break
+      }
+      if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+  }
+  if {![llength $found]} {
+    error "no path of inverters and buffers from the divider register to the test clock mux"
+  }
+  return $found
+}
+set divider_nets [divider_path_nets]
+set_dont_touch [lmap name $divider_nets {get_nets [string map {[ \\[ ] \\]} $name]}]
+puts "Kept from repair, the divided clock's nets: $divider_nets"
+
+# With SS and FF loaded in one session, OpenSTA gives clk_axi the slow corner's latency up to the
+# divider at the fast corner too, so at FF every crossing between clk and clk_axi reads a hold miss
+# that a session with FF alone does not (about 100 ps). Hold repair answered them with up to twenty
+# buffers a path, which then broke those paths' setup at SS by up to 146 ps. The flow's stages
+# therefore leave hold between the two clocks out; setup between them is still timed and repaired.
+# Sign-off times them with one corner loaded and the functional SDC alone, and flat timing reads them
+# again; misses there are mended by ECO.
+if {[llength [get_clocks -quiet clk_axi]]} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks {clk_axi s_axil_aclk}]
+  set_false_path -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
+}

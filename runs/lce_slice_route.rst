@@ -238,3 +238,38 @@ run took 38 minutes for the whole iteration and ended it with 17,858. All 1,648 
 of that half ("marker bloat 4x width but could not find two grids") are on M4 at bank 2's pin column
 (x = 121.04 to 121.06 um), on its read data and the hold buffers that drive it. The iteration had not
 ended when this record was written. Its marker count and the later iterations are still to be judged.
+
+SRAM pins on M4 tracks
+----------------------
+
+The run above was ended by the machine with no result. Its markers were read again from the saved
+global route: bank 2's first read data pin, rd_out[0], spans y = 15.708 to 15.732 um, so its centre
+(15.720 um) lies 12 nm off the M4 tracks at 0.012 + 0.048k um (15.708 and 15.756). Every signal pin of
+every bank has the same phase, since the SRAM's pins stand on a 0.288 um pitch from 0.060 um above its
+origin and the banks stood at y = 15.66 um (58 rows). A wire on the track into such a pin overlaps
+the macro's M4 obstruction beside it by half a wire width, which is the short that the markers at
+x = 121.04 um name (net against ``u_table.bank[2].u_sram.u_ram/OBS``, 12 nm tall).
+
+The floorplan now puts the banks at the nearest whole row that also puts every M4 pin centre on a
+track: a multiple of 2.16 um less the pin phase, here y = 15.12 um, two rows below the centred place.
+The floorplan check has a new item, "sram pin rows", for the SRAMs of both levels; the bad slice of
+the floorplan check's test case, with one bank moved by a row, fails it (267 of 267 pins off). The
+top's band SRAMs had the same phase at y = 0.54 um and now stand at 0.576 um.
+
+Every stage from the floorplan was run again with the banks at y = 15.12 um (``make slice-grt
+slice-check``, 6 threads, from commit ab93a31). The floorplan check passes all 23 items, "sram pin
+rows" among them. The global route ended with no overflow (M3 42%, M2 37%, M4 29%, M5 12% used,
+289 mm of wire, one round of extra iterations), and two rounds of repair brought timing within the
+detailed route's gate:
+
+=====================  ==============  ==============  ==============
+figure                 before repair   first round     second round
+=====================  ==============  ==============  ==============
+setup WNS, SS          -166.4 ps       -73.0 ps        +11.3 ps
+hold WNS, SS           -37.8 ps        +17.7 ps        +19.2 ps
+hold WNS, FF           -55.8 ps        -6.9 ps         +4.4 ps
+hold buffers           6.9%            7.5%            7.8%
+=====================  ==============  ==============  ==============
+
+The cell area is 4,382 um2 in 27,247 cells, 5.7% of them SLVT. The stage took 110 minutes, against
+23 before; its log gives no time per step, and the cause was not looked into.

@@ -90,3 +90,66 @@ stages fit beside their pins at a moderate density, or the stage cells are sprea
 of the slice edge and the buses are planned on M6 over the slices. Neither was tried. The repair after
 the tree, detailed routing, fill, GDS and the sign-off run were not reached, and the finished slice's
 views and GDS did not exist during these runs.
+
+Loads of the spine
+------------------
+
+The top was run again from its floorplan three times (``make top-place top-check top-image top-grt``,
+6 threads), each run adding the fixes that the one before called for. All three read the slice's views
+from build/lce_slice/views/, written from the slice's global route, so their timing figures are
+estimates on placement parasitics and the SRAMs' typical-only views.
+
+**Run 1, north strip (commit ab93a31).** A cell census of the last placement put 7,795 cells
+(1,159 um2) in the north strip, spread evenly over its whole 316 um width, among them the record FIFO
+(960 flops) and cells of the south slices' spine stages and of the extractor. Every wire between the
+spine and that strip runs horizontally, and over a slice only M6 is free for it. The strip now keeps
+rows only in an 80 um window centred on the spine, and is 20 um tall instead of 10 so that the window
+holds the record output. Placed setup at SS fell to -141.4 ps (TNS -1,048 ps): 24 of the 25 failing
+endpoints were the crossbar's ``beat_data`` registers, of which the placer had put 52 in the north
+strip, because both register stages of the record output (``low_word`` and ``high_word``, 134 flops
+each) stood beside the FIFO at the north edge and drew the crossbar's output after them.
+
+**Run 2, record pipeline (commit 3feeca0).** The two stages stand as columns down the middle of the
+spine, one register a row, FIRM through global placement: the low stage (with the credit count and the
+credit return's last register) from the foot, the high stage centred on the row channel. Placed setup
+at SS came to -9.4 ps (TNS -9.4 ps). The H-tree then balanced its branch means to 471 to 506 ps, but
+the extractor's job clock gate (``u_extract.u_field_range.job_clk``, 215 registers) drove sinks from
+y = 40 to 370 um, 25 of them in the north strip, and its leaf tree gave them 550 to 1,000 ps. The
+registers that pulled them up were the result arbiter's ``job_bound``, about a hundred of which the
+placer had set up the spine and in the north strip, between the four stages that feed them. The repair
+after the tree then stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 12734 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+**Run 3, result arbiter (commit 523cb1c).** The arbiter's 235 registers stand in a block at the foot
+of the spine, in columns 2.7 um apart, FIRM through global placement. Placed setup at SS was -90.9 ps
+(TNS -904.5 ps), from the arbiter's ``result_ready[2]`` through its selection to ``job_bound``, with
+its 176 loads. The tree's groups came to:
+
+==============================  ===========  ============  ============
+group (SS, placement estimate)  mean         min           max
+==============================  ===========  ============  ============
+band, ungated and gated         475, 476 ps  460 ps        538 ps
+north strip                     480 ps       466 ps        492 ps
+spine stages 0, 1, 3            479-493 ps   458 ps        594 ps
+spine stage 2                   531 ps       451 ps        703 ps
+AXI domain (clk_axi)            469 ps       465 ps        472 ps
+slice taps                      162-168 ps, spread 6.8 ps
+==============================  ===========  ============  ============
+
+The repair after the tree completed, with 8.8% hold buffers, but left setup at -327.5 ps (SS) and hold
+at -515.5 ps (FF), both in the AXI domain's crossings. The clock path to ``u_ctrl.slice_select[0]``
+showed why: hold repair had put twelve BUFx2 cells (hold10518 to hold19883, 366 ps) between the
+divider register's QN and the test clock mux, so clk_axi arrived at 948 ps against 438 ps for clk. The
+divider takes the clock early (233 ps), so its data loads (its own next state and the AXI edge
+registers) miss hold, and repair fixed them on the net they share with the divided clock. The nets of
+that path are now kept from repair (``set_dont_touch``, flow/top_corners.tcl).
+
+The rest of the hold misses at FF (-150 to -188 ps) are in spine stage 2, between its own registers
+and from the feeders. Its tree reaches registers that the placer put in the north strip: the census
+of this run puts 235 and 219 of the north stages' registers above the slices and about 240 of each
+south stage's in the band, outside the spine, which is full (its 8 um of rows hold the record columns
+and the stages' remaining registers).

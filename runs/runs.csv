@@ -19,3 +19,8 @@ lce_top_route,lce_top,grt,,,,4881,,9264
 lce_top_route,lce_top,place,-186.3,-226062.8,,,,
 lce_top_route,lce_top,grt,,,,121332,,
 lce_slice_route,lce_slice,grt,11.9,0.0,10.0,0,,4396
+lce_slice_route,lce_slice,grt,11.3,0.0,4.4,0,,4382
+lce_top_route,lce_top,place,-141.4,-1048.1,13.9,,,
+lce_top_route,lce_top,place,-9.4,-9.4,14.1,,,
+lce_top_route,lce_top,place,-90.9,-904.5,25.8,,,
+lce_top_route,lce_top,cts,-327.5,-17084.0,-515.5,,,10009

@@ -246,6 +246,25 @@ if args.level == "lce_top":
     check("supply pins", supply_layers == {top_supply_layer},
           f"supply pins on {sorted(supply_layers)}, expected {top_supply_layer}")
 
+
+def track_grid(layer_name, axis):
+    """Offset and pitch in dbu of a layer's tracks along x or y: the block's, or the platform's
+    make_tracks.tcl where the database has none (a DEF test case)."""
+    grid = block.findTrackGrid(tech.findLayer(layer_name))
+    if axis == "x" and grid is not None and grid.getNumGridPatternsX() > 0:
+        tracks = grid.getGridX()
+        return tracks[0], tracks[1] - tracks[0]
+    if axis == "y" and grid is not None and grid.getNumGridPatternsY() > 0:
+        tracks = grid.getGridY()
+        return tracks[0], tracks[1] - tracks[0]
+    with open(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "openRoad", "make_tracks.tcl")) as file:
+        found = re.search(rf"make_tracks {layer_name} -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)",
+                          file.read())
+    if found is None:
+        sys.exit(f"FAIL tracks: no tracks of {layer_name} in the database or the platform")
+    first = 1 if axis == "x" else 3
+    return round(float(found.group(first)) * dbu), round(float(found.group(first + 1)) * dbu)
+
 # Macros
 if args.level == "lce_slice":
     srams = sorted(macros, key=lambda inst: inst.getBBox().xMin())
@@ -264,15 +283,7 @@ if args.level == "lce_slice":
               f"pin edges of each pair {channels} um apart, setting {target} um")
         check("sram flush", srams[3].getBBox().xMax() == core.xMax(), "outer bank flush with the core's east edge")
     # An M5 track across an SRAM's M4 pin column stops the detailed router (DRT-0255).
-    m5 = tech.findLayer("M5")
-    grid = block.findTrackGrid(m5)
-    if grid is not None and grid.getNumGridPatternsX() > 0:
-        tracks = grid.getGridX()
-        offset, pitch = tracks[0], tracks[1] - tracks[0]
-    else:
-        with open(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "openRoad", "make_tracks.tcl")) as file:
-            found = re.search(r"make_tracks M5 -x_offset (\S+) -x_pitch (\S+)", file.read())
-        offset, pitch = round(float(found.group(1)) * dbu), round(float(found.group(2)) * dbu)
+    offset, pitch = track_grid("M5", "x")
     crossed = []
     for sram in srams:
         boxes = [box for iterm in sram.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")
@@ -308,15 +319,7 @@ else:
 # Every SRAM at either level: an M4 pin whose centre is off the M4 tracks gets wires that overlap the
 # macro's obstruction beside it, thousands of shorts at the pin columns in detailed routing.
 sram_macros = [inst for inst in macros if inst.getMaster().getName() != "lce_slice"]
-m4 = tech.findLayer("M4")
-grid = block.findTrackGrid(m4)
-if grid is not None and grid.getNumGridPatternsY() > 0:
-    tracks = grid.getGridY()
-    offset, pitch = tracks[0], tracks[1] - tracks[0]
-else:
-    with open(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "openRoad", "make_tracks.tcl")) as file:
-        found = re.search(r"make_tracks M4 -x_offset \S+ -x_pitch \S+ -y_offset (\S+) -y_pitch (\S+)", file.read())
-    offset, pitch = round(float(found.group(1)) * dbu), round(float(found.group(2)) * dbu)
+offset, pitch = track_grid("M4", "y")
 off_track = []
 for sram in sram_macros:
     centres = [(box.yMin() + box.yMax()) // 2 for iterm in sram.getITerms()

@@ -137,8 +137,10 @@ north strip                     480 ps       466 ps        492 ps
 spine stages 0, 1, 3            479-493 ps   458 ps        594 ps
 spine stage 2                   531 ps       451 ps        703 ps
 AXI domain (clk_axi)            469 ps       465 ps        472 ps
-slice taps                      162-168 ps, spread 6.8 ps
+slice taps                      165 ps       161.6 ps      168.3 ps
 ==============================  ===========  ============  ============
+
+The four taps lie 6.8 ps apart.
 
 The repair after the tree completed, with 8.8% hold buffers, but left setup at -327.5 ps (SS) and hold
 at -515.5 ps (FF), both in the AXI domain's crossings. The clock path to ``u_ctrl.slice_select[0]``

@@ -57,7 +57,7 @@ $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.md5
 # Finish: fill, final database, parasitics and GDS
 
 $(SLICE_DIR)/finish.md5: $(SLICE_DIR)/route.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_finish.tcl)
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/finish.tcl flow/slice_finish.tcl)
 SLICE_FINAL = $(addprefix $(SLICE_DIR)/,final.odb final.def final.gds final.v final.spef \
   final_SS.spef final_TT.spef final_FF.spef)
 $(SLICE_FINAL) &: $(SLICE_DIR)/finish.md5

@@ -77,7 +77,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in
 
 $(TOP_DIR)/finish.md5: $(TOP_DIR)/route.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(SLICE_DIR)/final.gds $(TOP_ROUTE_INPUTS) flow/top_finish.tcl)
+	$(call content_stamp,$@,$< $(SLICE_DIR)/final.gds $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_finish.tcl)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/finish.md5
 	$(call openroad_stage,lce_top,flow/top_finish.tcl,finish,$(TOP_ENVIRONMENT))
 

@@ -44,6 +44,23 @@ proc clock_source {inst} {
   return ""
 }
 
+# A spine stage's register is clocked from its slice's tap when it stands beside that slice: within
+# 45 um of the spine's centre and at most 20 um beyond the slice's top or foot. The placer sets some
+# stage registers far off, such as the configuration address copies beside the control slave at the
+# band's west edge; on the tap's tree those stretched it over the whole die (one leaf tree had
+# branch points at x = 1.5 um and sinks 250 ps apart), so they join the band or the north branch by
+# their height, as the registers around them do.
+proc beside_slice {inst lane} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slice [[$block findInst u_slice$lane] getBBox]
+  set spine_centre [expr {([[[$block findInst u_slice0] getBBox] xMax] + [[[$block findInst u_slice1] getBBox] xMin]) / 2.0}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  return [expr {abs($x - $spine_centre) <= 45 * $dbu && $y >= [$slice yMin] - 20 * $dbu && $y <= [$slice yMax] + 20 * $dbu}]
+}
+
 proc clock_branch {inst} {
   global band_height slice_rows_split
   set source [clock_source $inst]
@@ -57,7 +74,7 @@ proc clock_branch {inst} {
   if {[string match scan_lockup_* $name]} {
     return [clock_branch [clock_driver [[$inst findITerm D] getNet]]]
   }
-  if {[regexp {^lanes\\?\[([0-3])\\?\]\.u_spine_stage\.} $name -> lane]} {
+  if {[regexp {^lanes\\?\[([0-3])\\?\]\.u_spine_stage\.} $name -> lane] && [beside_slice $inst $lane]} {
     return stage$lane
   }
   if {[string match u_clock_reset.divider* $name]} {

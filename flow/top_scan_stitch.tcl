@@ -88,6 +88,9 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 # Stitch
 # A lockup latch, open while its clock is low, is clocked with the flop before it and holds that
 # flop's output for half a cycle, so that the next branch may be clocked later by up to that much.
+# The hop into the divider takes none: the divider is clocked about 250 ps before every other branch,
+# so that hop has hold to spare, and a latch's half cycle only cost it setup (it missed by 221 ps at
+# SS in functional timing, where the scan input's setup is checked whatever scan_en is).
 set report_lines {}
 set lockup_count 0
 foreach {chain order} $chains {
@@ -110,7 +113,7 @@ foreach {chain order} $chains {
     if {[llength $previous]} {
       lassign $previous previous_inst previous_x previous_y previous_branch
       set hop_wire [expr {$hop_wire + abs($x - $previous_x) + abs($y - $previous_y)}]
-      if {$branch ne $previous_branch} {
+      if {$branch ne $previous_branch && $branch ne "divider"} {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$chain_lockups"]
         $latch setLocation [expr {round($previous_x * $dbu)}] [expr {round($previous_y * $dbu)}]
         $latch setPlacementStatus PLACED

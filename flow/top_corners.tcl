@@ -73,3 +73,14 @@ if {[llength [get_clocks -quiet clk_axi]]} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks {clk_axi s_axil_aclk}]
   set_false_path -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
 }
+
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's list bars along
+# with every other *xp* cell. With BUFx2 cells of about 28 ps alone, some 4,300 hold misses at FF,
+# three quarters of them on scan inputs, took the repair to its buffer limit (RSZ-0060).
+set hold_delay_cells [lmap size {1 2 3 4} {string cat */HB${size}xp67_ASAP7_75t_*}]
+proc repair_hold {margin} {
+  global hold_delay_cells hold_buffer_percent
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}

@@ -15,7 +15,7 @@ stage_summary cts_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_repair_margin
 report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 

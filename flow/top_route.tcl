@@ -20,7 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $route_hold_margin
 report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -155,3 +155,59 @@ and from the feeders. Its tree reaches registers that the placer put in the nort
 of this run puts 235 and 219 of the north stages' registers above the slices and about 240 of each
 south stage's in the band, outside the spine, which is full (its 8 um of rows hold the record columns
 and the stages' remaining registers).
+
+**Run 4, the divided clock (commit 96f55ad).** The repair after the tree ran again on run 3's tree
+(``make top-grt``) with the divided clock's nets kept from repair and hold between clk and clk_axi
+left out of the two-corner repair (flow/top_corners.tcl). The clock path to the AXI registers then
+had no hold buffer, and clk_axi reached them at 516 ps against 501 ps for clk at SS. After repair:
+
+=======================  ==============  ==============
+figure                   run 3           run 4
+=======================  ==============  ==============
+setup WNS, SS            -327.5 ps       -221.7 ps
+setup TNS, SS            -17,084 ps      -463 ps
+hold WNS, SS             -299.7 ps       -151.5 ps
+hold WNS, FF             -515.5 ps       -188.0 ps
+hold buffers             8.84%           8.8%
+=======================  ==============  ==============
+
+The worst setup path is the scan hop from the lockup latch ``scan_lockup_9_0`` into the divider's SI,
+which the functional timing checks since the scan flop's SI setup arc has no condition on SE: the
+latch gives it half a cycle, and the divider is clocked 250 ps early. The worst hold paths at FF were
+spine stage 2's, whose leaf tree ran from x = 1.5 um in the band to the north strip: the stage's
+configuration address copies, its reset and its credit registers had been placed beside the control
+slave at the band's west edge. The global route of this run was stopped after 23 of its 50 extra
+iterations (an hour) with the overflow still unreported.
+
+**Trial on run 3's placement (commit 0d02eec).** A spine stage's register now joins its slice's tap
+tree only when it stands beside that slice (within 45 um of the spine's centre and 20 um of the
+slice's rows); the others join the band or the north branch by height. The scan hop into the divider
+takes no lockup latch. The stitch, tree and repair stages were run by hand in a scratch folder on run
+3's placement, not through make. The tree's groups:
+
+==============================  ===========  ============  ============
+group (SS, placement estimate)  mean         min           max
+==============================  ===========  ============  ============
+band, ungated and gated         477, 476 ps  461 ps        539 ps
+north strip                     480 ps       466 ps        492 ps
+spine stages, ungated           476-483 ps   469 ps        490 ps
+spine stages, gated             469-485 ps   459 ps        528 ps
+AXI domain (clk_axi)            469 ps       465 ps        472 ps
+divider register                220 ps       220 ps        220 ps
+==============================  ===========  ============  ============
+
+The four taps lie 6.8 ps apart. Chain 9 has five lockup latches. The repair after the tree then
+stopped on the buffer limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 7587 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -289.869 | -64060.836 | u_ctrl.access_strobe[3]$_DFFE_PP_/D
+    final |       0 |   12306 |            0 |    +1.0% | -109.538 | -5299.178 | u_ctrl.access_address[10]$_DFFE_PP_/D
+   [ERROR RSZ-0060] Max buffer count reached.
+
+A census of the tree's hold misses at FF before repair (4,349 endpoints in the first 20,000 paths)
+gave 3,233 scan inputs, most between neighbouring flops of one branch (1,100 in the dealer, 619 in
+the extractor, 387 in the page pool), 885 functional inputs (the divider's data loads among the worst,
+-205 ps), and 98 paths of the AXI ports (input to register down to -286 ps at FF, and register to
+output). Each miss takes BUFx2 cells of about 28 ps, since the platform bars its delay cells.

@@ -60,3 +60,18 @@ slice, stitched netlist     2 of 2          none
 
 The simulation was run on the stitch of the placement made with the placed slice's abstract. It was not
 repeated on the final netlist.
+
+Chain 9 without the lockup latch in front of the divider
+--------------------------------------------------------
+
+The stitch of commit 0d02eec puts no lockup latch on the hop into the divider, which is clocked
+250 ps before the rest, so chain 9 has five latches. Its stitched netlist, from a scratch run of the
+stitch stage on the top's run-3 placement, was shifted with the slice's stitched netlist inside
+(scripts/scan_shift/run.sh, by hand, not through make): every chain passed.
+
+.. code-block:: text
+
+   chain 8 length 6130 non-inverting: 0 of 512 bits wrong
+   chain 9 length 6129     inverting: 0 of 512 bits wrong
+   chain 10 length 99     inverting: 0 of 512 bits wrong
+   SCAN PASS

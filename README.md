@@ -34,16 +34,17 @@ timing views.
 | scan shift through every chain | all chains | 11 of 11 chains shift, with the stitched slices inside | `make top-scan-shift`, runs/lce_top_scan.rst |
 | cells, slice (synthesis) | 24,000 planned, size check 72,000 | 20,382 (18,996 logic cells) | runs/first_synthesis.rst |
 | cells, top (synthesis) | 16,000 planned, size check 48,000 | 50,838 (47,517 logic cells), passes the size check | runs/lce_top_descriptor_read.rst |
-| setup and hold, slice, after global route | met | +11.9 ps setup at SS, +10.0 ps hold at FF, no overflow (estimate) | runs/lce_slice_route.rst, commit 60809f9 |
-| placed setup WNS at SS, top | no worse than -47 ps | -38 ps (estimate, ideal clocks) | runs/lce_top_route.rst |
+| setup and hold, slice, after global route | met | +11.3 ps setup at SS, +4.4 ps hold at FF, no overflow (estimate) | runs/lce_slice_route.rst, commit ab93a31 |
+| placed setup WNS at SS, top | no worse than -47 ps | -90.9 ps (estimate, ideal clocks), mended by the repair after the tree | runs/lce_top_route.rst, run 3, commit 523cb1c |
 | setup and hold, routed, both modes, SS and FF | met | open | neither level is routed |
-| hold buffers, slice | under 10% of cell area | 8.2% after global route | runs/lce_slice_route.rst, commit 60809f9 |
-| SLVT share | at most 32% of cells | slice 5.5%, top 6.4% | runs/lce_slice_route.rst, runs/lce_top_clock_tree.rst |
+| hold buffers, slice | under 10% of cell area | 7.8% after global route | runs/lce_slice_route.rst, commit ab93a31 |
+| hold buffers, top | under 10% of cell area | 8.8% after the repair after the tree, with hold still missed (open) | runs/lce_top_route.rst, run 4 |
+| SLVT share | at most 32% of cells | slice 5.7%, top 4.6% | runs/lce_slice_route.rst, runs/lce_top_route.rst |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% after repair, 1.30 | runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 8.2 ps (estimate, placement-stage slice view) | runs/lce_top_clock_tree.rst |
-| core skew over both levels | 100 ps | top registers from 486 to 1,113 ps (open) | runs/lce_top_clock_tree.rst |
-| insertion delay | 595 ps clk, 420 ps clk_axi | 685 ps and 646 ps from clk (open) | runs/lce_top_clock_tree.rst |
+| tap spread at the four slices | 20 ps | 6.8 ps (estimate, slice views from its global route) | runs/lce_top_route.rst, trial at commit 0d02eec |
+| core skew over both levels | 100 ps | top registers from 459 to 539 ps at SS, but the divider register, clocked early by design, at 220 ps (open; estimate) | runs/lce_top_route.rst, trial at commit 0d02eec |
+| insertion delay | 595 ps clk, 420 ps clk_axi | mean arrival 477 ps for clk and 469 ps for clk_axi at SS, both counted from clk's pin (estimate; the target script has not run on it) | runs/lce_top_route.rst, trial at commit 0d02eec |
 | static IR drop | 1.0% slice, 2.0% top | open | not run |
 | DRC, LVS, antennas | clean | open | not routed |
 
@@ -62,28 +63,47 @@ Closed:
 - Scan at both levels: the slice's two chains (3,026 and 3,025 flops) and the top's own three (6,130
   and 6,129 flops in the core domain, 99 in the AXI domain, six lockup latches), all eleven shifted in a
   netlist simulation that fails on a broken chain.
-- The slice's clock tree and global route, within timing at both corners.
-- The top's scripted H-tree and leaf trees, built on the placement-stage slice view.
+- The slice's clock tree and global route, within timing at both corners, with every SRAM's M4 pins on
+  the M4 tracks (commit ab93a31).
+- The top's floorplan for the loads of the spine: the north strip's rows in a window on the spine, the
+  record output's two register stages as columns down the spine, and the result arbiter's registers
+  at the spine's foot (commits ab93a31, 3feeca0, 523cb1c). Placed setup read -141 ps, -9.4 ps and
+  -91 ps in the three runs, the last in the arbiter's own selection, and no register of the arbiter or
+  the extractor now drags a clock gate's tree up the spine.
+- The top's scripted H-tree and leaf trees on the slice's views from its global route, with every
+  branch's mean within 469 to 483 ps and the four taps 6.8 ps apart (placement estimates).
 - Scripts for the targets that signoff does not measure (tap spread, skew, insertion delay, hold
   buffers, SLVT share, channels, slice utilization and aspect) and flat timing, each seen to fail on a
   bad case, and `make signoff`, which runs everything to GDS and sign-off with one verdict a step.
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The slice's detailed route converged too slowly (2,807 markers in its fifth iteration, nearly all on
-  M4) because the core's M4 power straps lay 3 to 21 nm off the M4 tracks. The straps are now on the
-  tracks (commit 60809f9), the global route meets timing again with no overflow, and the new detailed
-  route had 4,381 markers half-way through its first iteration, against 17,858 for the whole first
-  iteration before (runs/lce_slice_route.rst). It had not ended when this page was written, so the
+- The slice's detailed route is still running. With the SRAM pins on the M4 tracks it had no marker
+  at the pin columns, and its markers fell from 13,204 after the first iteration to 2,585 after the
+  second, but each iteration takes 40 to 55 minutes on 6 threads (runs/lce_slice_route.rst). The
   slice's final database, GDS, views and a complete sign-off run are still open.
-- The top's global route overflows (4,881, mostly on M6) over slice 3 and the north end of the spine,
-  because placement puts the north slices' spine stages in the north strip and the south slices' in the
-  band, far from the slice pins they serve. The spine stages must be kept beside their slice's pins, by
-  a wider spine or by spreading the stages along the slice edge with their buses planned on M6
-  (runs/lce_top_route.rst). The top's clock figures were taken on the placement-stage slice view, whose
-  clock pin carries 955 fF, and must be taken again on the slice's final views.
+- The top's global route: with the floorplan above, it ran 23 of its 50 extra iterations in an hour
+  without ending and was stopped; the congestion is being located with a probe of five iterations
+  (runs/lce_top_route.rst).
+- The top's repair after the tree runs out of hold buffers (RSZ-0060 at 12,306). Before repair, 4,349
+  endpoints miss hold at FF: 3,233 of them are scan inputs between neighbouring flops of one branch,
+  885 functional inputs, and 98 the AXI ports' paths (down to -286 ps). The next run frees the kit's
+  delay cells for hold repair, which take fewer cells a fix.
+- In the top's trial runs the divider register is clocked 250 ps before the rest by design, so that
+  clk_axi, a register and a mux later, meets the core tree. The target script counts it among the core
+  registers, and its skew target then misses.
+- Hold between clk and clk_axi is left out of the flow's multi-corner repair, since with SS and FF
+  loaded the divided clock's FF latency carries the SS delays up to the divider (flow/top_corners.tcl).
+  Sign-off times those crossings one corner at a time; whether they then need an ECO is open.
 - The top's post-tree repair, routing and GDS, flat timing on routed data, the slice port rebudget from
   it, and the target scripts on the final databases.
+- The scan shift simulation of the top passed on the trial's stitched netlist (all eleven chains, with
+  chain 9's lockup latch in front of the divider gone, commit 0d02eec), run by hand on the scratch
+  folder's netlist; `make top-scan-shift` itself runs again with the next make run of the top.
+- The placement stage's incremental global placement after repair_design does nothing ("all instances
+  placed"), so repair's buffers are legalized where repair put them.
+- duplicates lists the stitch-by-location loop of the slice's and the top's scan stitch stages as a
+  repeat; folding it reruns the slice from its scan stitch.
 - Four mutants drawn over the slice's modules (two in its end-of-line arbiter, a lost credit and a
   result register's reload) and two at the top (the page pool's link write enable and a slice's credit
   reset) survive the bench. They are judged unobservable at the ports, with the reasoning in

@@ -211,3 +211,30 @@ gave 3,233 scan inputs, most between neighbouring flops of one branch (1,100 in 
 the extractor, 387 in the page pool), 885 functional inputs (the divider's data loads among the worst,
 -205 ps), and 98 paths of the AXI ports (input to register down to -286 ps at FF, and register to
 output). Each miss takes BUFx2 cells of about 28 ps, since the platform bars its delay cells.
+
+**Congestion probe of run 4 (commit 4c75dd7).** flow/top_route_probe.tcl ran on run 4's repaired tree
+(a copy of its cts.odb, 6 threads, 7.5 minutes): five extra iterations left 6,451 overflows.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              644851        185488           28.76%             6 /  1 / 551
+   M3              857124        357707           41.73%             1 /  7 / 670
+   M4              649920        159955           24.61%             8 /  1 / 534
+   M5              694727        161037           23.18%             1 /  5 / 517
+   M6             1176245        116438            9.90%             4 /  1 / 2573
+   M7             1829727        212837           11.63%             1 /  5 / 1606
+   Total          5852594       1193462           20.39%            21 / 20 / 6451
+
+The congestion report's 3,793 entries were summed in 40 um squares. The overflow is no longer over
+slice 3 and the north strip: it sits at the foot of the spine, 2,684 in x = 120 to 160 um, y = 120
+to 160 um, 960 in the square above, and 1,509 in the two squares east of the spine's foot, 1,457 of
+them in gcells of no capacity, where the notch obstructs every layer and the router still put wires. The nets named most are the south
+stages' ``slice_result_bound`` (2,442 entries), ``slice_feed_data`` (1,602), the crossbar's
+``beat_data`` (525) and ``slice_cfg_rdata`` (499). About 240 registers of each south stage stand in
+the band, since the spine's foot is full: the record output's low stage now holds a column of 140
+rows there (y = 128 to 166 um), which is where the south slices' feed and configuration pins face the
+spine, and the result arbiter's block stands just below it. Every stage-to-pin wire of slice 1 must
+then pass the spine's 12 um foot, since the notch closes the way east of it. The next floorplan moves
+the low stage out of the spine's foot into the band and keeps the spine beside the south slices' pins
+for their stages.

@@ -82,9 +82,12 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   at the pin columns, and its markers fell from 13,204 after the first iteration to 2,585 after the
   second, but each iteration takes 40 to 55 minutes on 6 threads (runs/lce_slice_route.rst). The
   slice's final database, GDS, views and a complete sign-off run are still open.
-- The top's global route: with the floorplan above, it ran 23 of its 50 extra iterations in an hour
-  without ending and was stopped; the congestion is being located with a probe of five iterations
-  (runs/lce_top_route.rst).
+- The top's global route overflows at the foot of the spine. The full stage ran 23 of its 50 extra
+  iterations in an hour and was stopped; a probe of five iterations (flow/top_route_probe.tcl) left
+  6,451 overflows, no longer over slice 3 and the north strip but at the spine's foot and beside the
+  notch, mostly the south stages' buses: their registers stand in the band, since the record output's
+  low stage fills the spine's foot where the south slices' feed pins face it. The next floorplan moves
+  that stage into the band (runs/lce_top_route.rst).
 - The top's repair after the tree runs out of hold buffers (RSZ-0060 at 12,306). Before repair, 4,349
   endpoints miss hold at FF: 3,233 of them are scan inputs between neighbouring flops of one branch,
   885 functional inputs, and 98 the AXI ports' paths (down to -286 ps). The next run frees the kit's

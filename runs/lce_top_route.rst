@@ -238,3 +238,25 @@ spine, and the result arbiter's block stands just below it. Every stage-to-pin w
 then pass the spine's 12 um foot, since the notch closes the way east of it. The next floorplan moves
 the low stage out of the spine's foot into the band and keeps the spine beside the south slices' pins
 for their stages.
+
+**Second trial, delay cells for hold (commit 4c75dd7).** The repair after the tree ran again by hand
+on the trial's tree with HB1xp67 to HB4xp67 freed for the hold repair alone. It completed, with 7,081
+hold buffers against 12,306 that had reached the limit:
+
+=======================  ==============
+figure                   after repair
+=======================  ==============
+setup WNS, SS            -105.7 ps
+setup TNS, SS            -13,387 ps
+hold WNS, SS             +7.9 ps
+hold WNS, FF             -115.1 ps
+hold buffers             7.37%
+SLVT share               4.96%
+=======================  ==============
+
+The worst setup paths run from the m_axis_tready input to the output stage's load enables (-106 ps,
+a budget of 520 ps on a port that drives some 150 enables), then from the AXI ports' inputs into
+``u_ctrl`` (-64 ps) and from its registers to the ports (-80 ps); the worst hold miss at FF is on
+the AXI outputs (s_axil_rresp[0], -115 ps). The AXI ports count from the forwarded clock's own pin,
+while their registers' clock arrives about 300 ps after clk's pin at FF, so their hold and setup
+pull against each other across the port. These paths were not read further.

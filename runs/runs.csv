@@ -26,3 +26,4 @@ lce_top_route,lce_top,place,-90.9,-904.5,25.8,,,
 lce_top_route,lce_top,cts,-327.5,-17084.0,-515.5,,,10009
 lce_top_route,lce_top,cts,-221.7,-463.0,-188.0,,,9986
 lce_top_route,lce_top,grt,,,,6451,,
+lce_top_route,lce_top,cts,-105.7,-13386.5,-115.1,,,9801

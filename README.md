@@ -38,7 +38,7 @@ timing views.
 | placed setup WNS at SS, top | no worse than -47 ps | -90.9 ps (estimate, ideal clocks), mended by the repair after the tree | runs/lce_top_route.rst, run 3, commit 523cb1c |
 | setup and hold, routed, both modes, SS and FF | met | open | neither level is routed |
 | hold buffers, slice | under 10% of cell area | 7.8% after global route | runs/lce_slice_route.rst, commit ab93a31 |
-| hold buffers, top | under 10% of cell area | 8.8% after the repair after the tree, with hold still missed (open) | runs/lce_top_route.rst, run 4 |
+| hold buffers, top | under 10% of cell area | 7.4% after the repair after the tree, with hold still missed at FF (open; estimate) | runs/lce_top_route.rst, second trial, commit 4c75dd7 |
 | SLVT share | at most 32% of cells | slice 5.7%, top 4.6% | runs/lce_slice_route.rst, runs/lce_top_route.rst |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% after repair, 1.30 | runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
@@ -90,8 +90,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   that stage into the band (runs/lce_top_route.rst).
 - The top's repair after the tree runs out of hold buffers (RSZ-0060 at 12,306). Before repair, 4,349
   endpoints miss hold at FF: 3,233 of them are scan inputs between neighbouring flops of one branch,
-  885 functional inputs, and 98 the AXI ports' paths (down to -286 ps). The next run frees the kit's
-  delay cells for hold repair, which take fewer cells a fix.
+  885 functional inputs, and 98 the AXI ports' paths (down to -286 ps). With the kit's delay cells
+  freed for hold repair (commit 4c75dd7) a trial repair completed with 7,081 hold buffers (7.4%),
+  leaving -105.7 ps setup at SS (m_axis_tready into the output stage's load enables, and the AXI
+  ports) and -115.1 ps hold at FF on the AXI outputs (runs/lce_top_route.rst).
 - In the top's trial runs the divider register is clocked 250 ps before the rest by design, so that
   clk_axi, a register and a mux later, meets the core tree. The target script counts it among the core
   registers, and its skew target then misses.

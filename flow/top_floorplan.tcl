@@ -314,10 +314,10 @@ foreach flop [lsort -unique $ready_flops] {
 # Record pipeline
 # Beats climb the spine through two register stages of the record output on their way to its FIFO at
 # the north edge. Left to itself the placer put both stages beside the FIFO, so it pulled the crossbar's
-# output registers up the spine too and their paths from the line buffer missed setup by 141 ps. Each
-# stage is set out as a column down the middle of the spine, one register a row and kept there (FIRM):
-# the low stage, with the credit count and the last register of the credit return, from the foot of
-# the spine, where the crossbar and the result arbiter are; the high stage centred on the row channel.
+# output registers up the spine too and their paths from the line buffer missed setup by 141 ps. The
+# stages are therefore set out and kept there (FIRM): the high stage here, as a column down the middle
+# of the spine centred on the row channel, one register a row; the low stage below, beside the
+# crossbar at the foot of the spine.
 proc record_stage {patterns first_row} {
   global site_width core_margin row_height spine_center dbu
   set flops {}
@@ -343,13 +343,10 @@ proc record_stage {patterns first_row} {
   }
   return [llength $flops]
 }
-set foot_row [expr {int(ceil(($notch_height - $core_margin) / $row_height)) + 2}]
-set low_count [record_stage {u_record_out.low_word* u_record_out.low_valid* u_record_out.credits*
-  u_record_out.beat_ready* u_record_out.returned_low*} $foot_row]
 set high_flops [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] {u_record_out.high_*}]]
 set centre_row [expr {int(round(($south_y + $slice_height + $row_channel / 2 - $core_margin) / $row_height))}]
 set high_count [record_stage {u_record_out.high_word* u_record_out.high_valid*} [expr {$centre_row - $high_flops / 2}]]
-puts "Record pipeline: $low_count registers from row $foot_row, $high_count centred on row $centre_row"
+puts "Record pipeline: $high_count registers of the high stage centred on row $centre_row"
 
 # Result arbiter
 # The result arbiter takes each slice's result from its spine stage and hands the job to the extractor,
@@ -407,6 +404,19 @@ proc register_block {patterns west south east north pitch} {
 set arbiter_count [register_block {u_result_arb.*} [expr {$spine_center - 28}] [expr {$band_height - 24}] \
   [expr {$spine_center - 6 - $macro_halo}] [expr {$band_height - $macro_halo}] 2.7]
 puts "Result arbiter: $arbiter_count registers at the foot of the spine"
+
+# The record output's low stage, with the credit count and the credit return's last register, stands
+# in a block of the same kind just below the arbiter's, beside the crossbar. As a column at the foot of
+# the spine it filled the rows where the south slices' feed and configuration pins face the spine, so
+# those slices' stages went into the band and their buses overflowed the spine's foot (6,451
+# overflows in a probe of the global route).
+set arbiter_floor [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[string match u_result_arb.* [$inst getName]] ? [[$inst getBBox] yMin] : [continue]}
+}]]
+set low_count [register_block {u_record_out.low_word* u_record_out.low_valid* u_record_out.credits*
+  u_record_out.beat_ready* u_record_out.returned_low*} [expr {$spine_center - 28}] [expr {$band_height - 40}] \
+  [expr {$spine_center - 6 - $macro_halo}] [expr {$arbiter_floor / double($dbu) - $row_height}] 2.7]
+puts "Record pipeline: $low_count registers of the low stage below the arbiter"
 
 # Control, on the west edge of the band
 set s_axil [ports_like {s_axil_*}]

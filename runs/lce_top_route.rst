@@ -237,7 +237,7 @@ rows there (y = 128 to 166 um), which is where the south slices' feed and config
 spine, and the result arbiter's block stands just below it. Every stage-to-pin wire of slice 1 must
 then pass the spine's 12 um foot, since the notch closes the way east of it. The next floorplan moves
 the low stage out of the spine's foot into the band and keeps the spine beside the south slices' pins
-for their stages.
+for their stages (commit 188992e: a block of the arbiter's kind just below it, beside the crossbar).
 
 **Second trial, delay cells for hold (commit 4c75dd7).** The repair after the tree ran again by hand
 on the trial's tree with HB1xp67 to HB4xp67 freed for the hold repair alone. It completed, with 7,081

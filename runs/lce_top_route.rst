@@ -153,8 +153,7 @@ that path are now kept from repair (``set_dont_touch``, flow/top_corners.tcl).
 The rest of the hold misses at FF (-150 to -188 ps) are in spine stage 2, between its own registers
 and from the feeders. Its tree reaches registers that the placer put in the north strip: the census
 of this run puts 235 and 219 of the north stages' registers above the slices and about 240 of each
-south stage's in the band, outside the spine, which is full (its 8 um of rows hold the record columns
-and the stages' remaining registers).
+south stage's in the band, outside the spine.
 
 **Run 4, the divided clock (commit 96f55ad).** The repair after the tree ran again on run 3's tree
 (``make top-grt``) with the divided clock's nets kept from repair and hold between clk and clk_axi
@@ -232,12 +231,19 @@ to 160 um, 960 in the square above, and 1,509 in the two squares east of the spi
 them in gcells of no capacity, where the notch obstructs every layer and the router still put wires. The nets named most are the south
 stages' ``slice_result_bound`` (2,442 entries), ``slice_feed_data`` (1,602), the crossbar's
 ``beat_data`` (525) and ``slice_cfg_rdata`` (499). About 240 registers of each south stage stand in
-the band, since the spine's foot is full: the record output's low stage now holds a column of 140
-rows there (y = 128 to 166 um), which is where the south slices' feed and configuration pins face the
-spine, and the result arbiter's block stands just below it. Every stage-to-pin wire of slice 1 must
-then pass the spine's 12 um foot, since the notch closes the way east of it. The next floorplan moves
-the low stage out of the spine's foot into the band and keeps the spine beside the south slices' pins
-for their stages (commit 188992e: a block of the arbiter's kind just below it, beside the crossbar).
+the band, and every wire from them to slice 1's pins must pass the spine's 12 um foot, since the
+notch closes the way east of it. The record output's low stage then held a column of 140 rows at the
+spine's foot (y = 128 to 166 um), where the south slices' feed and configuration pins face the
+spine, and commit 188992e moved it into a block below the arbiter's, beside the crossbar.
+
+**Run 5, the low stage in the band (commit 188992e).** ``make top-place top-check top-image
+top-cts`` (4 threads) placed with -47.5 ps setup at SS (TNS -306 ps); the floorplan check passed all
+18 items. The census shows that the move did not bring the south stages into the spine: 217 and 199
+of their registers still stand in the band, and the spine's rows hold only 788 um2 of cells, about 42%
+of them, as in run 3 (890 um2). So the spine was never full, and the stage registers go to the band
+because the placer draws them to the logic that they serve there. They need placement of their own
+beside their slice's pins, spread over the spine's width rather than the 4 um columns that failed
+before; that is open.
 
 **Second trial, delay cells for hold (commit 4c75dd7).** The repair after the tree ran again by hand
 on the trial's tree with HB1xp67 to HB4xp67 freed for the hold repair alone. It completed, with 7,081

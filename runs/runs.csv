@@ -27,3 +27,4 @@ lce_top_route,lce_top,cts,-327.5,-17084.0,-515.5,,,10009
 lce_top_route,lce_top,cts,-221.7,-463.0,-188.0,,,9986
 lce_top_route,lce_top,grt,,,,6451,,
 lce_top_route,lce_top,cts,-105.7,-13386.5,-115.1,,,9801
+lce_top_route,lce_top,place,-47.5,-306.0,25.6,,,

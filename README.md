@@ -70,8 +70,8 @@ Closed:
   (commits ab93a31, 3feeca0, 523cb1c). Placed setup read -141 ps, -9.4 ps and -91 ps in the three
   runs, the last in the arbiter's own selection, and no register of the arbiter or the extractor now
   drags a clock gate's tree up the spine. The record output's low stage has since moved from the
-  spine's foot into the band (commit 188992e, for the overflow below); that floorplan's run had
-  not ended when this page was written.
+  spine's foot into the band (commit 188992e); that run's tree and repair had not ended when this
+  page was written.
 - The top's scripted H-tree and leaf trees on the slice's views from its global route, with every
   branch's mean within 469 to 483 ps and the four taps 6.8 ps apart (placement estimates).
 - Scripts for the targets that signoff does not measure (tap spread, skew, insertion delay, hold
@@ -87,9 +87,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The top's global route overflows at the foot of the spine. The full stage ran 23 of its 50 extra
   iterations in an hour and was stopped; a probe of five iterations (flow/top_route_probe.tcl) left
   6,451 overflows, no longer over slice 3 and the north strip but at the spine's foot and beside the
-  notch, mostly the south stages' buses: their registers stand in the band, since the record output's
-  low stage filled the spine's foot where the south slices' feed pins face it. Commit 188992e moves
-  that stage into the band; whether that clears the overflow is open (runs/lce_top_route.rst).
+  notch, mostly the south stages' buses, about 240 of whose registers a stage stand in the band.
+  Moving the record output's low stage out of the spine's foot (commit 188992e, placed setup -47.5 ps)
+  left them there: the spine's rows are only about 42% full, so the placer draws those registers to
+  the band's logic. They need placement of their own beside their slice's pins (runs/lce_top_route.rst).
 - The top's repair after the tree runs out of hold buffers (RSZ-0060 at 12,306). Before repair, 4,349
   endpoints miss hold at FF: 3,233 of them are scan inputs between neighbouring flops of one branch,
   885 functional inputs, and 98 the AXI ports' paths (down to -286 ps). With the kit's delay cells

@@ -35,7 +35,7 @@ timing views.
 | cells, slice (synthesis) | 24,000 planned, size check 72,000 | 20,382 (18,996 logic cells) | runs/first_synthesis.rst |
 | cells, top (synthesis) | 16,000 planned, size check 48,000 | 50,838 (47,517 logic cells), passes the size check | runs/lce_top_descriptor_read.rst |
 | setup and hold, slice, after global route | met | +11.3 ps setup at SS, +4.4 ps hold at FF, no overflow (estimate) | runs/lce_slice_route.rst, commit ab93a31 |
-| placed setup WNS at SS, top | no worse than -47 ps | -90.9 ps (estimate, ideal clocks), mended by the repair after the tree | runs/lce_top_route.rst, run 3, commit 523cb1c |
+| placed setup WNS at SS, top | no worse than -47 ps | -47.5 ps (estimate, ideal clocks; misses by 0.5 ps) | runs/lce_top_route.rst, run 5, commit 188992e |
 | setup and hold, routed, both modes, SS and FF | met | open | neither level is routed |
 | hold buffers, slice | under 10% of cell area | 7.8% after global route | runs/lce_slice_route.rst, commit ab93a31 |
 | hold buffers, top | under 10% of cell area | 7.4% after the repair after the tree, with hold still missed at FF (open; estimate) | runs/lce_top_route.rst, second trial, commit 4c75dd7 |

@@ -273,3 +273,19 @@ hold buffers           6.9%            7.5%            7.8%
 
 The cell area is 4,382 um2 in 27,247 cells, 5.7% of them SLVT. The stage took 110 minutes, against
 23 before; its log gives no time per step, and the cause was not looked into.
+
+The detailed route of this database (``make slice-final slice-final-image slice-final-views``, 6
+threads) showed no "marker bloat" warning at the pin columns. Its violations after each iteration:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          13,204      42
+1          2,585       62
+2          1,889       47
+3          516         29
+=========  ==========  =======
+
+After the first iteration they lay mostly on M2 and M3 (eolKeepOut 2,724 on M2, Metal Spacing 1,177
+on M3, Short 1,226 on M2), with M4 at 1,974 of the 13,204. The route was still running when this
+record was written.

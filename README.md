@@ -81,8 +81,9 @@ Closed:
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
 - The slice's detailed route is still running. With the SRAM pins on the M4 tracks it had no marker
-  at the pin columns, and its markers fell from 13,204 after the first iteration to 2,585 after the
-  second, but each iteration takes 40 to 55 minutes on 6 threads (runs/lce_slice_route.rst). The
+  at the pin columns, and its violations fell from 13,204 after the first iteration to 2,585, 1,889
+  and 516 after the next three, at 29 to 62 minutes an iteration on 6 threads
+  (runs/lce_slice_route.rst). The
   slice's final database, GDS, views and a complete sign-off run are still open.
 - The top's global route overflows at the foot of the spine. The full stage ran 23 of its 50 extra
   iterations in an hour and was stopped; a probe of five iterations (flow/top_route_probe.tcl) left

@@ -266,3 +266,26 @@ a budget of 520 ps on a port that drives some 150 enables), then from the AXI po
 the AXI outputs (s_axil_rresp[0], -115 ps). The AXI ports count from the forwarded clock's own pin,
 while their registers' clock arrives about 300 ps after clk's pin at FF, so their hold and setup
 pull against each other across the port. These paths were not read further.
+
+Run 5 went on through the tree and the repair after it, with the delay cells freed for hold and the
+stage branches of commit 0d02eec (make, 4 threads). The tree's branch means lie within 471 to 488 ps
+at SS, the registers from 458 to 524 ps with the divider at 240 ps, and the four taps 6.6 ps apart
+(placement estimates). After repair:
+
+=======================  ==============
+figure                   run 5
+=======================  ==============
+setup WNS, SS            -94.2 ps
+setup TNS, SS            -4,734 ps
+hold WNS, SS             +7.8 ps
+hold WNS, FF             -141.8 ps
+hold buffers             7.57%
+SLVT share               4.88%
+=======================  ==============
+
+The worst setup path runs from the field map's ``access_write`` in the band to slice 3's pins
+(-94.2 ps), then the page pool to lane 2's feeder (-54.5 ps) and the AXI inputs (-21 ps); the hold
+misses at FF are the AXI ports' (-75 ps on inputs, -112 ps on outputs). The congestion probe on this
+tree left 3,083 overflows after five iterations (954 on M6, 816 on M7), half of run 4's, still at the
+spine's foot (1,154 in x = 120 to 160 um, y = 120 to 160 um) and beside the notch (663, in gcells of
+no capacity), on the south stages' feed, result and configuration buses.

@@ -28,3 +28,5 @@ lce_top_route,lce_top,cts,-221.7,-463.0,-188.0,,,9986
 lce_top_route,lce_top,grt,,,,6451,,
 lce_top_route,lce_top,cts,-105.7,-13386.5,-115.1,,,9801
 lce_top_route,lce_top,place,-47.5,-306.0,25.6,,,
+lce_top_route,lce_top,cts,-94.2,-4734.3,-141.8,,,10070
+lce_top_route,lce_top,grt,,,,3083,,

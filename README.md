@@ -38,11 +38,11 @@ timing views.
 | placed setup WNS at SS, top | no worse than -47 ps | -47.5 ps (estimate, ideal clocks; misses by 0.5 ps) | runs/lce_top_route.rst, run 5, commit 188992e |
 | setup and hold, routed, both modes, SS and FF | met | open | neither level is routed |
 | hold buffers, slice | under 10% of cell area | 7.8% after global route | runs/lce_slice_route.rst, commit ab93a31 |
-| hold buffers, top | under 10% of cell area | 7.4% after the repair after the tree, with hold still missed at FF (open; estimate) | runs/lce_top_route.rst, second trial, commit 4c75dd7 |
-| SLVT share | at most 32% of cells | slice 5.7%, top 4.6% | runs/lce_slice_route.rst, runs/lce_top_route.rst |
+| hold buffers, top | under 10% of cell area | 7.6% after the repair after the tree, with hold still missed at FF (open; estimate) | runs/lce_top_route.rst, run 5, commit 188992e |
+| SLVT share | at most 32% of cells | slice 5.7%, top 4.9% | runs/lce_slice_route.rst, runs/lce_top_route.rst |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% after repair, 1.30 | runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 6.8 ps (estimate, slice views from its global route) | runs/lce_top_route.rst, trial at commit 0d02eec |
+| tap spread at the four slices | 20 ps | 6.6 ps (estimate, slice views from its global route) | runs/lce_top_route.rst, run 5, commit 188992e |
 | core skew over both levels | 100 ps | top registers from 459 to 539 ps at SS, but the divider register, clocked early by design, at 220 ps (open; estimate) | runs/lce_top_route.rst, trial at commit 0d02eec |
 | insertion delay | 595 ps clk, 420 ps clk_axi | mean arrival 477 ps for clk and 469 ps for clk_axi at SS, both counted from clk's pin (estimate; the target script has not run on it) | runs/lce_top_route.rst, trial at commit 0d02eec |
 | static IR drop | 1.0% slice, 2.0% top | open | not run |
@@ -70,8 +70,8 @@ Closed:
   (commits ab93a31, 3feeca0, 523cb1c). Placed setup read -141 ps, -9.4 ps and -91 ps in the three
   runs, the last in the arbiter's own selection, and no register of the arbiter or the extractor now
   drags a clock gate's tree up the spine. The record output's low stage has since moved from the
-  spine's foot into the band (commit 188992e); that run's tree and repair had not ended when this
-  page was written.
+  spine's foot into the band (commit 188992e); after that run's tree and repair, setup reads -94.2 ps
+  at SS and hold -141.8 ps at FF (AXI ports), placement estimates.
 - The top's scripted H-tree and leaf trees on the slice's views from its global route, with every
   branch's mean within 469 to 483 ps and the four taps 6.8 ps apart (placement estimates).
 - Scripts for the targets that signoff does not measure (tap spread, skew, insertion delay, hold
@@ -90,7 +90,7 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   6,451 overflows, no longer over slice 3 and the north strip but at the spine's foot and beside the
   notch, mostly the south stages' buses, about 240 of whose registers a stage stand in the band.
   Moving the record output's low stage out of the spine's foot (commit 188992e, placed setup -47.5 ps)
-  left them there: the spine's rows are only about 42% full, so the placer draws those registers to
+  halved the probe's overflow to 3,083 but left them there: the spine's rows are only about 42% full, so the placer draws those registers to
   the band's logic. They need placement of their own beside their slice's pins (runs/lce_top_route.rst).
 - The top's repair after the tree runs out of hold buffers (RSZ-0060 at 12,306). Before repair, 4,349
   endpoints miss hold at FF: 3,233 of them are scan inputs between neighbouring flops of one branch,

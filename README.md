@@ -88,7 +88,7 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The top's global route overflows at the foot of the spine. The full stage ran 23 of its 50 extra
   iterations in an hour and was stopped; a probe of five iterations (flow/top_route_probe.tcl) left
   6,451 overflows, no longer over slice 3 and the north strip but at the spine's foot and beside the
-  notch, mostly the south stages' buses, about 240 of whose registers a stage stand in the band.
+  notch, mostly the south stages' buses, 200 to 240 of whose registers a stage stand in the band.
   Moving the record output's low stage out of the spine's foot (commit 188992e, placed setup -47.5 ps)
   halved the probe's overflow to 3,083 but left them there: the spine's rows are only about 42% full, so the placer draws those registers to
   the band's logic. They need placement of their own beside their slice's pins (runs/lce_top_route.rst).

@@ -286,6 +286,10 @@ iteration  violations  minutes
 3          516         29
 =========  ==========  =======
 
+The iterations after those left 255, 161, 91, 28, 23, 23, 8, 7 and 7 violations (iterations 4 to
+12, 2 to 12 minutes each); the last seven are metal spacing on M3 (4) and M4 (1) and shorts on M4
+(2). The route was still in its fourteenth iteration at 10:15 UTC, near the end of the session, and
+no routed database was written.
+
 After the first iteration they lay mostly on M2 and M3 (eolKeepOut 2,724 on M2, Metal Spacing 1,177
-on M3, Short 1,226 on M2), with M4 at 1,974 of the 13,204. The route was still running when this
-record was written.
+on M3, Short 1,226 on M2), with M4 at 1,974 of the 13,204.

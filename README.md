@@ -82,7 +82,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 
 - The slice's detailed route is still running. With the SRAM pins on the M4 tracks it had no marker
   at the pin columns, and its violations fell from 13,204 after the first iteration to 2,585, 1,889
-  and 516 after the next three, at 29 to 62 minutes an iteration on 6 threads
+  and 516 after the next three (29 to 62 minutes an iteration on 6 threads) and to 7 after the
+  thirteenth, where it stood at the end of the session with no routed database written
   (runs/lce_slice_route.rst). The
   slice's final database, GDS, views and a complete sign-off run are still open.
 - The top's global route overflows at the foot of the spine. The full stage ran 23 of its 50 extra

@@ -513,8 +513,9 @@ and will be corrected after the first synthesis.
      - two 256x256 SRAMs of 33.25 x 84 um and the 256x128 field map SRAM along the south edge, and
        the top's 16,000 cells, at about 51%
    * - notch
-     - 158 x 117 um
-     - one sixth of the bounding box
+     - 152 x 128 um
+     - about one sixth of the bounding box (16.0% as built), with its west face on the spine's east
+       edge, so that the whole width of the spine reaches down into the band
    * - die bounding box
      - about 316 x 351 um
      - width of two slices and the spine with a narrow edge margin, height of the band, two slice rows

@@ -62,8 +62,12 @@ puts [format "Cells %.0f um2, die %.2f x %.2f um, band %.2f um, notch %.2f um, s
 # Notch
 # The decompressor sits in the south-east corner: no cell, row or wire of this block goes there. The
 # wiring obstruction stops half a row short of the notch's top, so that the bottom rail of the first row
-# above it keeps its vias.
-set notch [list $spine_center 0 $die_width $notch_height]
+# above it keeps its vias. Its west face lines up with the spine's east edge rather than its centre, so
+# the spine's full width reaches down into the band. With the face on the centre line only half of the
+# spine's M2 to M5 tracks led into the band, and a probe of the global route put 420 overflows of the
+# south stages' buses in the notch's corner, where the router found no other way.
+set notch_west [expr {$spine_center + $spine_width / 2}]
+set notch [list $notch_west 0 $die_width $notch_height]
 create_blockage -region $notch
 set notch_wiring [lmap value [lreplace $notch 3 3 [expr {$notch_height - $row_height / 2}]] {expr {round($value * $dbu)}}]
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -188,7 +192,7 @@ place_macro -macro_name $field_map -location [list $field_map_x [on_track_y fake
   -orientation MY -exact
 
 # Rows and taps
-# Rows under the notch are cut back to its west face before the taps go in.
+# Band rows end at the spine's centre, which leaves the corridor between it and the notch to wiring.
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -228,11 +232,12 @@ set pin_step 0.24
 # Lines in, on the notch's west face above the line buffer
 set s_axis [ports_like {s_axis_*}]
 set line_in_y [expr {$core_margin + $sram_height + $macro_halo + 1}]
-place_pin_row $s_axis $pin_layer_horizontal [expr {$spine_center - 0.048}] $line_in_y \
-  [expr {($notch_height - 1 - $line_in_y) / [llength $s_axis]}]
+place_pin_row $s_axis $pin_layer_horizontal [expr {$notch_west - 0.048}] $line_in_y \
+  [expr {($notch_height - 4 - $line_in_y) / [llength $s_axis]}]
 
-# Clock and core reset, at the foot of the spine on the notch's top face
-place_pin_row {clk rst_n} $pin_layer_vertical [expr {$spine_center + 2}] [expr {$notch_height + 0.048}] 2
+# Clock and core reset, at the foot of the spine, on the top of the notch's west face
+# Slice 1 stands on the notch's top face, so the pins can't go there.
+place_pin_row {clk rst_n} $pin_layer_horizontal [expr {$notch_west - 0.048}] [expr {$notch_height - 2.5}] 1
 
 # Records out, on the north edge centred on the spine
 set m_axis [ports_like {m_axis_*}]

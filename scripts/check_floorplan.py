@@ -219,9 +219,9 @@ if args.level == "lce_top":
     share = notch.getDX() * notch.getDY() / (die.dx() * die.dy()) if notch else 0.0
     check("notch", notch is not None and notch.xMax() >= die.xMax() and notch.yMin() <= die.yMin()
           and abs(share - 1 / 6) < 0.02, f"south-east blockage {100 * share:.1f}% of the box")
-    # Lines enter on the notch's west face, clock and core reset at the foot of the spine on its top face.
+    # Lines enter on the notch's west face, clock and core reset at the foot of the spine at the face's top.
     sides = [("s_axil_", "west"), ("m_axis_", "north"), ("scan_", "south"), ("test_mode", "south"),
-             ("s_axis_", "notch west"), ("clk", "notch top"), ("rst_n", "notch top")]
+             ("s_axis_", "notch west"), ("clk", "notch corner"), ("rst_n", "notch corner")]
     astray = []
     for bterm in signal_terms:
         name = bterm.getName()
@@ -233,8 +233,9 @@ if args.level == "lce_top":
         box = boxes[0]
         if side == "notch west":
             placed = notch is not None and box.xMax() == notch.xMin() and box.yMax() <= notch.yMax()
-        elif side == "notch top":
-            placed = notch is not None and box.yMin() == notch.yMax() and box.xMin() >= notch.xMin()
+        elif side == "notch corner":
+            placed = notch is not None and box.xMax() == notch.xMin() and notch.yMax() - 4 * dbu <= box.yMin() \
+                and box.yMax() <= notch.yMax()
         else:
             placed = edge_of(box) == [side]
         if not placed:

@@ -72,6 +72,10 @@ module lce_spine_stage (
     wire         spare_clk;
 
     // Reset
+    // The slice's reset and table write registers take inputs shared by all four stages, so synthesis
+    // would merge the four copies into one register driving every slice. keep holds one per stage,
+    // beside its own slice.
+    (* keep *)
     always @(posedge clk)
         slice_rst <= reset_next;
 
@@ -113,12 +117,15 @@ module lce_spine_stage (
         end
     end
 
+    (* keep *)
     always @(posedge clk) begin
         slice_cfg_write <= cfg_write;
         slice_cfg_addr <= cfg_addr;
         slice_cfg_wdata <= cfg_wdata;
-        cfg_rdata <= slice_cfg_rdata;
     end
+
+    always @(posedge clk)
+        cfg_rdata <= slice_cfg_rdata;
 
     // Result skid buffer
     assign incoming = {slice_result_context, slice_result_match, slice_result_template, slice_result_bound};

@@ -62,16 +62,37 @@ set divider_nets [divider_path_nets]
 set_dont_touch [lmap name $divider_nets {get_nets [string map {[ \\[ ] \\]} $name]}]
 puts "Kept from repair, the divided clock's nets: $divider_nets"
 
+# m_axis_tready drives some 150 load enables of the output stage. Hold repair answered a 4 ps miss
+# at FF on the output stage's beat count with a 116 ps delay cell at the port's buffer, ahead of every
+# enable, which left those enables -106 ps short of setup at SS. The port's first two nets are kept
+# from repair, so that hold buffers go on the count's own branch.
+set ready_net [[[ord::get_db_block] findBTerm m_axis_tready] getNet]
+set ready_nets [list [$ready_net getName]]
+foreach iterm [$ready_net getITerms] {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend ready_nets [[$output getNet] getName]
+    }
+  }
+}
+set_dont_touch [lmap name $ready_nets {get_nets [string map {[ \\[ ] \\]} $name]}]
+puts "Kept from repair, m_axis_tready's nets: $ready_nets"
+
 # With SS and FF loaded in one session, OpenSTA gives clk_axi the slow corner's latency up to the
 # divider at the fast corner too, so at FF every crossing between clk and clk_axi reads a hold miss
 # that a session with FF alone does not (about 100 ps). Hold repair answered them with up to twenty
 # buffers a path, which then broke those paths' setup at SS by up to 146 ps. The flow's stages
 # therefore leave hold between the two clocks out; setup between them is still timed and repaired.
 # Sign-off times them with one corner loaded and the functional SDC alone, and flat timing reads them
-# again; misses there are mended by ECO.
+# again; misses there are mended by ECO. The AXI ports' paths, between clk_axi and the forwarded
+# s_axil_aclk, suffer the same: at FF the forwarded clock read 281 ps as a launch and 581 ps as a
+# capture, so those ports missed hold by up to 115 ps, where a session with FF alone gives them
+# +173 ps on the inputs and +176 ps on the outputs. Their hold is left out of the flow as well.
 if {[llength [get_clocks -quiet clk_axi]]} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks {clk_axi s_axil_aclk}]
   set_false_path -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks s_axil_aclk] -to [get_clocks clk_axi]
+  set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks s_axil_aclk]
 }
 
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's list bars along

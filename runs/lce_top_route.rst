@@ -289,3 +289,71 @@ misses at FF are the AXI ports' (-75 ps on inputs, -112 ps on outputs). The cong
 tree left 3,083 overflows after five iterations (954 on M6, 816 on M7), half of run 4's, still at the
 spine's foot (1,154 in x = 120 to 160 um, y = 120 to 160 um) and beside the notch (663, in gcells of
 no capacity), on the south stages' feed, result and configuration buses.
+
+**Run 6, the notch's face on the spine's east edge (commit 3ab4c60).** Run 5's congestion report,
+summed in 6 um squares, put the overflow in three places: 420 in gcells of no capacity in the notch's
+corner (x = 158 to 174 um, y = 108 to 127 um), about 380 on M7 over slice 0's south edge (x = 124 to
+152 um, a capacity of 6 a gcell), and about 270 on M6 jogging east from there into the spine. The
+notch's west face stood on the spine's centre line, so only the spine's west half led down into the
+band, and of its 12 um only 6 um carried M2 to M5 past the slices' south edge. The face now lines up
+with the spine's east edge (the notch is 16.0% of the box), the band's rows still end at the centre,
+and clk and rst_n stand at the top of the face, since slice 1 stands on the notch's top face. ``make
+top-place top-check top-image top-cts`` (4 threads): placed setup -33.2 ps at SS (TNS -151 ps), all 18
+floorplan items pass, and after the tree and its repair:
+
+=======================  ==============  ==============
+figure                   run 5           run 6
+=======================  ==============  ==============
+setup WNS, SS            -94.2 ps        -93.3 ps
+hold WNS, FF             -141.8 ps       -115.1 ps
+hold buffers             7.57%           7.73%
+congestion probe         3,083           1,921
+=======================  ==============  ==============
+
+The probe's overflow still sits at the spine's foot and beside the notch, on the south stages' result
+and feed buses. The worst setup paths were unchanged: the field map's ``access_write`` into slice 3's
+``cfg_write`` (-93.3 ps) and stage 2's ``slice_cfg_addr[4]`` into slice 3's pins (-76.9 ps), and
+then ``m_axis_tready`` into the output stage (-75.5 ps).
+
+**Run 7, one set of table write registers a stage (commit 115776f).** Those paths showed that
+synthesis had merged the four stages' reset and table write registers, whose inputs are shared, into
+one register, so a flop in the band or in stage 2 drove all four slices' pins. The registers are now
+kept (``keep`` on their always blocks), four copies of each. Placed setup at SS went from -33.2 ps to
++24.5 ps. The same run left the hold between clk_axi and the forwarded s_axil_aclk out of the
+multi-corner repair. At FF the forwarded clock read 281 ps as a launch and 581 ps as a capture, and
+the AXI ports missed hold by 115 ps, while a session with FF alone gives their worst paths +173 ps
+(inputs) and +176 ps (outputs):
+
+.. code-block:: text
+
+   Startpoint: s_axil_awvalid (input port clocked by s_axil_aclk)
+    281.4  281.4   clock network delay (propagated)
+   ...
+    537.5  537.5   clock network delay (propagated)      (SS and FF loaded)
+          -65.8   slack (VIOLATED)
+    333.9  333.9   clock network delay (propagated)      (FF alone)
+          173.0   slack (MET)
+
+After the tree setup read -106.1 ps, all on ``m_axis_tready``: hold repair had put a 116 ps delay
+cell (HB4xp67) right after the port's buffer for a 4 ps hold miss on the output stage's beat count,
+ahead of all 150 load enables. The port's first two nets are now kept from repair (commit 56c7c48),
+and the tree stage was run again on the same placement:
+
+=======================  ==============  ==============
+figure                   run 7           run 7, ready kept
+=======================  ==============  ==============
+setup WNS, SS            -106.1 ps       -12.0 ps
+setup TNS, SS            -12,532 ps      -12.0 ps
+hold WNS, SS             +7.1 ps         +7.1 ps
+hold WNS, FF             +5.6 ps         +5.6 ps
+hold buffers             7.29%           7.29%
+SLVT share               6.86%           6.86%
+=======================  ==============  ==============
+
+The one miss left is ``scan_in[4]`` into slice 2's pins, with scan_en free as the flow times it. The
+beat count's hold at FF now reads +1.7 ps. The four taps lie 6.7 ps apart, the core registers from
+465 to 547 ps at SS with the divider at 223 ps, and clk_axi's registers at 469 ps (placement
+estimates). A congestion probe on run 7's first tree left 2,667 overflows (954 on M6, 624 on M7), more
+than run 6 and in the same place, with 809 in x = 160 to 200 um, y = 120 to 160 um, and 363 over the
+line buffer's channel (x = 80 to 120 um, y = 80 to 120 um). The spine's foot remains the open fault of
+the top's routing.

@@ -30,3 +30,9 @@ lce_top_route,lce_top,cts,-105.7,-13386.5,-115.1,,,9801
 lce_top_route,lce_top,place,-47.5,-306.0,25.6,,,
 lce_top_route,lce_top,cts,-94.2,-4734.3,-141.8,,,10070
 lce_top_route,lce_top,grt,,,,3083,,
+lce_top_route,lce_top,place,-33.2,-150.8,25.7,,,
+lce_top_route,lce_top,cts,-93.3,-8663.8,-115.1,,,10122
+lce_top_route,lce_top,grt,,,,1921,,
+lce_top_route,lce_top,place,24.5,0.0,28.4,,,
+lce_top_route,lce_top,cts,-12.0,-12.0,5.6,,,10154
+lce_top_route,lce_top,grt,,,,2667,,

@@ -16,8 +16,8 @@ which results exist, and which are open.
 ## Targets and results
 
 Each figure names the run that made it. The bench figures, coverage and the mutants of the top are from
-commit 3ed586a (runs/verification.rst), the cell counts from commit 19826ce, the last commit that
-changed the RTL, and the layout figures from the runs recorded in runs/ (the run table there gives each
+commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826ce and the top's from
+commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in runs/ (the run table there gives each
 run's stage and figures). No figure comes from a routed database yet, so every timing and clock figure
 below is an estimate from placement or global-route parasitics, and rests on the typical-only SRAM
 timing views.
@@ -33,18 +33,19 @@ timing views.
 | no unknown control output after reset | none | none, in three reset orders, synthesized netlists | `make reset-sim`, runs/verification.rst |
 | scan shift through every chain | all chains | 11 of 11 chains shift, with the stitched slices inside | `make top-scan-shift`, runs/lce_top_scan.rst |
 | cells, slice (synthesis) | 24,000 planned, size check 72,000 | 20,382 (18,996 logic cells) | runs/first_synthesis.rst |
-| cells, top (synthesis) | 16,000 planned, size check 48,000 | 50,838 (47,517 logic cells), passes the size check | runs/lce_top_descriptor_read.rst |
+| cells, top (synthesis) | 16,000 planned, size check 48,000 | 51,156 (50,838 at commit 19826ce, before the stages' table write registers were kept apart), passes the size check | runs/lce_top_descriptor_read.rst, runs/lce_top_route.rst run 7 |
 | setup and hold, slice, after global route | met | +11.3 ps setup at SS, +4.4 ps hold at FF, no overflow (estimate) | runs/lce_slice_route.rst, commit ab93a31 |
-| placed setup WNS at SS, top | no worse than -47 ps | -47.5 ps (estimate, ideal clocks; misses by 0.5 ps) | runs/lce_top_route.rst, run 5, commit 188992e |
+| placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
+| setup and hold, top, after the tree and its repair | met | -12.0 ps setup at SS (one scan input), +7.1 ps hold at SS, +5.6 ps at FF (estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
 | setup and hold, routed, both modes, SS and FF | met | open | neither level is routed |
 | hold buffers, slice | under 10% of cell area | 7.8% after global route | runs/lce_slice_route.rst, commit ab93a31 |
-| hold buffers, top | under 10% of cell area | 7.6% after the repair after the tree, with hold still missed at FF (open; estimate) | runs/lce_top_route.rst, run 5, commit 188992e |
-| SLVT share | at most 32% of cells | slice 5.7%, top 4.9% | runs/lce_slice_route.rst, runs/lce_top_route.rst |
+| hold buffers, top | under 10% of cell area | 7.3% after the repair after the tree (estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
+| SLVT share | at most 32% of cells | slice 5.7%, top 6.9% (run 7) | runs/lce_slice_route.rst, runs/lce_top_route.rst |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% after repair, 1.30 | runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 6.6 ps (estimate, slice views from its global route) | runs/lce_top_route.rst, run 5, commit 188992e |
-| core skew over both levels | 100 ps | top registers from 459 to 539 ps at SS, but the divider register, clocked early by design, at 220 ps (open; estimate) | runs/lce_top_route.rst, trial at commit 0d02eec |
-| insertion delay | 595 ps clk, 420 ps clk_axi | mean arrival 477 ps for clk and 469 ps for clk_axi at SS, both counted from clk's pin (estimate; the target script has not run on it) | runs/lce_top_route.rst, trial at commit 0d02eec |
+| tap spread at the four slices | 20 ps | 6.7 ps (estimate, slice views from its global route) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
+| core skew over both levels | 100 ps | top registers from 465 to 547 ps at SS, but the divider register, clocked early by design, at 223 ps (open; estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
+| insertion delay | 595 ps clk, 420 ps clk_axi | mean arrival 479 ps for clk and 469 ps for clk_axi at SS, both counted from clk's pin (estimate; the target script has not run on it) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
 | static IR drop | 1.0% slice, 2.0% top | open | not run |
 | DRC, LVS, antennas | clean | open | not routed |
 
@@ -56,7 +57,10 @@ Closed:
 - The reference model, its vectors and the self-checking testbench, with all eight runs passing on the
   RTL, both throughput goals met, and 100% line and branch coverage at both levels.
 - The RTL of both levels, with twelve line contexts per slice. The top's cell count passes the size
-  check. Commit 19826ce is proposed for RTL freeze: no run since has called for an RTL change.
+  check. Commit 115776f is proposed for RTL freeze. It keeps the spine stages' reset and table write
+  registers apart, which synthesis had merged across the four stages (runs/lce_top_route.rst, run 7);
+  the bench, coverage and mutant figures above are from before it, and the change is to synthesis
+  attributes alone.
 - Constraints of both levels in both modes, the four-state reset simulation, and the flow through
   placement of both levels on the designed floorplan, with the slices' pins and every SRAM's pin column
   on the routing tracks.
@@ -70,8 +74,12 @@ Closed:
   (commits ab93a31, 3feeca0, 523cb1c). Placed setup read -141 ps, -9.4 ps and -91 ps in the three
   runs, the last in the arbiter's own selection, and no register of the arbiter or the extractor now
   drags a clock gate's tree up the spine. The record output's low stage has since moved from the
-  spine's foot into the band (commit 188992e); after that run's tree and repair, setup reads -94.2 ps
-  at SS and hold -141.8 ps at FF (AXI ports), placement estimates.
+  spine's foot into the band (commit 188992e), and the notch's west face from the spine's centre to its
+  east edge, so the whole spine reaches the band (commit 3ab4c60).
+- The top's tree and the repair after it within a few picoseconds (run 7, commit 56c7c48): setup
+  -12.0 ps at SS on one scan input, hold met at SS and FF, 7.3% hold buffers, placement estimates. The
+  AXI ports' hold misses at FF were an artefact of timing SS and FF in one session (+173 ps with FF
+  alone), and a delay cell on m_axis_tready had cost its 150 load enables 106 ps of setup.
 - The top's scripted H-tree and leaf trees on the slice's views from its global route, with every
   branch's mean within 469 to 483 ps and the four taps 6.8 ps apart (placement estimates).
 - Scripts for the targets that signoff does not measure (tap spread, skew, insertion delay, hold
@@ -86,27 +94,21 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   thirteenth, where it stood at the end of the session with no routed database written
   (runs/lce_slice_route.rst). The
   slice's final database, GDS, views and a complete sign-off run are still open.
-- The top's global route overflows at the foot of the spine. The full stage ran 23 of its 50 extra
-  iterations in an hour and was stopped; a probe of five iterations (flow/top_route_probe.tcl) left
-  6,451 overflows, no longer over slice 3 and the north strip but at the spine's foot and beside the
-  notch, mostly the south stages' buses, 200 to 240 of whose registers a stage stand in the band.
-  Moving the record output's low stage out of the spine's foot (commit 188992e, placed setup -47.5 ps)
-  halved the probe's overflow to 3,083 but left them there: the spine's rows are only about 42% full, so the placer draws those registers to
-  the band's logic. They need placement of their own beside their slice's pins (runs/lce_top_route.rst).
-- The top's repair after the tree runs out of hold buffers (RSZ-0060 at 12,306). Before repair, 4,349
-  endpoints miss hold at FF: 3,233 of them are scan inputs between neighbouring flops of one branch,
-  885 functional inputs, and 98 the AXI ports' paths (down to -286 ps). With the kit's delay cells
-  freed for hold repair (commit 4c75dd7) a trial repair completed with 7,081 hold buffers (7.4%),
-  leaving -105.7 ps setup at SS (m_axis_tready into the output stage's load enables, and the AXI
-  ports) and -115.1 ps hold at FF on the AXI outputs (runs/lce_top_route.rst).
+- The top's global route overflows at the foot of the spine. A probe of five extra iterations
+  (flow/top_route_probe.tcl) left 6,451 overflows on run 4, 3,083 on run 5, 1,921 once the notch's
+  face moved to the spine's east edge (run 6), and 2,667 on run 7, still at the spine's foot and beside
+  the notch, mostly the south stages' result and feed buses, about 200 of whose registers a stage the
+  placer puts in the band. The full global route stage was started on run 7 (runs/lce_top_route.rst).
 - In the top's trial runs the divider register is clocked 250 ps before the rest by design, so that
   clk_axi, a register and a mux later, meets the core tree. The target script counts it among the core
   registers, and its skew target then misses.
-- Hold between clk and clk_axi is left out of the flow's multi-corner repair, since with SS and FF
-  loaded the divided clock's FF latency carries the SS delays up to the divider (flow/top_corners.tcl).
+- Hold between clk and clk_axi, and between clk_axi and the forwarded s_axil_aclk at the AXI ports, is
+  left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
+  latency carries the SS delays up to the divider (flow/top_corners.tcl).
   Sign-off times those crossings one corner at a time; whether they then need an ECO is open.
 - The top's post-tree repair, routing and GDS, flat timing on routed data, the slice port rebudget from
   it, and the target scripts on the final databases.
+- The top's scan shift and reset simulations have not run on the netlist with the kept registers.
 - The scan shift simulation of the top passed on the trial's stitched netlist (all eleven chains, with
   chain 9's lockup latch in front of the divider gone, commit 0d02eec), run by hand on the scratch
   folder's netlist; `make top-scan-shift` itself runs again with the next make run of the top.

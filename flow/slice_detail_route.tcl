@@ -18,7 +18,7 @@ foreach corner $corners {
   }
 }
 
-detailed_route -output_drc $run_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $run_dir/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $run_dir/reports/antenna.rpt
 if {![design_is_routed]} {
   error "the slice has unrouted nets"

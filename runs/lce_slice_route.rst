@@ -288,8 +288,57 @@ iteration  violations  minutes
 
 The iterations after those left 255, 161, 91, 28, 23, 23, 8, 7 and 7 violations (iterations 4 to
 12, 2 to 12 minutes each); the last seven are metal spacing on M3 (4) and M4 (1) and shorts on M4
-(2). The route was still in its fourteenth iteration at 10:15 UTC, near the end of the session, and
-no routed database was written.
+(2). That route was stopped in its fourteenth iteration, with no routed database written.
 
 After the first iteration they lay mostly on M2 and M3 (eolKeepOut 2,724 on M2, Metal Spacing 1,177
 on M3, Short 1,226 on M2), with M4 at 1,974 of the 13,204.
+
+Routed slice
+------------
+
+The detailed route was run again from the same global route (commit 3ab4c60, ``make slice-final
+slice-final-image slice-final-views``, 11 threads), now ending after iteration 20 instead of the
+router's 64, since the violations stood at a handful from iteration 11 and a stubborn-tile iteration
+can take half an hour. The first thirteen
+iterations left exactly the same counts as before, in 3 hours 11 minutes against 4 hours 40 minutes on
+6 threads:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          13,204      23
+1          2,585       33
+2          1,889       31
+3          516         26
+4 to 12    255 to 7    1 to 16
+13         6           29
+14 to 20   2 or 3      under 1
+=========  ==========  =======
+
+Two shorts on M4 remain, at bank 1's ``read_data[29]`` pin, one with the VSS strap and one with the
+SRAM's own obstruction:
+
+.. code-block:: text
+
+   violation type: Short
+        srcs: net:u_table.bank\[1\].u_sram.read_data\[29\] net:VSS
+        bbox = (87.6680, 22.8000) - (87.7790, 22.8240) on Layer M4
+
+The antenna check found no violation. The finish stage (fill, final files, extraction at SS, TT and
+FF, GDS) then read, with the extracted parasitics:
+
+=====================  ==============
+figure                 routed
+=====================  ==============
+setup WNS, SS          +26.6 ps
+hold WNS, SS           +20.2 ps
+setup WNS, FF          +351.4 ps
+hold WNS, FF           +3.0 ps
+hold buffers           7.79%
+SLVT share             5.7%
+=====================  ==============
+
+The GDS carries 327,406 signal vias. The views for the top (abstract and Liberty at SS, TT and FF,
+each in a run with one corner loaded) were written from this database. The two shorts are open; they
+need an ECO on the routed database, which has not been written. The layout picture is
+runs/lce_slice_final.png.

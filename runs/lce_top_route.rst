@@ -357,3 +357,6 @@ estimates). A congestion probe on run 7's first tree left 2,667 overflows (954 o
 than run 6 and in the same place, with 809 in x = 160 to 200 um, y = 120 to 160 um, and 363 over the
 line buffer's channel (x = 80 to 120 um, y = 80 to 120 um). The spine's foot remains the open fault of
 the top's routing.
+The full global route stage (``make top-grt``, 6 threads) on run 7's repaired tree ran 9 of its 50
+extra iterations in about half an hour and was stopped, without a congestion figure, to free the cores
+for the slice's sign-off run.

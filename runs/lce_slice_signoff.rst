@@ -1,0 +1,38 @@
+Slice: first complete sign-off run
+==================================
+
+The routed slice (commit 3ab4c60, the detailed route of runs/lce_slice_route.rst) went through a
+complete ``signoff run signoff/lce_slice.toml`` in both modes at SS, TT and FF. The first run (6
+threads) found every item that the pending list still held open passing, except four, so those rows
+were removed and the run was repeated with ``--record`` (12 threads, 19 minutes), which wrote the
+slice's row of runs/signoff.csv. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lce_slice (not signed off): 23 passed; open: routing, lvs, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Slack passes at every mode and corner (+26.6 ps setup, +3.0 ps hold, 32,659 endpoints), as do the
+gate-level simulation, equivalence, the DRC deck (258 rules), power (31.7 mW at SS on the workload run)
+and static IR drop (0.25% on VDD and 0.31% on VSS against 1%). The power and IR figures are estimates,
+since the SRAMs have typical views only. The open items:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 6 items passed
+         fail rules/Short/M4: 2 ... VSS and u_table.bank[1].u_sram.read_data[29] at 87.724 22.812 um
+         fail shorts: 1 shorts: VSS to u_table.bank[1].u_sram.read_data[29] on V4 at 87.756 22.812 um
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 1 shorts: VSS to u_table.bank[1].u_sram.read_data[29]
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 50 pins over; worst _24877_/A2 0.3597 ns (at most 0.32)
+         fail slew/func/TT: 23 pins over; worst u_cfg.access_data[10]$_DFF_P_/D 0.3438 ns (at most 0.32)
+         fail slew/func/FF: 24 pins over; worst _28255_/B1 0.3478 ns (at most 0.32)
+   OPEN  clocks       8 of 10 items passed
+         fail slew/func/TT: 170.05 ps (at most 60), u_cfg.access_data[24]$_DFF_P_/CLK; 57 of 6051 pins over
+
+The short is the detailed route's last two markers, at one SRAM pin. The data slews come from the
+routed parasitics, since the last repair ran on the global route's estimates and no repair has run on
+the routed database. Both need an ECO stage on the routed database, which is not written yet. The clock
+slew misses only at TT, on 57 clock pins, while SS and FF pass; it was not looked into. The same misses
+show in shift mode. runs/signoff.csv is written by ``signoff run --record``.

@@ -10,17 +10,20 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 ![Placed top level, with the four slices as macros](runs/lce_top_place.png)
 
-The design is **not signed off**. No level has passed a complete `signoff run` yet. This page says
-which results exist, and which are open.
+The design is **not signed off**. The slice is routed, and its complete `signoff run` reads OPEN: 23
+items pass, and routing, LVS, electrical and clock slew items are open (runs/lce_slice_signoff.rst).
+The top is not routed. This page says which results exist, and which are open.
+
+![Routed slice](runs/lce_slice_final.png)
 
 ## Targets and results
 
 Each figure names the run that made it. The bench figures, coverage and the mutants of the top are from
 commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826ce and the top's from
 commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in runs/ (the run table there gives each
-run's stage and figures). No figure comes from a routed database yet, so every timing and clock figure
-below is an estimate from placement or global-route parasitics, and rests on the typical-only SRAM
-timing views.
+run's stage and figures). Only the slice's routed figures come from extracted parasitics. Every
+figure of the top is an estimate from placement or global-route parasitics, and every timing, power and
+IR figure rests on the typical-only SRAM views, so they are estimates too.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,8 +40,8 @@ timing views.
 | setup and hold, slice, after global route | met | +11.3 ps setup at SS, +4.4 ps hold at FF, no overflow (estimate) | runs/lce_slice_route.rst, commit ab93a31 |
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -12.0 ps setup at SS (one scan input), +7.1 ps hold at SS, +5.6 ps at FF (estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
-| setup and hold, routed, both modes, SS and FF | met | open | neither level is routed |
-| hold buffers, slice | under 10% of cell area | 7.8% after global route | runs/lce_slice_route.rst, commit ab93a31 |
+| setup and hold, routed, both modes, SS and FF | met | slice: +26.6 ps setup, +3.0 ps hold over all modes and corners; top: open, not routed | runs/lce_slice_signoff.rst, commit 3ab4c60 |
+| hold buffers, slice | under 10% of cell area | 7.8% routed | runs/lce_slice_route.rst, commit 3ab4c60 |
 | hold buffers, top | under 10% of cell area | 7.3% after the repair after the tree (estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
 | SLVT share | at most 32% of cells | slice 5.7%, top 6.9% (run 7) | runs/lce_slice_route.rst, runs/lce_top_route.rst |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% after repair, 1.30 | runs/targets.rst |
@@ -46,8 +49,8 @@ timing views.
 | tap spread at the four slices | 20 ps | 6.7 ps (estimate, slice views from its global route) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
 | core skew over both levels | 100 ps | top registers from 465 to 547 ps at SS, but the divider register, clocked early by design, at 223 ps (open; estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
 | insertion delay | 595 ps clk, 420 ps clk_axi | mean arrival 479 ps for clk and 469 ps for clk_axi at SS, both counted from clk's pin (estimate; the target script has not run on it) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
-| static IR drop | 1.0% slice, 2.0% top | open | not run |
-| DRC, LVS, antennas | clean | open | not routed |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.25% on VDD, 0.31% on VSS (estimate); top open | runs/lce_slice_signoff.rst, commit 3ab4c60 |
+| DRC, LVS, antennas | clean | slice: DRC deck and antennas clean, two M4 shorts at one SRAM pin (routing and LVS open); top: not routed | runs/lce_slice_signoff.rst, commit 3ab4c60 |
 
 ## What is closed and what is open
 
@@ -67,8 +70,10 @@ Closed:
 - Scan at both levels: the slice's two chains (3,026 and 3,025 flops) and the top's own three (6,130
   and 6,129 flops in the core domain, 99 in the AXI domain, six lockup latches), all eleven shifted in a
   netlist simulation that fails on a broken chain.
-- The slice's clock tree and global route, within timing at both corners, with every SRAM's M4 pins on
-  the M4 tracks (commit ab93a31).
+- The slice through detailed route, fill, extraction and GDS, with its views for the top written one
+  corner a run, and its first complete sign-off run: setup and hold met in both modes at SS, TT and FF
+  on extracted parasitics, gate-level simulation, equivalence, DRC deck, antennas, power and IR drop
+  passing (runs/lce_slice_route.rst, runs/lce_slice_signoff.rst, commit 3ab4c60).
 - The top's floorplan for the loads of the spine: the north strip's rows in a window on the spine, the
   record output's register stages set out, and the result arbiter's registers at the spine's foot
   (commits ab93a31, 3feeca0, 523cb1c). Placed setup read -141 ps, -9.4 ps and -91 ps in the three
@@ -88,17 +93,17 @@ Closed:
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The slice's detailed route is still running. With the SRAM pins on the M4 tracks it had no marker
-  at the pin columns, and its violations fell from 13,204 after the first iteration to 2,585, 1,889
-  and 516 after the next three (29 to 62 minutes an iteration on 6 threads) and to 7 after the
-  thirteenth, where it stood at the end of the session with no routed database written
-  (runs/lce_slice_route.rst). The
-  slice's final database, GDS, views and a complete sign-off run are still open.
+- The slice's sign-off misses (runs/lce_slice_signoff.rst): two M4 shorts at bank 1's read_data[29]
+  pin left by the detailed route's 21 iterations (routing and LVS), max slew over 0.32 ns on 50 pins at
+  SS with the routed parasitics, and clock slew at TT of 170 ps against 60 ps on 57 clock pins (SS and
+  FF pass, cause not looked into). They need an ECO stage on the routed database, not written yet.
+- The top has not run again from its floorplan on the slice's views from its routed database.
 - The top's global route overflows at the foot of the spine. A probe of five extra iterations
   (flow/top_route_probe.tcl) left 6,451 overflows on run 4, 3,083 on run 5, 1,921 once the notch's
   face moved to the spine's east edge (run 6), and 2,667 on run 7, still at the spine's foot and beside
   the notch, mostly the south stages' result and feed buses, about 200 of whose registers a stage the
-  placer puts in the band. The full global route stage was started on run 7 (runs/lce_top_route.rst).
+  placer puts in the band. The full global route stage on run 7 ran 9 of its 50 extra iterations in
+  about half an hour and was stopped to free the cores for the slice's sign-off (runs/lce_top_route.rst).
 - In the top's trial runs the divider register is clocked 250 ps before the rest by design, so that
   clk_axi, a register and a mux later, meets the core tree. The target script counts it among the core
   registers, and its skew target then misses.

@@ -360,3 +360,10 @@ the top's routing.
 The full global route stage (``make top-grt``, 6 threads) on run 7's repaired tree ran 9 of its 50
 extra iterations in about half an hour and was stopped, without a congestion figure, to free the cores
 for the slice's sign-off run.
+
+**Run 8, on the routed slice's views (commit 35fe878).** The top ran again from its floorplan on the
+views written from the routed slice (``make top-place top-check top-image top-cts``, 3 threads).
+Placed setup read -8.8 ps at SS and the floorplan check passed. After the tree and its repair: setup
+-4.4 ps at SS (one endpoint), hold +10.7 ps at SS and +7.3 ps at FF, 7.17% hold buffers, the four
+taps 6.6 ps apart, clk's mean arrival 430 ps at SS (placement estimates). No congestion probe or
+global route was run on it.

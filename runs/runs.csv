@@ -38,3 +38,4 @@ lce_top_route,lce_top,cts,-12.0,-12.0,5.6,,,10154
 lce_top_route,lce_top,grt,,,,2667,,
 lce_slice_route,lce_slice,route,26.6,0.0,3.0,,2,4382
 lce_slice_signoff,lce_slice,signoff,26.6,,3.0,,2,4382
+lce_top_route,lce_top,cts,-4.4,-4.4,7.3,,,9934

@@ -97,7 +97,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   pin left by the detailed route's 21 iterations (routing and LVS), max slew over 0.32 ns on 50 pins at
   SS with the routed parasitics, and clock slew at TT of 170 ps against 60 ps on 57 clock pins (SS and
   FF pass, cause not looked into). They need an ECO stage on the routed database, not written yet.
-- The top has not run again from its floorplan on the slice's views from its routed database.
+- The top ran again from its floorplan through the tree on the routed slice's views (run 8): setup
+  -4.4 ps at SS, hold met at SS and FF, 7.2% hold buffers (placement estimates); its routing is open.
 - The top's global route overflows at the foot of the spine. A probe of five extra iterations
   (flow/top_route_probe.tcl) left 6,451 overflows on run 4, 3,083 on run 5, 1,921 once the notch's
   face moved to the spine's east edge (run 6), and 2,667 on run 7, still at the spine's foot and beside

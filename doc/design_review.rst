@@ -43,7 +43,9 @@ runs have been made.
        directly, within the budget derived in the specification.
      - ``test=protocol``, counting beats per record with ready held high and with ready toggling every
        cycle, and the AXI4-Lite responses with both readies tied high. The SS setup report of the
-       ready-to-enable path, kept in runs/.
+       ready-to-enable path after the top's tree, which met setup once the port's first two nets were
+       kept from hold repair (Top: first routing trials, Loads of the spine, run 7, a placement
+       estimate). It has not been read on routed data.
    * - R4
      - high
      - The divided clock left reset in a random phase that the master outside could not see, so in the
@@ -111,7 +113,9 @@ runs have been made.
      - The buses to the spine stages run on M7 over the west slices. The spine keeps the record pipeline,
        the trunk and local wiring. The count at the foot of the spine is corrected in S7.
      - Global route of the top floorplan with the slice abstracts and spine stages placed, reading the
-       overflow at the foot of the spine (not run yet)
+       overflow at the foot of the spine. The global route and its congestion probes have been run on
+       the top's placements and read there (Top: first routing trials, Congestion and Loads of the
+       spine). The top's global route has not yet ended without overflow.
    * - R12
      - medium
      - Separate read windows for the four slices needed 64 KB for the transition tables alone, more than
@@ -126,8 +130,8 @@ runs have been made.
      - No change to the figures. The settings are twice the estimates because synthesis settings alone
        move a count by half, and the specification now says that the size check is 1.5 times the
        setting.
-     - Cell counts of each level at the first synthesis, recorded in runs/ before the number of contexts
-       is chosen
+     - Cell counts of each level at the first synthesis, recorded before the number of contexts was
+       chosen (First synthesis of both levels)
    * - S1
      - high
      - The control domain had its reset applied on ``clk_axi``, which gets no edge while both resets are
@@ -160,8 +164,13 @@ runs have been made.
      - medium
      - The divider, clocked at the full core latency, made ``clk_axi`` arrive later than the core
        registers, so the two could not be balanced.
-     - The clock tree plan feeds the divider and the test clock mux from an early trunk point.
-     - The clock tree stage of the flow, which is not built yet
+     - The H-tree feeds the divider and the test clock mux from the root buffer at the foot of the
+       spine, on a branch of their own, and its balance adds delay buffers to that branch until
+       ``clk_axi`` meets the core tree at ``lce_ctrl``'s core-side registers.
+     - The top's H-tree stage (``make top-htree``). In run 7 the divider register was clocked at 223 ps
+       and ``clk_axi``'s registers at 469 ps, within the core registers' 465 to 547 ps (Top: first
+       routing trials, Loads of the spine, SS, placement estimates). The insertion delay targets have
+       not yet been measured by the target scripts, and no figure rests on routed data.
    * - S6
      - low
      - The interface description says that each reset is synchronized by two flops in its own clock.
@@ -179,7 +188,9 @@ runs have been made.
        the spine.
      - The bus route over the west slices is planned for the full count, as the specification's floorplan
        states.
-     - Global route of the top floorplan, reading the overflow at the foot of the spine (not run yet)
+     - Global route of the top floorplan, reading the overflow at the foot of the spine. It has been run
+       with the slices and the spine stages placed (Top: first routing trials, Congestion and Loads of
+       the spine). The top's global route has not yet ended without overflow.
    * - S8
      - low
      - The plan put the partly filled pages at 1.5 KB. Weighted by the time each line stays, they come to

@@ -3,37 +3,77 @@ Amagasaki-LCE integration notes
 
 ``lce_top`` is handed to chip integration as one hardened block with its four match slices inside, and
 the ingest chip places it four times. These notes say what is handed over and how the block is put
-together. None of the hand-off views has been built yet. The entries below say what each will hold.
+together. The slice's views are built from its routed database. The top is not routed yet, so its
+GDS and views do not exist.
 
 Hand-off
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 18 44 38
 
    * - item
      - contents
+     - state
    * - top GDS
      - ``lce_top`` with the four slices merged in
+     - not built, since the top is not routed
    * - top views
      - LEF abstract, Liberty, netlist, SPEF and SDC of ``lce_top``
+     - not built, except the SDC of each mode (``sdc/lce_top_func.sdc`` and ``sdc/lce_top_shift.sdc``)
    * - slice GDS
      - ``lce_slice``, one layout for all four instances
+     - built by ``make slice-final`` from the routed database, with two M4 shorts left at bank 1's
+       ``read_data[29]`` pin (Match slice: global and detailed routing, Routed slice). The SRAMs have
+       no layout in the kit and stay empty cells.
    * - slice abstract
      - LEF of ``lce_slice`` with its pins on the spine edge on M4, its M5 supply pins and its blockage up
        to M5
+     - built by ``make slice-final-views`` from the final database, in the SS session
    * - slice Liberty
-     - timing view of ``lce_slice`` at the sign-off corners
+     - timing views of ``lce_slice`` at SS, TT and FF
+     - built by ``make slice-final-views`` from the final database and its extraction, each in a session
+       with one corner loaded
+   * - slice netlist, SPEF and SDC
+     - final netlist, the extraction under each corner's name, and the SDC of each mode
+     - built by ``make slice-final``, and the SDC is ``sdc/lce_slice_func.sdc`` and
+       ``sdc/lce_slice_shift.sdc``
    * - slice port budgets
      - input and output delays of every slice port, derived once from flat timing and held in all four
        placements
+     - not derived, since flat timing has not run on routed data
    * - H-tree script
-     - the clock tree stage that builds the trunk, the four taps, the band and north edge branches and
-       the divider branch
+     - the clock tree stage that builds the trunk, the four taps, the band and north strip branches and
+       the divider branch, with the leaf trees and their balance
+     - built (``make top-htree``), and run on the top's placement with the routed slice's views
+       (Top: first routing trials, Loads of the spine, run 8)
    * - flat timing results
      - setup and hold across the hierarchy in both modes, with the tap spread and hold for each slice
        placement
+     - script built (``make flat-timing``), and only a dry run made, on the slice after global routing
+       and the top's first tree with placement parasitics (Targets outside sign-off: first
+       measurements, Flat timing)
+
+A timing view is written with one corner loaded because with several corners every view would take the
+slow corner's clock-to-output. The views are timed with the slice's propagated clock, so each carries
+the clock tree path from ``clk`` to the slice's registers, which the top's H-tree reads as the slice's
+insertion. ``scan_en`` is left free while they are written, so that they keep the ``scan_in`` and
+``scan_en`` arcs that the top times in scan shift. The slice's functional SDC sets no driving cell on
+the inputs while the views are written, because the timing model would count that driver into every
+arc that the top then times again. The kit has one set of extraction rules, so one extraction serves
+every corner, and it is written once under each corner's name.
+
+The top reads the slice's views as they stand and stops when one is missing, and its finish stage
+merges the slice's GDS. The slice's own sign-off run reads OPEN, with routing, LVS, max slew and the
+clock slew at TT open (Slice: first complete sign-off run). The shorts and the slews need an ECO stage
+on the routed database, which has not been written, so the slice's views and GDS may still change.
+
+The top's flow has run through placement, the scan stitch, the H-tree and the repair after it on the
+routed slice's views (Top: first routing trials, Loads of the spine, run 8). Its routing, fill and GDS
+stages are written, but its global route has not yet ended without overflow. The top's GDS and views,
+flat timing on routed data of both levels and the slice port budgets derived from it are therefore
+open.
 
 Slices
 ------
@@ -50,8 +90,9 @@ u_slice2    north-west   MY
 u_slice3    north-east   R0
 ==========  ===========  ===========
 
-The coordinates follow from the floorplan sizes in the specification and will be set by the floorplan
-script. Each slice's clock pin is halfway up its spine edge, where the H-tree's tap for that slice ends.
+The top's floorplan script sets the coordinates, with each slice's y on the M4 pitch (0.048 um) so that
+its pins lie on the top's M4 tracks. Each slice's clock pin is halfway up its spine
+edge, and the H-tree's tap buffer for that slice stands in the spine level with it.
 
 Clocks and resets
 -----------------
@@ -68,17 +109,25 @@ Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. In scan shift ``test_mod
 flop runs on ``clk``. The slice's two chains are stitched by location (chain 0 the south half, chain 1
 the north half) and reach the top's ports through the slice's scan pins.
 
-The top's own flops are stitched by location in the placed top. Chains 8 and 9 split the core domain in
-half. They run in 4 um bands from the south-west corner of the band, then through the divider and the
-four spine stages, and end in the north strip. Chain 10 holds the control domain (``clk_axi``) alone.
-Where a chain passes from one branch of the H-tree to another, a lockup latch (``DLLx1``, open while its
-clock is low) is clocked with the flop before it and holds that flop's output for half a cycle. The
-latch adds no shift cycle. No chain ends on a synchronizer's first stage.
+The top's own flops are stitched by location in the placed top. The core domain's flops are ordered
+branch by branch of the H-tree, from the band through the divider and the four spine stages to the north
+strip, and within a branch in 4 um bands from the south edge. Chains 8 and 9 split that order in half.
+Chain 10 holds the control domain (``clk_axi``) alone. Where a chain passes from one branch of the
+H-tree to another, a lockup latch (``DLLx1``, open while its clock is low) is clocked with the flop
+before it and holds that flop's output for half a cycle. The latch adds no shift cycle. The hop into the
+divider, which is clocked early, has no latch. No chain ends on a synchronizer's first stage.
 
 A chain that "inverts" gives at ``scan_out`` the complement of what entered ``scan_in``. Every scan flop
 inverts, so a chain of odd length inverts. ``make top-scan-shift`` shifts a random pattern through all
-eleven chains of the stitched top, with the slice's stitched netlist in each slice, and
+eleven chains of the stitched top, with the slice's netlist in each slice, and
 ``make top-scan-shift-broken`` must fail on chain 9 alone.
+
+The slice's chains below are those of its stitch (Match slice: scan stitch and shift simulation), which
+the rerun with the SRAMs between M5 tracks gave again (Match slice: global and detailed routing). The
+top's come from the stitch report of the top's run 8 (Top: first routing trials, Loads of the spine),
+which has 12,499 scan flops since the spine stages' registers were kept apart. The shift simulation
+passed on the top's earlier stitches of 12,358 flops (Top: scan stitch and shift simulation) and has not
+run on this one.
 
 =====  ==========================  ========  ======================  ======  =========  =======
 chain  ports                       domain    place                   length  polarity   lockups
@@ -91,7 +140,7 @@ chain  ports                       domain    place                   length  pol
 5      scan_in[5], scan_out[5]     core      u_slice2, its chain 1   3,025   inverts    0
 6      scan_in[6], scan_out[6]     core      u_slice3, its chain 0   3,026   true       0
 7      scan_in[7], scan_out[7]     core      u_slice3, its chain 1   3,025   inverts    0
-8      scan_in[8], scan_out[8]     core      top, band               6,130   true       0
-9      scan_in[9], scan_out[9]     core      top, band to north      6,129   inverts    6
+8      scan_in[8], scan_out[8]     core      top, band               6,200   true       0
+9      scan_in[9], scan_out[9]     core      top, band to north      6,200   true       5
 10     scan_in[10], scan_out[10]   control   top, band west edge     99      inverts    0
 =====  ==========================  ========  ======================  ======  =========  =======

@@ -542,38 +542,119 @@ spine's own tracks are left to the record pipeline, the trunk and local wiring.
 Clock tree
 ----------
 
-The clock tree is the plan below, and its flow stage is not built yet.
+The top's clock is built by the H-tree stage (``flow/top_htree.tcl``, ``make top-htree``) on the
+stitched placement. Every buffer is placed by query from the slices' boxes, their clock pins and the
+centres of the sinks that it drives, and every net is made with plain database commands, so the tree
+above the leaf trees stands exactly as listed below. The buffers in the table are
+``BUFx12f_ASAP7_75t_L``.
 
-A scripted H-tree on M6 and M7 starts at the ``clk`` pin at the foot of the spine. Its trunk climbs the
-spine to the point between the two rows, splits north and south to the height of the slices' clock pins,
-and there splits west and east to the two slices' pins. Each tap also drives a small tree for that row's
-spine stages, so a slice and its interface registers share the clock path down to the tap. Further
-branches from the trunk feed the band and the record output at the north edge, and they are buffered to
-the arrival at the slices' registers. The leaf trees under the taps are built with clock tree synthesis
-on the tap nets only.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
 
-The notch puts every band load west of the trunk, so the band and the taps share only the root. On-chip
-variation on those unshared branches shows up as hold on band-to-spine paths in both modes. The
-tap-clocked spine stages keep it off the slice ports.
+   * - buffer
+     - place
+     - drives
+   * - root
+     - on the spine's centre line, 1.5 um above the ``clk`` pin at the foot of the spine
+     - the trunk, the band's two heads and the divider's head
+   * - trunk
+     - on the spine's centre line, in the middle of the channel between the rows
+     - the two row buffers and the north strip's two heads
+   * - row, one a row
+     - on the spine's centre line, level with the row's slice clock pins
+     - the row's two taps
+   * - tap, one a slice
+     - 2 um from the spine's centre line on its slice's side, level with the slice's clock pin
+     - the slice's ``clk`` pin and the two heads of that slice's spine stage
+   * - head
+     - at the centre of its sinks, or beside its tap for a spine stage
+     - one leaf tree, or for the divider's head the divide-by-2 register and the test clock mux
+
+Every register of the top hangs on one branch. A spine stage's register is clocked from its slice's
+tap when it stands beside that slice, within 45 um of the spine's centre line and no more than 20 um
+beyond the slice's top or foot. Any other register joins the band's branch when it lies below the
+middle of the row channel and the north strip's branch above it. A register behind a clock gate takes
+the gate's branch, and the gates of each branch hang on a head of their own, so that the flops behind
+a gate, one gate and a second tree later, can be balanced apart from the ungated ones. The rule for
+the spine stages matters because the placer sets a few stage registers far from their slice. In run 4
+of the top, stage 2's configuration address copies stood beside the control slave at the band's west
+edge and stretched that stage's leaf tree across the die (Top: first routing trials, Loads of the
+spine).
+
+The leaf trees are built by ``clock_tree_synthesis`` on the heads' nets, ``clk_axi`` and the clock
+gates' outputs only, with a ``BUFx12`` root, ``BUFx4`` to ``BUFx12`` buffers and sink clustering. The
+SRAMs come off ``clk`` before that, and afterwards each gets a ``BUFx4`` at its clock pin, fed from the
+nearest inner net of the band's ungated tree. Left to the tree builder they would get a macro tree of
+their own, clocked well ahead of the flops that drive their pins. The root, trunk, row and divider nets
+get twice the width and spacing, and the global router keeps the clock nets above the leaves on M6 and
+M7. Note that in the first routing trials the router dropped that rule on ``clk_trunk`` and other
+H-tree nets to relieve congestion (Top: first routing trials, Congestion).
+
+The tree is then balanced by measured arrival. Every core register of the top is aimed at the slices'
+registers, that is at the taps' mean arrival plus the slice's own insertion, which the stage reads
+from the clock tree path in the slice's timing view (the midpoint of its earliest and latest). The
+stage measures the mean SS arrival of each branch with placement parasitics and inserts ``BUFx4``
+delay buffers in up to six passes, measuring the delay of one buffer as it goes. The first passes
+work on whole branches. An early branch gets delay buffers ahead of its head. A late band delays the
+trunk instead, and with it the taps, because the band branches off at the root. The later passes work
+leaf by leaf. A leaf buffer or clock gate that is still early gets a chain of delay buffers between it
+and its own registers, so that leaves further down keep their arrival.
+
+Run 7 of the top read the slice's views from its global route and run 8 those of the routed slice
+(Top: first routing trials, Loads of the spine). Both are at SS with placement parasitics and the
+SRAMs' typical-only views, so every figure below is an estimate.
+
+=========================================  ==========  ===============  ===============
+figure at SS, after the tree's repair      target      run 7            run 8
+=========================================  ==========  ===============  ===============
+spread of arrivals at the four slice taps  20 ps       6.7 ps           6.6 ps
+mean arrival of ``clk``                                479 ps           430 ps
+top's core registers                                   465 to 547 ps    not recorded
+divider register                                       223 ps           not recorded
+mean arrival of ``clk_axi``                            469 ps           not recorded
+hold buffers                               under 10%   7.29%            7.17%
+=========================================  ==========  ===============  ===============
+
+The target scripts have not been run on either tree, so the skew over both levels and the insertion
+delays against 595 and 420 ps are not measured yet. The skew script counts the divider register,
+which is clocked early by design, among the core registers, so the skew target misses on it. That is
+open.
+
+The band branches off at the root, so the band's loads and the taps share only the root buffer.
+On-chip variation on the unshared branches shows up as hold on band-to-spine paths in both modes, and
+the tap-clocked spine stages keep it off the slice ports. The repair after the tree
+(``flow/top_cts.tcl``) repairs hold at SS and FF together, 10 ps past zero, with setup judged at
+``scan_en`` = 0 as sign-off times func. It may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``,
+which the platform bars elsewhere, because ``BUFx2`` cells alone took the repair to its buffer limit.
 
 Divider branch
 ~~~~~~~~~~~~~~
 
-``clk_axi`` must reach the control registers at the same time as ``clk`` reaches the core registers, and
-in particular ``lce_ctrl``'s core-side registers. Its 420 ps insertion delay counts from the test clock
-mux's output, where ``clk_axi`` is defined. If the divider were clocked at the full core latency,
-``clk_axi`` would arrive later than the core registers by the divider, mux and ``clk_axi`` tree delays
-and could not be balanced. So the divider is fed from an early trunk point, ahead of the core registers'
-arrival by those three delays:
+``clk_axi`` must reach ``lce_ctrl``'s core-side registers at the same time as ``clk`` does. Its 420 ps
+insertion target counts from the test clock mux's output, where ``clk_axi`` is defined. A divider
+clocked with the core registers would make ``clk_axi`` late by the divider, the mux and ``clk_axi``'s
+own tree. The divide-by-2 register and the mux's ``clk`` input therefore hang on a branch of their own
+from the root buffer. After each pass of the balance, the stage compares the mean arrival at
+``clk_axi``'s registers with the core tree's mean at ``lce_ctrl``'s core-side registers and adds delay
+buffers ahead of the divider's head for the difference. In run 7 the divider register was clocked at
+223 ps and ``clk_axi``'s registers at 469 ps, so the divider, the mux and ``clk_axi``'s tree took about
+250 ps. In shift mode the mux passes ``clk`` from the same branch, so the control registers are clocked
+earlier than in func by the divider register's delay. That arrival has not been measured.
 
-    595 ps - 420 ps - about 80 ps (divider) - about 30 ps (mux) = about 65 ps after the ``clk`` pin.
+Because the divider takes the clock about 250 ps early, its data loads (its own next state and the AXI
+edge registers) see hold misses. In run 3 hold repair answered them on the divided clock's own path,
+with twelve buffers (366 ps) between the divider register and the mux, and ``clk_axi`` arrived at
+948 ps (Top: first routing trials, Loads of the spine). The nets from the divider register to the mux
+are now kept from repair, so those hold buffers go on the loads' own nets.
 
-That is the trunk's first buffer at the foot of the spine. The mux's test input is fed from a point later
-by the divider's delay, so the control registers also meet the core arrival in shift mode. The divider is
-treated as a clock tree cell. The tree script places its branch, clock tree synthesis does not balance
-it, and its data paths are timed. The signal that holds it is formed from the synchronizers, which are
-clocked at the full latency, so that path has about 943.4 - 28 - (595 - 65) = 385 ps, and the gate that
-forms it sits beside the divider.
+Hold between ``clk`` and ``clk_axi``, and between ``clk_axi`` and the forwarded ``s_axil_aclk``, is left
+out of the flow's repair (``flow/top_corners.tcl``). With SS and FF loaded in one session, OpenSTA gives
+``clk_axi`` the slow corner's latency up to the divider at FF as well, which reads hold misses that a
+session with FF alone does not. In run 7 the forwarded clock read 281 ps as a launch and 581 ps as a
+capture at FF, and the AXI ports missed hold by 115 ps, where FF alone gives them +173 ps on the inputs
+and +176 ps on the outputs. Setup between the clocks is still timed and repaired. Sign-off times these
+crossings with one corner loaded, and whether they then need an ECO is open.
 
 Power grid
 ----------
@@ -592,18 +673,70 @@ each 256x256 SRAM at 6 mW, so the SRAMs draw 16 mW in each slice and 16 mW in th
 Scan
 ----
 
-Scan insertion and stitching are the plan below and are not built yet.
+Every flop is scanned. Synthesis maps flops to ``DFFHQNx1_ASAP7_75t_R`` and the like, and the scan swap
+(``flow/scan_swap.tcl``), which runs after the power grid and before placement, replaces each with the
+``SDFH`` cell of the same drive and threshold. A flop keeps its ``D``, ``CLK`` and ``QN`` nets and any
+place that the floorplan gave it, and its ``SE`` goes to ``scan_en``. Until the chains are stitched,
+each ``SI`` takes the flop's own ``QN``, which keeps it driven and local without a tie net of high
+fanout. The stage stops if a ``DFFHQN`` is left. The kit's scan flop has only an inverted output, so a
+chain inverts once at each flop, and a chain of odd length inverts.
 
-Every flop is scanned. Synthesis maps flops to ``DFFHQNx1_ASAP7_75t_R`` and the like, and the flow swaps
-them for ``SDFH`` cells and stitches the chains by location. The kit's scan flop has only an inverted
-output, so a chain inverts at each flop, and its polarity depends on its length. The chains and their
-ports are given in the interface description (Modes), and their lengths and polarity will go into the
-integration notes.
-
-A chain that passes from one clock branch to another gets a lockup latch (``DLLx1_ASAP7_75t_R``, clocked
-by the branch it leaves). That happens between band loads and tap-clocked spine stages, and at the
-divider's early branch. No chain ends on a synchronizer's first stage, so a first stage that goes
+The chains are stitched by location in the placed database, before the clock tree. Each ``scan_in``
+gets a ``BUFx2`` port buffer like every other input, and each ``scan_out`` port buffer takes the last
+``QN`` of its chain in place of the tie cell that it held until then. The stitch stage of each level
+stops unless every scan flop is on exactly one chain and every ``SE`` is driven from ``scan_en``
+through buffers only. No chain ends on a synchronizer's first stage, so a first stage that goes
 metastable on an asynchronous input settles in the next flop instead of at a ``scan_out`` port.
+
+In the slice the flops are split at the median height into a south chain 0 and a north chain 1. Each
+chain runs in 4 um bands from the middle of the slice outwards, alternately west to east and east to
+west, so that it starts beside the scan pins at mid height on the spine edge. The slice has no lockup
+latch. Neighbours on different leaves of its tree, such as a gated and an ungated one, get hold
+buffers on their ``SI`` paths from the repair after the tree.
+
+In the top the core-domain flops are ordered branch by branch of the H-tree (band, divider, the four
+spine stages and the north strip) and, within a branch, in 4 um bands from the south edge, alternately
+west to east and east to west. That order is cut in half into chains 8 and 9. The flops on
+``clk_axi`` form chain 10, so the control domain has a chain of its own. The stitch takes each flop's
+branch from the same rules as the H-tree stage (``flow/top_clock_branches.tcl``), so a chain changes
+branch only where the tree clocks two flops apart.
+
+Where a chain passes from one branch to another it gets a lockup latch (``DLLx1_ASAP7_75t_L``), clocked
+with the flop before it and open while its clock is low. The latch holds that flop's output for half a
+cycle, so the next branch may be clocked later by up to that much, and it adds no shift cycle. The hop
+into the divider takes none. The divider is clocked about 250 ps before every other branch, so that
+hop has hold to spare, and a latch's half cycle only cost it setup. In run 4 it missed by 221 ps at SS
+in functional timing, where the scan input's setup is checked whatever ``scan_en`` is (Top: first
+routing trials, Loads of the spine). Chain 8 stays in the band and chain 10 in the control domain, so
+chain 9 alone has latches, five of them. The integration notes give every chain's length, polarity and
+latches.
+
+``make scan-shift`` and ``make top-scan-shift`` shift 512 random bits through every chain of a stitched
+netlist in Icarus, and check that each bit leaves ``scan_out`` one chain length later, inverted for an
+odd chain. The top's run reads the slice's netlist in each slice instance, the final one once it exists.
+The ``-broken`` cases tie the ``SI`` of one chain's middle flop low and must fail on that chain alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - netlist
+     - result
+     - run
+   * - slice, stitched
+     - 2 of 2 chains pass, and the cut chain 0 fails alone
+     - Match slice: scan stitch and shift simulation
+   * - top with the stitched slices, six latches on chain 9
+     - 11 of 11 chains pass, and the cut chain 9 fails alone
+     - Top: scan stitch and shift simulation, Shift simulation
+   * - top with the stitched slices, five latches on chain 9
+     - 11 of 11 chains pass
+     - Top: scan stitch and shift simulation, Chain 9 without the lockup latch in front of the divider
+
+Both runs of the top used stitches made before the spine stages' registers were kept apart in run 7,
+and the second was run by hand rather than through make. The shift has therefore not run on the
+current chains, nor on any final netlist. Capture is not simulated, and no test patterns are
+generated.
 
 Budgets and margins
 -------------------

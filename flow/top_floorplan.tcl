@@ -353,13 +353,9 @@ set centre_row [expr {int(round(($south_y + $slice_height + $row_channel / 2 - $
 set high_count [record_stage {u_record_out.high_word* u_record_out.high_valid*} [expr {$centre_row - $high_flops / 2}]]
 puts "Record pipeline: $high_count registers of the high stage centred on row $centre_row"
 
-# Result arbiter
-# The result arbiter takes each slice's result from its spine stage and hands the job to the extractor,
-# both at the foot of the spine. Its inputs come from stages spread along the whole spine, so the placer
-# set about a hundred of its registers up the spine and in the north strip, drew the extractor's job
-# registers after them, and the clock gate that those share then drove a tree 320 um tall (arrivals of
-# 550 to 1,000 ps against 480 for the rest). Its registers are set out in a block in the band just
-# west of the spine's foot, in columns two registers apart, and kept there (FIRM).
+# Register blocks
+# register_block sets the registers that match PATTERNS out in the rows between SOUTH and NORTH, from
+# the top row down and from EAST westwards, PITCH apart, and keeps them there (FIRM).
 proc register_block {patterns west south east north pitch} {
   global dbu row_height core_margin
   set block [ord::get_db_block]
@@ -406,22 +402,32 @@ proc register_block {patterns west south east north pitch} {
   }
   return $index
 }
-set arbiter_count [register_block {u_result_arb.*} [expr {$spine_center - 28}] [expr {$band_height - 24}] \
-  [expr {$spine_center - 6 - $macro_halo}] [expr {$band_height - $macro_halo}] 2.7]
-puts "Result arbiter: $arbiter_count registers at the foot of the spine"
+
+# Result arbiter
+# The result arbiter takes each slice's result from its spine stage and hands the job to the extractor.
+# Its job register and grant logic stand in the spine just below the record pipeline's high stage, at
+# the height of the south slices' result pins and within 100 um of the north ones. The four slices'
+# results (191 wires each) then meet there, and only the job (about 190 wires) runs down the spine to
+# the extractor. With the arbiter at the foot of the spine, all four result buses crossed the foot
+# beside the notch, and a probe of the global route left 1,063 of its 1,421 overflows there (run 8).
+# The descriptor and the handshake registers are left to the placer, beside the dealer and extractor.
+set high_floor [expr {$core_margin + ($centre_row - $high_flops / 2) * $row_height}]
+set spine_west [expr {$spine_center - $spine_width / 2 + $macro_halo}]
+set spine_east [expr {$spine_center + $spine_width / 2 - $macro_halo}]
+set arbiter_count [register_block {u_result_arb.job_bound* u_result_arb.job_template* u_result_arb.job_match*
+  u_result_arb.result_ready* u_result_arb.last_taken*} [expr {$spine_west + 0.3}] [expr {$high_floor - 24}] \
+  [expr {$spine_east - 0.3}] [expr {$high_floor - $row_height}] 2.7]
+puts "Result arbiter: $arbiter_count registers in the spine below the record pipeline"
 
 # The record output's low stage, with the credit count and the credit return's last register, stands
-# in a block of the same kind just below the arbiter's, beside the crossbar. As a column at the foot of
-# the spine it filled the rows where the south slices' feed and configuration pins face the spine, so
-# those slices' stages went into the band and their buses overflowed the spine's foot (6,451
-# overflows in a probe of the global route).
-set arbiter_floor [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-  expr {[string match u_result_arb.* [$inst getName]] ? [[$inst getBBox] yMin] : [continue]}
-}]]
+# in a block of the same kind in the band just west of the spine's foot, beside the crossbar. As a
+# column at the foot of the spine it filled the rows where the south slices' feed and configuration
+# pins face the spine, so those slices' stages went into the band and their buses overflowed the
+# spine's foot (6,451 overflows in a probe of the global route).
 set low_count [register_block {u_record_out.low_word* u_record_out.low_valid* u_record_out.credits*
-  u_record_out.beat_ready* u_record_out.returned_low*} [expr {$spine_center - 28}] [expr {$band_height - 40}] \
-  [expr {$spine_center - 6 - $macro_halo}] [expr {$arbiter_floor / double($dbu) - $row_height}] 2.7]
-puts "Record pipeline: $low_count registers of the low stage below the arbiter"
+  u_record_out.beat_ready* u_record_out.returned_low*} [expr {$spine_center - 28}] [expr {$band_height - 24}] \
+  [expr {$spine_center - 6 - $macro_halo}] [expr {$band_height - $macro_halo}] 2.7]
+puts "Record pipeline: $low_count registers of the low stage at the foot of the spine"
 
 # Control, on the west edge of the band
 set s_axil [ports_like {s_axil_*}]

@@ -3,7 +3,9 @@
 set design_input cts.odb
 source flow/top_corners.tcl
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global route
 # global_route stops on overflow, which is the signal to read the congestion report and change the

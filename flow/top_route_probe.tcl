@@ -5,6 +5,8 @@
 
 set design_input cts.odb
 source flow/top_corners.tcl
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $run_dir/reports/congestion.rpt -verbose
 write_db $run_dir/grt_probe.odb

@@ -170,9 +170,9 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.md5
 	$(call openroad_stage,lce_top,flow/scan_swap.tcl,scan,$(TOP_ENVIRONMENT))
 
 $(TOP_DIR)/place.md5: $(TOP_DIR)/scan.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(word 2,$(SLICE_VIEWS)) flow/setup.tcl flow/lce_top/settings.tcl flow/place.tcl sdc/lce_top_func.sdc)
+	$(call content_stamp,$@,$< $(word 2,$(SLICE_VIEWS)) flow/setup.tcl flow/lce_top/settings.tcl flow/place.tcl flow/top_place.tcl sdc/lce_top_func.sdc)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.md5
-	$(call openroad_stage,lce_top,flow/place.tcl,place,$(TOP_ENVIRONMENT))
+	$(call openroad_stage,lce_top,flow/top_place.tcl,place,$(TOP_ENVIRONMENT))
 
 $(TOP_DIR)/reports/place_timing_%.rpt: $(TOP_DIR)/place.odb flow/report_timing.tcl sdc/lce_top_%.sdc
 	$(call openroad_stage,lce_top,flow/report_timing.tcl,place_timing_$*,MODE=$* $(TOP_ENVIRONMENT))

@@ -529,15 +529,20 @@ back within about 90 um.
 
 The band holds the two line buffer SRAMs and the field map SRAM along its south edge. The line input sits
 at the notch's west face next to the line buffer, and the AXI4-Lite slave sits at the west edge. The
-dealer, feeders and result arbiter sit at the foot of the spine. The spine holds the four spine stages,
-the record pipeline and the clock trunk's buffers.
+dealer and feeders sit at the foot of the spine. The spine holds the four spine stages, the record
+pipeline, the clock trunk's buffers and the result arbiter's job and grant registers, which stand just
+below the record pipeline's high stage, at the height of the south slices' result pins and within
+about 100 um of the north slices' ones. The four result buses then meet in the spine, and only the job
+runs down to the extractor.
 
 The buses between the band and the spine stages don't fit in the spine. At the foot of the spine the
-feed, credit, result and table read buses of all four slices cross, 304 wires per slice, together with
-the shared table write bus and the record pipeline, about 1,420 wires. They run on M7 over the west
-slices, with M6 jogs to the spine stages, because a slice uses nothing above M5. At 64 nm that takes
-about 91 um of M7 over slice 0, where all the buses start, and about half as much between the rows. The
-spine's own tracks are left to the record pipeline, the trunk and local wiring.
+feed, credit and table read buses of all four slices cross, 113 wires per slice, together with the
+arbiter's job (about 190 wires), the shared table write bus and the record pipeline, about 850 wires.
+They run on M7 over the west slices, with M6 jogs to the spine stages, because a slice uses nothing
+above M5. At 64 nm that takes about 54 um of M7 over slice 0, where the buses start, and less between
+the rows. With the arbiter at the foot, all four result buses (191 wires each) crossed there as well,
+about 1,420 wires in all. The spine's own tracks are left to the record pipeline, the trunk and local
+wiring.
 
 Clock tree
 ----------

@@ -367,3 +367,104 @@ Placed setup read -8.8 ps at SS and the floorplan check passed. After the tree a
 -4.4 ps at SS (one endpoint), hold +10.7 ps at SS and +7.3 ps at FF, 7.17% hold buffers, the four
 taps 6.6 ps apart, clk's mean arrival 430 ps at SS (placement estimates). No congestion probe or
 global route was run on it.
+A congestion probe on run 8's tree left 1,709 overflows, 1,063 of them in x = 140 to 180 um,
+y = 100 to 140 um, at the spine's foot; 548 lay in gcells without capacity over the notch, on lanes 0
+and 1's ``slice_feed_data`` and ``slice_result_bound``. All four result buses crossed the foot there on
+their way to the arbiter beside the crossbar.
+
+**Run 9, the arbiter in the spine (commit c3820f2).** The result arbiter's job and grant registers
+(191) were set out in a block in the spine just below the record pipeline's high stage, where the four
+result buses meet, so that only the job runs down to the extractor; the record low stage took the
+arbiter's old block at the foot of the spine. M6 and M7 got a global-route adjustment of 0.10 beside
+0.25 on M2 to M5, since over the slices they carry only the grid's straps and the buses that run there
+by design. With the new placement the second timing-driven pass of global placement stopped in
+OpenSTA's required-time search (an index out of range in ``RequiredCmp::requiredsSave``, from the
+resizer's rebuffering) at 6 threads and at 4 alike, so the top's placement (``flow/top_place.tcl``)
+reweights its nets once, at 64% overflow. On the routed slice's views (``make top-cts``, 4 threads):
+
+=======================  ==============  ==============
+figure                   run 8           run 9
+=======================  ==============  ==============
+placed setup WNS, SS     -8.8 ps         -61.0 ps
+setup WNS, SS, tree      -4.4 ps         +2.5 ps
+hold WNS, SS, tree       +10.7 ps        +16.5 ps
+hold WNS, FF, tree       +7.3 ps         +8.1 ps
+hold buffers             7.17%           6.57%
+SLVT share               7.17%           7.15%
+cells                    --              63,068
+=======================  ==============  ==============
+
+Placed setup missed on 159 endpoints: 88 on ``u_record_out.m_axis_tdata`` from ``m_axis_tready``
+through a buffer placed 44 um west of the port, 22 on the arbiter's ``job_bound`` through the
+``last_taken`` select's buffer tree, and 48 into the lanes; the repair after the tree met them all
+(placement estimates). The probe and the global route of run 9 were cut off when the machine stopped,
+and its databases were lost with it.
+
+**Run 10, on views from the slice's tree (commit c3820f2).** The machine was replaced, and every
+result was built again from the committed files. While the slice's detailed route ran, the top ran
+from its floorplan on views written from the slice's clock-tree database, one corner a session with
+placement parasitics (``make top-cts top-grt``, 4 threads). These views are not the routed slice's,
+so the figures below are for comparing floorplans only:
+
+=======================  ==============
+figure                   run 10
+=======================  ==============
+setup WNS, SS, tree      -45.1 ps
+setup TNS, SS, tree      -455.7 ps
+hold WNS, SS, tree       +11.4 ps
+hold WNS, FF, tree       +4.1 ps
+hold buffers             7.09%
+SLVT share               7.31%
+cells                    63,423
+congestion probe         787
+global route             337
+=======================  ==============
+
+The probe left 345 overflows on M6 and 296 on M7; 325 of the 474 gcells that its report lists lie in
+x = 160 to 180 um, y = 120 to 140 um, where the spine's foot meets the notch's corner, on lane 1's
+``slice_feed_data`` and ``slice_result_bound``. The guides of ``lanes[1].u_spine_stage.slice_feed_data[18]``
+show why: from its register in the band at (158.2, 106.0) the net runs east on M2 at y = 123 um
+through the notch's obstruction to x = 171 um, climbs to M7 over slice 1, and comes back west on M6 to
+the pin at (164.4, 171.9). At the band's top edge the spine's vertical tracks are full (about 80 wires
+per 4 um on M3, 60 on M5 and 40 to 55 on M7, against about 83, 62 and 56 tracks), while M7 over
+slice 0 carries 40 to 55 wires per 4 um next to the spine and under 30 west of x = 130 um. Of the 964
+nets that cross y = 127.9 um between x = 60 and 166 um, 566 are buffered nets (the record pipeline,
+the job and the north stages' buses) and about 260 are lanes 0 and 1's own buses. The full stage
+(50 extra iterations, about 90 minutes, most of it in the timing-driven route's slack updates) left
+337: 135 on M6 and 184 on M7, 39 of the 106 reported gcells at the notch's corner and 52 over
+slice 0's east edge (x = 140 to 160 um, y = 140 to 230 um), where the buses step from M7 over the
+slice to M6 on their way to the pins.
+
+**Run 11, the south slices' input registers at their pins (not kept).** Each input pin of slices 0
+and 1 that a register of its spine stage drives got that register (124 a slice) in a column against
+the spine's edge at the pin's height. After the tree setup read -11.1 ps at SS and hold +14.5 ps at SS
+and +7.7 ps at FF, with 62,330 cells and 6.51% hold buffers. The probe, however, left 959 overflows,
+554 at the notch's corner: the columns took rows that the stages' result registers had used, and 33 of
+lane 1's moved into the band, so that their ``slice_result_bound`` nets from the pins at y = 186 to
+191 um ran down through the notch's corner instead. The floorplan went back to run 10's.
+
+**Run 12, no adjustment on M6 and M7.** Probes on run 10's tree tried three changes. With M6 and M7
+at 0 instead of 0.10 the probe left 423 overflows (M6 218, M7 192), 131 of the 204 reported gcells
+still at the notch's corner. A region adjustment of 0.05 on M5 over the spine's foot counted twenty
+times the layer's resource (14,337,742 against 713,987) and was dropped. An obstruction on M6 and M7
+over slice 1's corner next to the notch left 560, with the overflow moved into the obstruction. M6
+and M7 now have no adjustment. The adjustments are read by the
+placement's routability mode too, so run 12 ran again from its placement on the same views
+(``make top-grt``, 4 threads):
+
+=======================  ==============  ==============
+figure                   run 10          run 12
+=======================  ==============  ==============
+setup WNS, SS, tree      -45.1 ps        +1.3 ps
+hold WNS, SS, tree       +11.4 ps        +12.8 ps
+hold WNS, FF, tree       +4.1 ps         -1.5 ps
+hold buffers             7.09%           6.78%
+cells                    63,423          63,298
+global route overflow    337             251
+M6 and M7 overflow       135 and 184     62 and 169
+=======================  ==============  ==============
+
+Of the 61 gcells that the report lists, 36 still lie at the notch's corner (x = 160 to 180 um,
+y = 120 to 140 um), 16 over slice 0's east edge and 7 in the spine above the foot. The global route
+stage stops on overflow, so no repair or detailed route followed. What is left is the crossing itself: at the band's top edge the
+spine's vertical tracks are full and the buses step onto M7 over the slices within a few rows.

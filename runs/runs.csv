@@ -39,3 +39,8 @@ lce_top_route,lce_top,grt,,,,2667,,
 lce_slice_route,lce_slice,route,26.6,0.0,3.0,,2,4382
 lce_slice_signoff,lce_slice,signoff,26.6,,3.0,,2,4382
 lce_top_route,lce_top,cts,-4.4,-4.4,7.3,,,9934
+lce_top_route,lce_top,cts,-45.1,-455.7,4.1,,,9924
+lce_top_route,lce_top,grt,,,,337,,
+lce_top_route,lce_top,cts,-11.1,-11.1,7.7,,,9775
+lce_top_route,lce_top,cts,1.3,0.0,-1.5,,,9931
+lce_top_route,lce_top,grt,,,,251,,

@@ -16,9 +16,11 @@ set hold_repair_margin 10
 set hold_buffer_percent 20
 
 # Global routing
-# M6 and M7 over the slices carry only the grid's straps, which the router counts itself, and the buses
-# between the band and the spine stages, which run there by design.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+# M6 and M7 over the slices carry only the grid's vias to the slices' straps, which the router counts
+# itself, and the buses between the band and the spine stages, which run there by design. They get no
+# adjustment: on run 10's tree a probe of the global route left 787 overflows at 0.10 and 423 at 0,
+# most of them where the buses leave the spine's foot for M7 over the slices.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0 M7 0}
 set route_hold_margin 5
 
 # Detailed routing, which starts only from a global route within these slacks at every corner

@@ -54,6 +54,14 @@ $(SLICE_DIR)/route.md5: $(SLICE_DIR)/grt.odb FORCE
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.md5
 	$(call openroad_stage,lce_slice,flow/slice_detail_route.tcl,route)
 
+# ECO on the routed database: clock buffers, slew repair and a new route at the route's markers
+# Not yet part of the build: its detailed route fails in a new session, and the finish reads route.odb.
+
+$(SLICE_DIR)/eco.md5: $(SLICE_DIR)/route.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_eco.tcl)
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.md5
+	$(call openroad_stage,lce_slice,flow/slice_eco.tcl,eco)
+
 # Finish: fill, final database, parasitics and GDS
 
 $(SLICE_DIR)/finish.md5: $(SLICE_DIR)/route.odb FORCE
@@ -81,11 +89,12 @@ $(SLICE_DIR)/views/lce_slice_FF.lib: $(SLICE_VIEW_INPUTS)
 slice-signoff: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 	signoff run signoff/lce_slice.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lce_slice
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-final slice-final-image slice-final-views
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-final slice-final-image slice-final-views
 slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-grt: $(SLICE_DIR)/grt.odb
 slice-route: $(SLICE_DIR)/route.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 slice-final-image: $(SLICE_DIR)/final.png
 slice-final-views: $(SLICE_DIR)/views/lce_slice.lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/lce_slice_$(corner).lib)

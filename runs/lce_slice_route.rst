@@ -342,3 +342,46 @@ The GDS carries 327,406 signal vias. The views for the top (abstract and Liberty
 each in a run with one corner loaded) were written from this database. The two shorts are open; they
 need an ECO on the routed database, which has not been written. The layout picture is
 runs/lce_slice_final.png.
+
+Rebuilt on a new machine
+------------------------
+
+The machine was replaced, and the slice was built again from the committed files (commit c3820f2,
+``make slice-grt`` and then ``make slice-final slice-final-image slice-final-views``, 10 threads up to
+the detailed route and 8 after it). Every figure came out the same: the global route and its two
+rounds of repair read +11.3 ps of setup at SS and +4.4 ps of hold at FF with 27,247 cells and 7.79%
+hold buffers, in 65 minutes against 110 on 6 threads; the detailed route counted 13,204 violations
+after its first iteration and ended after iteration 20 with the same two shorts at bank 1's
+``read_data[29]``, in 2 hours 20 minutes; and the finish stage read +26.6 ps setup and +20.2 ps hold at
+SS, +3.0 ps hold at FF.
+
+ECO on the routed database (not in the build)
+---------------------------------------------
+
+A stage for the slice's remaining misses was written (``flow/slice_eco.tcl``, ``make slice-eco``) and
+run on this routed database. Its edits work; its detailed route in a new session does not, so the
+finish stage still reads the detailed route's database and the three misses stay open.
+
+- Clock slew: the 57 register clock pins over 60 ps (worst 173.4 ps with the extracted parasitics)
+  are all u_cfg registers on five leaf nets whose driver the tree builder had placed on the far side
+  of bank 0 or bank 2, so that the net runs around the SRAM's end. The stage gives each group of them
+  a BUFx4 at the group's centre: six buffers for 16, 11, 7, 13, 1 and 9 registers.
+- Max slew: 51 pins over 0.32 ns at SS (worst 359.7 ps on u_cfg's staging registers). repair_design
+  on the extracted parasitics, with a margin of 10%, repaired 43 nets with 20 buffers.
+- The new clock buffers delay those registers' clocks, and hold then read -15.9 ps at TT and
+  -22.8 ps at FF; repair_timing -hold added 55 buffers and left +13.0 ps at TT and +5.9 ps at FF, with
+  setup unchanged (+16.7 ps at SS).
+- The two shorts: every net that a marker of the route's report names, and every net whose guides
+  pass within 1.5 um of the marker, is routed again (60 nets), with M5 blocked along each SRAM's pin
+  edge while the stage routes. In all, 206 nets lost their wires.
+
+insert_buffer legalizes each buffer at once and stopped with a floating point exception
+(``Opendp::pointOffMacro``) in a session whose detailed placement grid was not built; a detailed
+placement with every cell LOCKED builds the grid and moves nothing. The detailed route then failed
+twice. With only the 206 nets' guides kept, it reported 4,246 untouched nets as open ("pin not
+visited") in its first iteration and stopped with a segmentation fault. With every net's guides kept,
+it counted 501,508 violations at 30% of its first iteration and was stopped. Whether the M5 strips
+over the SRAMs' pin edges, which cross wires that are already there, cause the second was not looked
+into. The fixes can instead go into the stages before the detailed route (the clock buffers after
+the tree, the slew margin in the global route's repair, M5 blocked at the pin edges while routing),
+which takes another detailed route of about 2 hours 20 minutes.

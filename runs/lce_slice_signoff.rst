@@ -36,3 +36,17 @@ routed parasitics, since the last repair ran on the global route's estimates and
 the routed database. Both need an ECO stage on the routed database, which is not written yet. The clock
 slew misses only at TT, on 57 clock pins, while SS and FF pass; it was not looked into. The same misses
 show in shift mode. runs/signoff.csv is written by ``signoff run --record``.
+
+The slice was built again from the committed files on a new machine (commit 980e729, runs in the
+routed slice's record) and ``signoff run signoff/lce_slice.toml -j 6 --record`` run on it. The verdict
+was the same, in 12 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lce_slice (not signed off): 23 passed; open: routing, lvs, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the same figures on every item above, and runs/signoff.csv written again unchanged. The clock
+slew misses are now traced to five leaf nets of u_cfg's gated clocks, each driven from the far side
+of bank 0 or bank 2; an ECO stage for them and for the data slews and the short is written, and its
+detailed route fails in a new session (the routed slice's record).

@@ -468,3 +468,11 @@ Of the 61 gcells that the report lists, 36 still lie at the notch's corner (x = 
 y = 120 to 140 um), 16 over slice 0's east edge and 7 in the spine above the foot. The global route
 stage stops on overflow, so no repair or detailed route followed. What is left is the crossing itself: at the band's top edge the
 spine's vertical tracks are full and the buses step onto M7 over the slices within a few rows.
+
+**Run 13, on the routed slice's views (commit b547e4e).** With the slice's final views written again,
+the top ran from its floorplan (``make top-cts``, 4 threads). After the tree and its repair: setup
+-22.6 ps at SS (TNS -31.5 ps), on ``s_axis_tvalid`` into the line input's clock gate and -8.9 ps on
+``scan_out[9]``; hold +7.7 ps at SS and +3.6 ps at FF; 63,676 cells, 6.61% hold buffers, 7.21% SLVT;
+the four slice taps at 162.0 to 170.2 ps at SS (8.2 ps apart), mean arrival 434.0 ps for clk and
+431.2 ps for clk_axi at SS (placement estimates). A probe of its global route left 453 overflows
+(M7 251, M6 186), 121 of the 191 reported gcells at the notch's corner.

@@ -44,3 +44,5 @@ lce_top_route,lce_top,grt,,,,337,,
 lce_top_route,lce_top,cts,-11.1,-11.1,7.7,,,9775
 lce_top_route,lce_top,cts,1.3,0.0,-1.5,,,9931
 lce_top_route,lce_top,grt,,,,251,,
+lce_top_route,lce_top,cts,-22.6,-31.5,3.6,,,9974
+lce_top_route,lce_top,grt,,,,453,,

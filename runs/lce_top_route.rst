@@ -476,3 +476,34 @@ the top ran from its floorplan (``make top-cts``, 4 threads). After the tree and
 the four slice taps at 162.0 to 170.2 ps at SS (8.2 ps apart), mean arrival 434.0 ps for clk and
 431.2 ps for clk_axi at SS (placement estimates). A probe of its global route left 453 overflows
 (M7 251, M6 186), 121 of the 191 reported gcells at the notch's corner.
+
+The full global route of run 13 (``make top-grt``, 4 threads, about 90 minutes) ended with **no
+overflow**: M3 38.9%, M2 27.5%, M5 21.2%, M4 19.3%, M7 9.2% and M6 7.6% of their tracks used. Its
+fifty extra iterations cleared what the probe's five left. Timing on the global route's parasitics
+then read, before and after the stage's one round of repair:
+
+=======================  ==============  ==============
+figure                   before repair   after repair
+=======================  ==============  ==============
+setup WNS, SS            -355.5 ps       -235.0 ps
+setup TNS, SS            -39,001 ps      -733.7 ps
+hold WNS, SS             -18.3 ps        +6.1 ps
+hold WNS, FF             -24.4 ps        -4.5 ps
+hold buffers             6.61%           7.01%
+cells                    63,676          64,378
+=======================  ==============  ==============
+
+The worst path runs from the arbiter's ``last_taken[0]`` through its select buffers into
+``job_bound[16]``; an INVx1 in the select logic drives 48.7 fF over a long wire, with 411 ps of slew at
+its output and 601 ps at the far end, 253 ps of the path. The next ones are the line buffer's
+``feed_lane[3]`` into the north feeders' ``beat_data`` (-74.1 to -35.9 ps) and u_ctrl's
+``slice_select`` into its response data (-30.5 ps). The stage repairs once; the slice's global route
+repairs a second time where a corner still misses, and the top needs the same before its detailed
+route.
+
+A second round of the same repair, run by hand on run 13's global route database (4 threads, about
+15 minutes), read setup -2.8 ps at SS (one endpoint, ``s_axis_tvalid`` into the line input's clock
+gate), hold +13.3 ps at SS and +4.0 ps at FF, with 64,507 cells and 7.06% hold buffers: after the first
+round 820 pins stood over the slew limit (up to 977 ps), on nets that its legalization and new global
+route had lengthened. The global route stage (``flow/top_route.tcl``) now repairs a second time where a
+corner still misses, as the slice's does; it has not run again in the stage itself.

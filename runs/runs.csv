@@ -46,3 +46,4 @@ lce_top_route,lce_top,cts,1.3,0.0,-1.5,,,9931
 lce_top_route,lce_top,grt,,,,251,,
 lce_top_route,lce_top,cts,-22.6,-31.5,3.6,,,9974
 lce_top_route,lce_top,grt,,,,453,,
+lce_top_route,lce_top,grt,-235.0,-733.7,-4.5,0,,10083

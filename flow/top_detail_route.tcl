@@ -1,6 +1,6 @@
 # Detailed routing of the top, only from a global route that meets timing within a few picoseconds
 
-set design_input grt.odb
+set design_input grt_repair.odb
 source flow/top_corners.tcl
 
 set_case_analysis 0 [get_ports scan_en]

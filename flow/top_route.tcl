@@ -17,43 +17,19 @@ set_case_analysis 0 [get_ports scan_en]
 stage_summary grt_before_repair
 
 # Repair with global route parasitics
-# Setup with scan_en at 0 and hold with it free, as after the tree. On run 13 one round left setup at
-# -235.0 ps at SS and 820 pins over the slew limit (up to 977 ps), from the nets that its legalization
-# and new global route had lengthened; a second round on that database read -2.8 ps at SS and +4.0 ps
-# of hold at FF. The second round runs where a corner still misses.
-proc repair_round {} {
-  global run_dir setup_repair_margin route_hold_margin
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
-  unset_case_analysis [get_ports scan_en]
-  repair_hold $route_hold_margin
-  report_worst_slack -min
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
-
-proc worst_slack {side} {
-  global corners
-  set worst 1e9
-  foreach corner $corners {
-    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
-  }
-  return $worst
-}
-
-repair_round
+# Setup with scan_en at 0 and hold with it free, as after the tree
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-set hold_worst [worst_slack min]
+repair_hold $route_hold_margin
+report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
-if {[worst_slack max] < 0 || $hold_worst < 0} {
-  stage_summary grt_first_repair
-  repair_round
-}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
 
+estimate_parasitics -global_routing
 set report $run_dir/reports/grt_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 >> $report

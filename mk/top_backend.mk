@@ -69,7 +69,13 @@ $(TOP_DIR)/grt.md5: $(TOP_DIR)/cts.odb FORCE | top-slice-views
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.md5
 	$(call openroad_stage,lce_top,flow/top_route.tcl,grt,$(TOP_ENVIRONMENT))
 
-$(TOP_DIR)/route.md5: $(TOP_DIR)/grt.odb FORCE | top-slice-views
+# The second round of repair runs in a session of its own (see top_grt_repair.tcl).
+$(TOP_DIR)/grt_repair.md5: $(TOP_DIR)/grt.odb FORCE | top-slice-views
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_grt_repair.tcl)
+$(TOP_DIR)/grt_repair.odb: $(TOP_DIR)/grt_repair.md5
+	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT))
+
+$(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_detail_route.tcl)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
 	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT))
@@ -89,8 +95,9 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/image.tcl
 top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 	signoff run signoff/lce_top.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lce_top
 
-.PHONY: top-grt top-route top-final top-final-image
+.PHONY: top-grt top-grt-repair top-route top-final top-final-image
 top-grt: $(TOP_DIR)/grt.odb
+top-grt-repair: $(TOP_DIR)/grt_repair.odb
 top-route: $(TOP_DIR)/route.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-final-image: $(TOP_DIR)/final.png

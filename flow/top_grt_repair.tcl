@@ -1,0 +1,50 @@
+# Second round of repair on the top's global route, in a session of its own
+
+# The global route stage repairs once on its parasitics. On run 13 that round left setup at -235.0 ps
+# at SS and hold at -4.5 ps at FF, with 820 pins over the slew limit (up to 977 ps), on the nets that
+# its legalization and new global route had lengthened. The same repair run again in the same session
+# (run 14) read -96.8 ps at SS and -14.3 ps of hold at FF, with 713 pins over the slew limit; run in a
+# new session on the first round's database, it read -2.8 ps at SS and +4.0 ps at FF. The second round
+# therefore reads the first round's database, and runs only where a corner misses.
+
+set design_input grt.odb
+source flow/top_corners.tcl
+
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -global_routing
+
+proc worst_slack {side} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
+  }
+  return $worst
+}
+
+# Setup with scan_en at 0 and hold with it free, as in the global route stage
+set hold_worst [worst_slack min]
+set_case_analysis 0 [get_ports scan_en]
+stage_summary grt_repair_before
+if {[worst_slack max] < 0 || $hold_worst < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  repair_hold $route_hold_margin
+  report_worst_slack -min
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+
+set report $run_dir/reports/grt_repair_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+stage_summary grt_repair
+write_db $run_dir/grt_repair.odb

@@ -5,7 +5,12 @@
 # its legalization and new global route had lengthened. The same repair run again in the same session
 # (run 14) read -96.8 ps at SS and -14.3 ps of hold at FF, with 713 pins over the slew limit; run in a
 # new session on the first round's database, it read -2.8 ps at SS and +4.0 ps at FF. The second round
-# therefore reads the first round's database, and runs only where a corner misses.
+# therefore reads the first round's database.
+#
+# Both rounds left 646 pins over the 320 ps slew limit at SS, 617 of them the SE pins of the scan enable
+# tree's buffers (up to 481 ps), since every repair_design ran with scan_en held at 0, where the
+# resizer leaves a constant net alone. Here repair_design runs with scan_en free, and aims a tenth
+# inside the limits, as the slice's global route does, so this round runs whatever the timing.
 
 set design_input grt.odb
 source flow/top_corners.tcl
@@ -28,19 +33,21 @@ proc worst_slack {side} {
 set hold_worst [worst_slack min]
 set_case_analysis 0 [get_ports scan_en]
 stage_summary grt_repair_before
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack max] < 0 || $hold_worst < 0} {
-  global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   repair_hold $route_hold_margin
   report_worst_slack -min
   set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
 }
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
 
 set report $run_dir/reports/grt_repair_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report

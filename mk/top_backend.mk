@@ -75,10 +75,11 @@ $(TOP_DIR)/grt_repair.md5: $(TOP_DIR)/grt.odb FORCE | top-slice-views
 $(TOP_DIR)/grt_repair.odb: $(TOP_DIR)/grt_repair.md5
 	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT))
 
+TOP_ROUTE_ITERATIONS ?=
 $(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_detail_route.tcl)
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_detail_route.tcl,$(TOP_ROUTE_ITERATIONS))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
-	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT))
+	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in
 

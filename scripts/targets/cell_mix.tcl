@@ -1,6 +1,7 @@
 # Hold buffer area and SLVT cells as shares of one level's standard cells (DB, LEVEL)
 #
-# Hold buffers are the instances that repair_timing -hold adds, which it names hold<number>. Taps,
+# Hold buffers are the instances that repair_timing -hold adds, which it names hold<number>: buffers,
+# or at the top also the kit's delay cells (HB1xp67 to HB4xp67), which its hold repair may use. Taps,
 # fill and decap are no cells here, nor are macros and hardened blocks.
 
 set hold_target 10.0
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set area [expr {$area + $cell_area}]
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    if {![string match BUF* $name]} {
+    if {![regexp {^(BUF|HB[1-4]xp67_)} $name]} {
       puts "FAIL cell mix: [$inst getName] has a hold repair name but is a $name"
       exit 1
     }

@@ -385,3 +385,24 @@ over the SRAMs' pin edges, which cross wires that are already there, cause the s
 into. The fixes can instead go into the stages before the detailed route (the clock buffers after
 the tree, the slew margin in the global route's repair, M5 blocked at the pin edges while routing),
 which takes another detailed route of about 2 hours 20 minutes.
+
+Fixes moved ahead of the detailed route (a trial, not kept)
+-----------------------------------------------------------
+
+The same fixes were then tried in the stages before the detailed route, on the recorded placement and
+scan stitch, 7 threads. After the tree and its SRAM buffers, every group of registers that an SRAM
+separates from its leaf clock driver got a BUFx4 at its centre; the tree stage placed the same six
+buffers for the same 57 registers (16, 11, 7, 13, 1 and 9 on u_cfg's access, select and SRAM clocks)
+and read +35.2 ps of setup at SS and +2.5 ps of hold at FF after its repair, with 26,449 cells and
+6.88% hold buffers (+37.9 ps, +2.5 ps and 26,462 without them). The global route's repair aimed a tenth
+inside the slew and capacitance limits, and the first trial also blocked M5 over the first 0.5 um of
+each SRAM's pin edge.
+
+Both runs of the global route stage stopped with GRT-0232 ("Routing congestion too high") in the
+incremental route that ends the first round of repair, after 50 extra iterations and about 70
+minutes. The full route before repair is the recorded one to within 0.05% of its demand (408,801
+against 408,613 tracks, no overflow), and the M5 strips changed neither the router's resources nor
+its blockage count, so the global router did not see them. What differs is the repair: 187 buffers in
+102 nets for slew against 126 in 68, and 420 hold buffers against 433. The stage stops before it
+writes its congestion report, so where the incremental route overflowed was not read. The recorded
+slice stays as it was, and the three misses stay open.

@@ -507,3 +507,70 @@ gate), hold +13.3 ps at SS and +4.0 ps at FF, with 64,507 cells and 7.06% hold b
 round 820 pins stood over the slew limit (up to 977 ps), on nets that its legalization and new global
 route had lengthened. The global route stage (``flow/top_route.tcl``) now repairs a second time where a
 corner still misses, as the slice's does; it has not run again in the stage itself.
+
+**Run 14, the second round of repair in a session of its own (commits aa11f83 and e8a1249).** The
+global route stage with its second round in the same session (``make top-route``, 8 threads, on
+run 13's tree) repeated run 13's first round to the figure (-235.0 ps at SS, -4.5 ps of hold at FF,
+64,378 cells), and the second round then read -96.8 ps at SS (u_ctrl's ``slice_select[0]`` into its
+``response_data[10]``, through a 394 ps slew on a long wire) and -14.3 ps of hold at FF, with 713 pins
+over the slew limit. The detailed route's gate stopped it. The same round read on the first round's
+database in a new session gives run 13's hand figures again, so the global route stage went back to
+one round and the second runs in a stage of its own (``flow/top_grt_repair.tcl``, ``make
+top-grt-repair``), which the detailed route reads. The first round's database is run 13's.
+
+That round read -2.8 ps at SS and +4.0 ps of hold at FF, but 646 pins stood over the 320 ps slew
+limit at SS, 617 of them SE pins of the scan enable tree's buffers (up to 481 ps, nets of 60 to 97
+loads with about 300 um of route). Every repair of the top had run with scan_en held at 0, where the
+resizer leaves a constant net alone. The stage's repair_design now runs with scan_en free and aims a
+tenth inside the limits:
+
+=======================  ==============  ==============
+figure                   scan_en at 0    scan_en free
+=======================  ==============  ==============
+setup WNS, SS            -2.8 ps         -2.8 ps
+hold WNS, SS             +13.3 ps        +13.3 ps
+hold WNS, FF             +4.0 ps         +4.8 ps
+pins over slew limit     646 (481 ps)    45 (333.6 ps)
+buffers from repair      59 in 47 nets   250 in 175 nets
+hold buffers             7.06%           7.03%
+cells                    64,507          64,701
+=======================  ==============  ==============
+
+These are global-route estimates; the one setup miss is ``s_axis_tvalid`` into the line input's clock
+gate, as after the tree.
+
+The detailed route read that database (``flow/top_detail_route.tcl``). At 8 threads it fell from
+44,456 violations after its first iteration to 10,433 after its eighth, about 4% and 9 minutes an
+iteration, and was stopped: the settings' 64 iterations would have taken most of a day. It ran again
+at 12 threads with the route stopped after ten iterations (``make top-route TOP_ROUTE_ITERATIONS=10``,
+2 hours 13 minutes), with the same counts at each iteration, and ended with **5,737 violations**, every
+net routed and no antenna violation:
+
+=======================  ==============
+iteration                violations
+=======================  ==============
+1                        44,456
+2                        22,296
+3                        20,152
+4                        14,071
+5                        12,456
+6                        11,452
+7                        10,813
+8                        10,433
+9                        8,196
+10                       5,737
+=======================  ==============
+
+By kind, 2,242 end-of-line keep-outs, 1,727 shorts, 578 metal spacings, 489 cut spacings and 478
+end-of-line spacings; by layer, M3 2,149, M4 1,224, M2 832 and M5 809, with 171 on M6 and M7. They
+lie in two places:
+
+- in the spine beside slice 0, x = 152 to 162 um (3,600 markers), in clusters at y = 120 to 130,
+  140 to 160, 190 to 200 and 220 to 250 um, where the spine stages' cells stand; the spine beside
+  slices 2 and 3 has almost none;
+- at the north end of the field map's SRAM and its pin column (x = 58 to 72 um, y = 60 to 100 um,
+  1,790 markers), where the channel between it and line buffer bank 0 opens onto the band.
+
+The global route had no overflow in either place, at the gcell's grain. Both are places where a
+narrow channel holds many cells and their pins; the next run needs fewer cells, or room for wiring,
+in the spine beside slice 0 and at that channel's mouth.

@@ -47,3 +47,6 @@ lce_top_route,lce_top,grt,,,,251,,
 lce_top_route,lce_top,cts,-22.6,-31.5,3.6,,,9974
 lce_top_route,lce_top,grt,,,,453,,
 lce_top_route,lce_top,grt,-235.0,-733.7,-4.5,0,,10083
+lce_top_route,lce_top,grt,-2.8,-2.8,4.8,0,,10156
+lce_top_route,lce_top,route,,,,,5737,
+lce_top_signoff,lce_top,final,-135.6,-6206.0,-79.3,,5737,10156

@@ -40,10 +40,20 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset inputs, each into a two-flop synchronizer on clk"
 
 # Scan chains 8 and 9 change clock branch through lockup latches.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]"]
+reason = "a record beat's tkeep is a run of ones from lane 0, so its lane 0 is always kept"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the control registers are 32-bit words, so the byte offset within a word is not decoded"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

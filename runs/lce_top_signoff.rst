@@ -1,0 +1,129 @@
+Top: first complete sign-off run
+================================
+
+The top of run 14 (commit 7c8fa48: the global route and its repair of runs/lce_top_route.rst, the
+detailed route stopped after ten iterations with 5,737 violations, then ``make top-final
+TOP_ROUTE_ITERATIONS=10``) went through a complete ``signoff run signoff/lce_top.toml -j 10 --record``
+in both modes at SS, TT and FF, with the routed slice's views and GDS. The pending list was the one
+written before the top was routed, so twelve items that now pass show as failing only because their
+pending rows were still there (``nothing fails under the pending row``); those rows are removed for
+the next run.
+
+Its verdict (10 cores, about 25 minutes, the DRC deck's 250 windows the longest part):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lce_top (not signed off): 7 passed; failed: gatesim, equiv, placement, macros, grid,
+   antenna, power, corners, parasitics, sdc, constrained, exceptions, record; open: rtl, structure,
+   crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen,
+   rebuilt, faults
+
+Every item in the failed list fails only on its stale pending row, ``record`` included (the run wrote
+its 19 figures to runs/signoff.csv and compared none). Items that pass, or fail only on a stale pending
+row: lock, size, design, bench, coverage, mutants,
+placement, grid, macros, antenna, parasitics, corners, equiv, gatesim, exceptions, constrained, sdc and
+power. The finish stage counted 804,040 signal vias in the GDS, and the final netlist has 64,701 cells
+(7.03% hold buffers, 7.38% SLVT).
+
+The items that miss, with the tool's own lines (shortened):
+
+.. code-block:: text
+
+   OPEN  routing      4 of 43 items passed
+         fail rules/Cut_Short/V2: 33 ... _03125_ and net9671 at 158.337 228.105 um ...
+         fail rules/Lef58EolKeepOut/M3: 693 ... VDD and _03157_ at 156.019 220.566 um ...
+         fail rules/Lef58EolKeepOut/M4: 763 ... VDD and _06086_ at 155.995 128.781 um ...
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 147 shorts: VDD to VSS to _01113_ to _03114_, ...
+   OPEN  slack        26 of 36 items passed
+         fail setup/func/SS: -0.13559 ns (at least 0), u_result_arb.last_taken[0]$_SDFFE_PP1P_/QN to
+              u_result_arb.job_bound[16]$_DFFE_PP_/D; 173 of 26398 endpoints miss, by 6.206 ns in all
+         fail hold/func/SS: -0.079322 ns (at least 0), scan_in[10] to u_ctrl.s_axil_awready$_SDFFE_PP0P_/SI;
+              12 of 26396 endpoints miss
+         fail hold/func/FF: -0.031654 ns (at least 0), scan_in[10] to u_ctrl.s_axil_awready$_SDFFE_PP0P_/SI;
+              89 of 26396 endpoints miss
+         fail output_hold/shift/SS: -0.11016 ns (at least 0), clk to s_axil_aclk; 1 of 200 endpoints miss
+         fail hold/shift/FF: -0.021622 ns (at least 0), u_ctrl.access_data[31]$_DFFE_PP_/QN to
+              u_ctrl.cfg_wdata[31]$_DFFE_PP_/D; 82 of 39124 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 691 pins over; worst _59998_/B 0.5391 ns (at most 0.32)
+         fail slew/func/TT: 255 pins over; worst _59998_/B 0.5351 ns (at most 0.32)
+         fail slew/func/FF: 305 pins over; worst _59998_/B 0.5338 ns (at most 0.32)
+   OPEN  clocks       11 of 13 items passed
+         fail slew/func/TT: 98.286 ps (at most 60), u_line_in.head_beat[16]$_DFF_P_/CLK; 67 of 12504 pins over
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 3.8562 % (at most 2), 24.3 mV at u_slice2 (76.196, 305.076)
+         fail drop/VSS: 4.1341 % (at most 2), 26 mV at u_slice1 (240.476, 185.508)
+   OPEN  structure    5 of 7 items passed
+         fail constant_output: 1 constant outputs not listed ...: m_axis_tkeep[0]
+         fail unread_input: 4 unread inputs not listed ...: s_axil_araddr[0], s_axil_araddr[1],
+              s_axil_awaddr[0], s_axil_awaddr[1]
+   OPEN  drc          3 of 23 items passed
+         fail rule/M4.S.2: 232 of 'Min. horizontal spacing between M4 : 40nm' at (62.09, 96.06) ...
+         fail rule/M5.S.2: 140 ...
+         fail rule/M6.W.2: 142 ...
+         note: the deck ran on 250 of the die's 1248 windows; --seed draws others
+   OPEN  rtl          4 of 6 items passed
+         fail outputs: 4 of 190 outputs differ from the RTL: s_axil_wready, m_axis_tkeep[0],
+              s_axil_rresp[0], s_axil_rresp[1]
+         fail registers: 3076 of 12663 registers' next states differ from the RTL: ...
+   OPEN  levels       0 of 1 items passed
+         fail lce_slice: build/signoff/lce_slice/report.json says OPEN
+   OPEN  crossings    4 of 5 items passed
+         fail unlisted/shift: 2 crossings with no [[crossing]] entry: rst_n (asynchronous) to
+              u_clock_reset.u_core_sync.stage1 (clk), s_axil_aresetn (asynchronous) to
+              u_clock_reset.u_axi_sync.stage1 (clk)
+
+The routing and LVS misses are the detailed route's unresolved violations, in the spine beside slice 0
+and at the field map SRAM's channel mouth (runs/lce_top_route.rst). The global route's estimate had 45
+pins over the slew limit where the extraction has 691; the detours of the stopped route are the first
+suspect and were not checked. The setup miss is the arbiter's select path that the global route's
+repair had mended on estimates (-235.0 ps before it). The structure and crossings misses are by design
+(lane 0 of a record beat is always kept, the control registers are words, and the reset inputs reach
+their synchronizers in both modes); the configuration now lists them with their reasons for the next
+run. The IR drop was not looked into. The rtl item's four outputs are RTL registers that synthesis
+replaced by constants or merged (equivalence between the synthesized and the final netlist passes);
+why 3,076 registers' next states then differ was not looked into. The run's main figures: 166.81 mW,
+704,650 um of wire, 65,923 timed endpoints.
+
+Project checks on the same database
+-----------------------------------
+
+``make targets-top`` (tap spread, core skew, insertion delay, hold buffers, SLVT, channels), on the
+final database and extraction of run 14, commit 9bf5b8e for the hold buffer script:
+
+.. code-block:: text
+
+   PASS tap_spread_ps: 13.6 ps, at most 20 ps (u_slice0 180.2, u_slice1 181.4, u_slice2 193.8, u_slice3 193.5)
+   FAIL core_skew_ps: 390.7 ps over 36703 registers (12499 top, 6051 in each slice), at most 100 ps,
+        earliest 160.5 at u_clock_reset.divider$_SDFF_PP0_/CLK, latest 551.2 at
+        u_extract.u_field_range.held_bound[137]$_DFF_P_/CLK
+   PASS insertion_delay_ps clk: latest 551.2 ps, mean 462.0 ps, at most 595 ps
+   PASS insertion_delay_ps clk_axi: latest 133.4 ps from u_clock_reset.u_clock_mux.u_mux/Y over 99
+        registers (510.5 ps from clk), at most 420 ps
+   PASS hold_buffer_share lce_top: 7.03% of 10156.1 um2 of cells (6991 buffers, 713.5 um2), under 10%
+   PASS slvt_share lce_top: 7.38% of 64701 cells (LVT 20997, RVT 38930, SLVT 4774), at most 32%
+   PASS channel_width_um spine, south row: 12.00 um, at most 12 um
+   PASS channel_width_um between rows, west: 4.01 um, at most 12 um
+
+The hold buffer script had stopped on the top's first hold cell, an HB4xp67 delay cell, which the
+top's hold repair has been allowed since commit 4c75dd7; it now counts the kit's delay cells with the
+buffers. ``make targets-top-bad`` still fails on its bad database for every script.
+
+``make flat-timing`` (both levels' final netlists, each slice copy with the slice's extraction, OCV,
+one OpenSTA session a mode and corner):
+
+=========  ==============  ==============
+session    setup WNS       hold WNS
+=========  ==============  ==============
+func SS    -135.6 ps       -92.7 ps
+func FF    +144.7 ps       -54.8 ps
+shift SS   +818.4 ps       -94.8 ps
+shift FF   +881.3 ps       -69.1 ps
+=========  ==============  ==============
+
+At the slices' ports, func SS: slice 0's outputs miss hold by 53.4 ps and slice 1's by 66.7 ps, slice
+2's by 7.0 ps, while slice 3's meet it by 3.6 ps; slice 1's inputs miss setup by 7.5 ps and slice 2's
+by 20.2 ps. The south slices' taps arrive 12 to 13 ps before the north ones' (180.2 and 181.4 ps
+against 193.8 and 193.5 ps). These are the figures that the slice's port rebudget is to start from;
+the rebudget itself has not been made.

@@ -12,10 +12,17 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 The design is **not signed off**. The slice is routed, and its complete `signoff run` reads OPEN: 23
 items pass, and routing, LVS, electrical and clock slew items are open (runs/lce_slice_signoff.rst, run
-again on commit 980e729 with the same verdict). The top runs through its clock tree on the routed
-slice's views, and its global route now ends without overflow; a second round of repair, run by hand,
-brought setup to within 3 ps at SS, and the top is not routed yet. This page says which results exist,
-and which are open.
+again on commit 980e729 with the same verdict). The top is now routed for the first time (run 14,
+commit 7c8fa48, on the routed slice's views), with GDS and its first complete `signoff run`, however
+dirty: its detailed route was stopped after ten iterations with 5,737 violations, in the spine beside
+slice 0 and at the mouth of the field map SRAM's channel, and on its extracted parasitics setup reads
+-135.6 ps at SS in func. The run reads SIGNOFF FAIL: routing, DRC, LVS, slack, electrical, clock slew,
+IR drop, rtl, structure, crossings and levels are open, and twelve items that now pass failed only on
+pending rows written before the top was routed, which are removed (runs/lce_top_route.rst,
+runs/lce_top_signoff.rst). This page says which
+results exist, and which are open.
+
+![Routed top, run 14: the detailed route stopped after ten iterations](runs/lce_top_final.png)
 
 ![Routed slice](runs/lce_slice_final.png)
 
@@ -25,9 +32,10 @@ Each figure names the run that made it. The bench figures, coverage and the muta
 commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826ce and the top's from
 commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in
 runs/ (the run table there gives each run's stage and figures). The slice's routed figures were made
-again on commit 980e729, on a new machine, and came out the same. Only the slice's routed figures come
-from extracted parasitics. Every figure of the top is an estimate from placement or global-route
-parasitics, and every timing, power and IR figure rests on the typical-only SRAM views, so they are
+again on commit 980e729, on a new machine, and came out the same. The slice's routed figures and the
+top's routed ones (run 14, on commit 7c8fa48, whose detailed route was stopped after ten iterations)
+come from extracted parasitics; the top's other figures are estimates from placement or global-route
+parasitics. Every timing, power and IR figure rests on the typical-only SRAM views, so they are
 estimates too.
 
 | target | specification | measured | run |
@@ -45,17 +53,19 @@ estimates too.
 | setup and hold, slice, after global route | met | +11.3 ps setup at SS, +4.4 ps hold at FF, no overflow (estimate) | runs/lce_slice_route.rst, commit ab93a31 |
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
-| setup and hold, routed, both modes, SS and FF | met | slice: +26.6 ps setup, +3.0 ps hold over all modes and corners; top: open, not routed | runs/lce_slice_signoff.rst, commit 3ab4c60 |
+| setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
+| setup and hold, routed, both modes, SS and FF | met | slice: +26.6 ps setup, +3.0 ps hold over all modes and corners; top (route stopped with 5,737 violations): -135.6 ps setup at SS, -79.3 ps hold at SS in func, -110.2 ps output hold in shift | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 14, commit 7c8fa48 |
+| flat timing over both levels, SS and FF, both modes | met | setup -135.6 ps (func SS); hold -92.7 ps (func SS), -94.8 ps (shift SS); slice 0 and 1's outputs miss hold by 53.4 and 66.7 ps at SS | `make flat-timing` on run 14, commit 7c8fa48 |
 | hold buffers, slice | under 10% of cell area | 7.79% routed (`make targets-slice`) | runs/lce_slice_route.rst, commit 980e729 |
-| hold buffers, top | under 10% of cell area | 6.61% after the repair after the tree (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
-| SLVT share | at most 32% of cells | slice 5.70% routed, top 7.21% after the tree (run 13) | `make targets-slice`, runs/lce_top_route.rst |
+| hold buffers, top | under 10% of cell area | 7.03% routed | `make targets-top` on run 14, commit 9bf5b8e |
+| SLVT share | at most 32% of cells | slice 5.70% routed, top 7.38% routed (run 14) | `make targets-slice`, `make targets-top` |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.0% routed, 1.30 | `make targets-slice` on commit 980e729, runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 8.2 ps (estimate, on the routed slice's views) | runs/lce_top_route.rst, run 13, commit b547e4e |
-| core skew over both levels | 100 ps | top registers from 465 to 547 ps at SS, but the divider register, clocked early by design, at 223 ps (open; estimate) | runs/lce_top_route.rst, run 7, commit 56c7c48 |
-| insertion delay | 595 ps clk, 420 ps clk_axi | mean arrival 434 ps for clk and 431 ps for clk_axi at SS, both counted from clk's pin (estimate; the target script has not run on it) | runs/lce_top_route.rst, run 13, commit b547e4e |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.25% on VDD, 0.31% on VSS (estimate); top open | runs/lce_slice_signoff.rst, commit 3ab4c60 |
-| DRC, LVS, antennas | clean | slice: DRC deck and antennas clean, two M4 shorts at one SRAM pin (routing and LVS open); top: not routed | runs/lce_slice_signoff.rst, commit 3ab4c60 |
+| tap spread at the four slices | 20 ps | 13.6 ps on extracted parasitics (180.2 to 193.8 ps at SS) | `make targets-top` on run 14, commit 7c8fa48 |
+| core skew over both levels | 100 ps | 390.7 ps over 36,703 registers: the divider register, clocked early by design, at 160.5 ps, the latest at 551.2 ps (open) | `make targets-top` on run 14, commit 7c8fa48 |
+| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 551.2 ps (mean 462.0 ps); clk_axi 133.4 ps from its mux | `make targets-top` on run 14, commit 7c8fa48 |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.25% on VDD, 0.31% on VSS; top 3.86% on VDD, 4.13% on VSS (estimates) | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 14 |
+| DRC, LVS, antennas | clean | slice: DRC deck and antennas clean, two M4 shorts at one SRAM pin (routing and LVS open); top: antennas clean, 5,737 route violations and 147 shorts (LVS) | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 14 |
 
 ## What is closed and what is open
 
@@ -96,7 +106,13 @@ Closed:
 - The top's scripted H-tree and leaf trees, on the routed slice's views with the four taps 8.2 ps
   apart and clk's mean arrival 434 ps at SS (run 13, placement estimates).
 - The top's global route without overflow on the routed slice's views (run 13, commit b547e4e), with
-  the result arbiter in the spine and no adjustment on M6 and M7.
+  the result arbiter in the spine and no adjustment on M6 and M7, and its repair within 3 ps of setup
+  and with hold met (run 14): a second round in a session of its own, and repair_design with scan_en
+  free, which took the pins over the slew limit from 646 to 45.
+- A first pass of the top to GDS (run 14, commit 7c8fa48): detailed route stopped after ten
+  iterations, fill, extraction, GDS with the slices' layout merged, and a complete `signoff run` of
+  the top in both modes, recorded in runs/signoff.csv (runs/lce_top_signoff.rst). Flat timing and the
+  top's target scripts ran on its final database.
 - Scripts for the targets that signoff does not measure (tap spread, skew, insertion delay, hold
   buffers, SLVT share, channels, slice utilization and aspect) and flat timing, each seen to fail on a
   bad case, and `make signoff`, which runs everything to GDS and sign-off with one verdict a step.
@@ -108,26 +124,38 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   SS with the routed parasitics, and clock slew at TT of 170 ps against 60 ps on 57 clock pins of u_cfg
   registers whose leaf buffer stands on the far side of bank 0 or bank 2. An ECO stage for all three
   (`make slice-eco`, flow/slice_eco.tcl) is written and its edits run, but its detailed route fails in a
-  new session, so it is not part of the build (runs/lce_slice_route.rst). The next step is to make the
-  same fixes before the detailed route, which takes a new route of about 2 hours 20 minutes.
-- The top's detailed route. Its global route overflowed where the buses between the band and the
-  spine stages leave the spine's foot for M7 over the slices, most of all at the notch's corner: 337
-  overflows with M6 and M7 adjusted by 0.10 and 251 with no adjustment (runs 10 and 12, on views from
-  the slice's tree). On the routed slice's views (run 13, commit b547e4e) the full stage ended without
-  overflow, but setup after its one round of repair reads -235.0 ps at SS, on a long select net in the
-  result arbiter, and hold -4.5 ps at FF, on global-route parasitics. A second round of the same repair,
-  run by hand on that database, read -2.8 ps at SS and +4.0 ps of hold at FF; the stage now runs it
-  where a corner misses, and has not run again itself (runs/lce_top_route.rst). Setting the south slices' input registers
-  at their pins (run 11) made the congestion worse and was not kept.
-- In the top's trial runs the divider register is clocked 250 ps before the rest by design, so that
-  clk_axi, a register and a mux later, meets the core tree. The target script counts it among the core
-  registers, and its skew target then misses.
+  new session, so it is not part of the build (runs/lce_slice_route.rst). A trial with the same fixes
+  before the detailed route (clock buffers after the tree, a slew margin in the global route's repair,
+  M5 blocked at the SRAMs' pin edges) stopped in the global route's first repair with GRT-0232, with
+  and without the M5 blockages, and was not kept; where it overflowed was not read.
+- The top's detailed route: stopped after ten iterations of 64 (about 9 minutes each) with 5,737
+  violations, 3,600 of them in the spine beside slice 0 (x = 152 to 162 um) and 1,790 at the north end
+  of the field map SRAM's channel, where many cells and pins stand in a narrow channel; the global
+  route had no overflow there at the gcell's grain. From it follow the top's sign-off misses in
+  routing, DRC and LVS (147 shorts), and likely part of its electrical and slack misses: on the
+  extracted parasitics setup reads -135.6 ps at SS in func (the arbiter's last_taken into job_bound,
+  173 endpoints) and hold -79.3 ps (scan_in[10] into a scan input), 691 pins are over the slew limit
+  at SS, and 67 clock pins over 60 ps at TT. The next run needs fewer cells, or more room for wiring,
+  in those two places (runs/lce_top_route.rst). `make top-route` and everything after it take
+  `TOP_ROUTE_ITERATIONS=10` to reuse run 14's route; without it the route runs all 64 iterations.
+- The top's static IR drop, 3.86% on VDD and 4.13% on VSS against 2% (estimates); not looked into.
+- `make signoff` has not yet run from a clean checkout in one go: run 14's figures come from its steps
+  run one by one (`make top-route TOP_ROUTE_ITERATIONS=10`, `make top-final`, the top's `signoff run`,
+  `make flat-timing`, `make targets-top` and `make targets-top-bad`).
+- The top's structure and crossings items: a constant tkeep bit and four unread address bits, by
+  design, and the reset inputs' crossings in shift mode, now listed in the top's sign-off
+  configuration with their reasons for the next run.
+- Flat timing (run 14): hold misses of 53.4 and 66.7 ps at SS on slices 0 and 1's outputs and setup
+  misses of 7.5 and 20.2 ps on slices 1 and 2's inputs, so the slice's port budgets need their
+  rebudget from these figures, which has not been done.
+- The divider register is clocked early by design (160.5 ps at SS on run 14, against a latest core
+  register at 551.2 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
+  script counts it among the core registers, and its skew target then misses.
 - Hold between clk and clk_axi, and between clk_axi and the forwarded s_axil_aclk at the AXI ports, is
   left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
   latency carries the SS delays up to the divider (flow/top_corners.tcl).
-  Sign-off times those crossings one corner at a time; whether they then need an ECO is open.
-- Flat timing on routed data, the slice port rebudget from it, and the top's target scripts on its
-  final database, all of which wait for the routed top.
+  Sign-off times those crossings one corner at a time; on run 14 it reads -110.2 ps of output hold at
+  SS in shift mode, clk to s_axil_aclk, which is open.
 - The placement stage's incremental global placement after repair_design does nothing ("all instances
   placed"), so repair's buffers are legalized where repair put them.
 - At the top, the second timing-driven pass of global placement stops in OpenSTA's required-time search
@@ -135,9 +163,11 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   threads, so the top's placement reweights its nets once (flow/top_place.tcl). The cause in OpenSTA was
   not looked into.
 - duplicates lists the stitch-by-location loop of the slice's and the top's scan stitch stages as a
-  repeat; folding it reruns the slice from its scan stitch. The worst-slack procedure of the slice's and
-  the top's global route stages (and of the slice's ECO) is repeated too; folding it into the shared
-  corner setup reruns both levels from their clock trees.
+  repeat; folding it reruns the slice from its scan stitch. The worst-slack procedure of the slice's
+  global route stage, the top's global route repair stage and the slice's ECO is repeated too, and the
+  top's repair sequence stands in both its global route stage and its second round's stage (lines 23
+  to 38 and 41 to 57); folding them into the shared corner setup reruns both levels from their clock
+  trees.
 - Four mutants drawn over the slice's modules (two in its end-of-line arbiter, a lost credit and a
   result register's reload) and two at the top (the page pool's link write enable and a slice's credit
   reset) survive the bench. They are judged unobservable at the ports, with the reasoning in
@@ -160,7 +190,7 @@ OpenROAD-flow-scripts in `/opt/orfs`, Yosys, Verilator, Icarus Verilog, KLayout 
 | `make cases` | checks the model and writes the vectors in tests/cases/ |
 | `make slice-place`, `make top-place` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-final-views` | the slice's clock tree, routing, GDS and views for the top |
-| `make top-stitch`, `make top-htree`, `make top-cts`, `make top-final` | the top's scan chains, H-tree, repair, routing and GDS |
+| `make top-stitch`, `make top-htree`, `make top-cts`, `make top-grt`, `make top-grt-repair`, `make top-route`, `make top-final` | the top's scan chains, H-tree, repair, global route and its second repair, detailed route and GDS; `TOP_ROUTE_ITERATIONS=N` stops the detailed route after N iterations (run 14 used 10) |
 | `make scan-shift`, `make top-scan-shift` | shift a pattern through every chain of the slice or the top, with their `-broken` cases |
 | `make reset-sim`, `make reset-sim-bad` | the four-state reset simulation in Icarus and its failing case |
 | `make targets-slice`, `make targets-top`, `make flat-timing` | the project's own target scripts and flat timing, each with a `-bad` case |

@@ -80,8 +80,9 @@ pins over the slew limit where the extraction has 691; the detours of the stoppe
 suspect and were not checked. The setup miss is the arbiter's select path that the global route's
 repair had mended on estimates (-235.0 ps before it). The structure and crossings misses are by design
 (lane 0 of a record beat is always kept, the control registers are words, and the reset inputs reach
-their synchronizers in both modes); the configuration now lists them with their reasons for the next
-run. The IR drop was not looked into. The rtl item's four outputs are RTL registers that synthesis
+their synchronizers in both modes); the configuration now lists them with their reasons, and
+``signoff run --only structure`` and ``--only crossings`` on the same netlist then pass both, so their
+pending rows are removed too. The whole run has not been repeated. The IR drop was not looked into. The rtl item's four outputs are RTL registers that synthesis
 replaced by constants or merged (equivalence between the synthesized and the final netlist passes);
 why 3,076 registers' next states then differ was not looked into. The run's main figures: 166.81 mW,
 704,650 um of wire, 65,923 timed endpoints.

@@ -109,6 +109,10 @@ Closed:
   the result arbiter in the spine and no adjustment on M6 and M7, and its repair within 3 ps of setup
   and with hold met (run 14): a second round in a session of its own, and repair_design with scan_en
   free, which took the pins over the slew limit from 646 to 45.
+- The top's structure and crossings items: a constant tkeep bit and four unread address bits, by
+  design, and the reset inputs' crossings in shift mode are listed in the top's sign-off configuration
+  with their reasons; `signoff run --only structure` and `--only crossings` on run 14's netlist then
+  pass both (whole run not repeated).
 - A first pass of the top to GDS (run 14, commit 7c8fa48): detailed route stopped after ten
   iterations, fill, extraction, GDS with the slices' layout merged, and a complete `signoff run` of
   the top in both modes, recorded in runs/signoff.csv (runs/lce_top_signoff.rst). Flat timing and the
@@ -142,9 +146,6 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - `make signoff` has not yet run from a clean checkout in one go: run 14's figures come from its steps
   run one by one (`make top-route TOP_ROUTE_ITERATIONS=10`, `make top-final`, the top's `signoff run`,
   `make flat-timing`, `make targets-top` and `make targets-top-bad`).
-- The top's structure and crossings items: a constant tkeep bit and four unread address bits, by
-  design, and the reset inputs' crossings in shift mode, now listed in the top's sign-off
-  configuration with their reasons for the next run.
 - Flat timing (run 14): hold misses of 53.4 and 66.7 ps at SS on slices 0 and 1's outputs and setup
   misses of 7.5 and 20.2 ps on slices 1 and 2's inputs, so the slice's port budgets need their
   rebudget from these figures, which has not been done.

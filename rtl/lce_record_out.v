@@ -16,7 +16,7 @@ module lce_record_out (
     input  wire         beat_last,
 
     output reg  [127:0] m_axis_tdata,
-    output reg  [15:0]  m_axis_tkeep,
+    output wire [15:0]  m_axis_tkeep,
     output reg          m_axis_tuser,
     output reg          m_axis_tlast,
     output reg          m_axis_tvalid,
@@ -106,6 +106,10 @@ module lce_record_out (
     end
 
     // AXI4-Stream master stage
+    reg  [15:1] keep_upper;
+
+    assign m_axis_tkeep = {keep_upper, 1'b1};
+
     // The valid falls with rst_next, a cycle before the rest, so that no beat is offered while rst is high.
     always @(posedge clk) begin
         if (rst || rst_next) begin
@@ -122,7 +126,7 @@ module lce_record_out (
     always @(posedge clk) begin
         if (pop) begin
             m_axis_tdata <= head[127:0];
-            m_axis_tkeep <= 16'hFFFF >> (4'd15 - head[131:128]);
+            keep_upper <= 15'h7FFF >> (4'd15 - head[131:128]);
         end
     end
 

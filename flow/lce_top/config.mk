@@ -21,7 +21,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow carry chains at this size. With
 # both off, the platform's ABC script and the Kogge-Stone map build the adders.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State registers keep their RTL encoding (-nofsm). Recoded one-hot under their old names, the dealer's
+# context and the AXI slave's phase left sign-off's comparison with the RTL without a match.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 
 # Flat, so that ABC works across unit boundaries and the SDC can name leaf pins by their flat names.

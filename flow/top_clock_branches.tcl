@@ -1,4 +1,4 @@
-# Clock branches of the top's H-tree, shared by the scan stitch and the tree stage
+# Clock branches of the top's H-tree, and legalization, shared by the stages from the scan stitch on
 #
 # Every register of the top hangs on one branch: stage0 to stage3 (the spine stage of slice k, clocked
 # from that slice's tap), divider (the divide-by-2 register), axi (clk_axi), band (the rows below the
@@ -95,4 +95,13 @@ proc branch_heights {} {
   set north [$block findInst u_slice2]
   set band_height [expr {[[$south getBBox] yMin] / double($dbu)}]
   set slice_rows_split [expr {([[$south getBBox] yMax] + [[$north getBBox] yMin]) / (2.0 * $dbu)}]
+}
+
+# Legalization with the default reach, and a wider one for the few buffers that repair leaves over a
+# slice, 60 um or more from the nearest row
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization with the default reach failed: $message"
+    detailed_placement -max_displacement {150 100}
+  }
 }

@@ -88,8 +88,10 @@ puts "Kept from repair, m_axis_tready's nets: $ready_nets"
 # s_axil_aclk, suffer the same: at FF the forwarded clock read 281 ps as a launch and 581 ps as a
 # capture, so those ports missed hold by up to 115 ps, where a session with FF alone gives them
 # +173 ps on the inputs and +176 ps on the outputs. Their hold is left out of the flow as well.
+# Paths from ports timed against clk stay in: the AXI chain's scan input reaches the AXI domain's first
+# flop directly, and run 14's sign-off read -79.3 ps of hold there at SS.
 if {[llength [get_clocks -quiet clk_axi]]} {
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks {clk_axi s_axil_aclk}]
+  set_false_path -hold -from [all_registers -clock clk] -to [get_clocks {clk_axi s_axil_aclk}]
   set_false_path -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks s_axil_aclk] -to [get_clocks clk_axi]
   set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks s_axil_aclk]

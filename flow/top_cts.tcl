@@ -20,7 +20,7 @@ report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 
 # Detailed placement
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -44,7 +44,7 @@ if {[worst_slack max] < 0 || $hold_worst < 0} {
   report_worst_slack -min
   set_case_analysis 0 [get_ports scan_en]
 }
-detailed_placement
+legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing

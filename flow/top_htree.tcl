@@ -27,14 +27,6 @@ proc pin_centre {inst pin} {
   return [centre [[[[ord::get_db_block] findInst $inst] findITerm $pin] getBBox]]
 }
 
-# Legalization with the default reach, and a wider one where the spine is full
-proc legalize {} {
-  if {[catch {detailed_placement} message]} {
-    puts "Legalization with the default reach failed: $message"
-    detailed_placement -max_displacement {150 100}
-  }
-}
-
 # Places a buffer of MASTER named NAME centred on (X, Y) um, from INPUT, and returns its output net
 proc add_buffer {name master x y input} {
   global db block dbu

@@ -25,7 +25,7 @@ unset_case_analysis [get_ports scan_en]
 repair_hold $route_hold_margin
 report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+legalize
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
 

@@ -183,7 +183,12 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/image.tcl
 $(TOP_DIR)/logs/route_estimate.log: $(TOP_DIR)/place.odb flow/route_estimate.tcl
 	$(call openroad_stage,lce_top,flow/route_estimate.tcl,route_estimate,$(TOP_ENVIRONMENT))
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-congestion top-image top-check top-early
+# Bump feed points of the top's sign-off configuration, generated from the grid and committed
+top-power-sources: $(TOP_DIR)/pdn.odb scripts/power_sources.tcl
+	DATABASE=$(TOP_DIR)/pdn.odb OUTPUT=signoff/lce_top.power.toml \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit scripts/power_sources.tcl
+
+.PHONY: top-floorplan top-pdn top-power-sources top-scan top-place top-congestion top-image top-check top-early
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-scan: $(TOP_DIR)/scan.odb

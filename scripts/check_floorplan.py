@@ -62,7 +62,7 @@ TARGETS = {
     "lce_top": {
         "spine_um": 12.0,
         "row_channel_max_um": 12.0,
-        "macro_halo_um": 2.0,
+        "macro_halo_um": 1.0,
     },
 }
 targets = TARGETS[args.level]

@@ -13,12 +13,13 @@ set edge_margin 2.0
 set north_margin 20.0
 set north_window 80.0
 set core_margin 0.54
-set macro_halo 2.0
+# A 2 um halo left the spine 8 um of rows, and the detailed route failed there at 70% to 95% density
+set macro_halo 1.0
 set sram_channel 12.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set tap_distance 25
-set top_utilization 0.55
+set top_utilization 0.45
 
 # Power grid
 set rail_width 0.018
@@ -29,12 +30,14 @@ set m6_strap_pitch 10.8
 set m7_strap_width 0.544
 set m7_strap_pitch 21.6
 set m8_strap_width 1.6
-set m8_strap_pitch 21.6
+set m8_strap_pitch 5.4
 set m9_strap_width 1.6
-set m9_strap_pitch 43.2
+set m9_strap_pitch 7.2
 
 # Placement
-set place_density 0.70
+set place_density 0.58
+# The long nets run on M6 and M7, where the platform's signal estimate is about 2.6 times too resistive
+set signal_wire_layer M6
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_repair_margin 20

@@ -54,17 +54,20 @@ $(SLICE_DIR)/route.md5: $(SLICE_DIR)/grt.odb FORCE
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.md5
 	$(call openroad_stage,lce_slice,flow/slice_detail_route.tcl,route)
 
-# ECO on the routed database: clock buffers, slew repair and a new route at the route's markers
-# Not yet part of the build: its detailed route fails in a new session, and the finish reads route.odb.
+# ECO on the routed database: clock buffers, slew and hold repair, and a new route of the changed
+# nets and of those at the route's markers, which the ECO reads from the route's report. Its
+# parasitics are extracted in a session of their own first.
 
 $(SLICE_DIR)/eco.md5: $(SLICE_DIR)/route.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_eco.tcl)
+	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/route_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc \
+	  flow/slice_route_extract.tcl flow/slice_eco.tcl)
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.md5
+	$(call openroad_stage,lce_slice,flow/slice_route_extract.tcl,route_extract)
 	$(call openroad_stage,lce_slice,flow/slice_eco.tcl,eco)
 
 # Finish: fill, final database, parasitics and GDS
 
-$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/route.odb FORCE
+$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/eco.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/finish.tcl flow/slice_finish.tcl)
 SLICE_FINAL = $(addprefix $(SLICE_DIR)/,final.odb final.def final.gds final.v final.spef \
   final_SS.spef final_TT.spef final_FF.spef)

@@ -355,12 +355,12 @@ after its first iteration and ended after iteration 20 with the same two shorts 
 ``read_data[29]``, in 2 hours 20 minutes; and the finish stage read +26.6 ps setup and +20.2 ps hold at
 SS, +3.0 ps hold at FF.
 
-ECO on the routed database (not in the build)
----------------------------------------------
+ECO on the routed database, first attempt
+-----------------------------------------
 
 A stage for the slice's remaining misses was written (``flow/slice_eco.tcl``, ``make slice-eco``) and
-run on this routed database. Its edits work; its detailed route in a new session does not, so the
-finish stage still reads the detailed route's database and the three misses stay open.
+run on this routed database. Its edits worked, but its detailed route in a new session did not, and
+the finish stage went on reading the detailed route's database.
 
 - Clock slew: the 57 register clock pins over 60 ps (worst 173.4 ps with the extracted parasitics)
   are all u_cfg registers on five leaf nets whose driver the tree builder had placed on the far side
@@ -380,11 +380,9 @@ insert_buffer legalizes each buffer at once and stopped with a floating point ex
 placement with every cell LOCKED builds the grid and moves nothing. The detailed route then failed
 twice. With only the 206 nets' guides kept, it reported 4,246 untouched nets as open ("pin not
 visited") in its first iteration and stopped with a segmentation fault. With every net's guides kept,
-it counted 501,508 violations at 30% of its first iteration and was stopped. Whether the M5 strips
-over the SRAMs' pin edges, which cross wires that are already there, cause the second was not looked
-into. The fixes can instead go into the stages before the detailed route (the clock buffers after
-the tree, the slew margin in the global route's repair, M5 blocked at the pin edges while routing),
-which takes another detailed route of about 2 hours 20 minutes.
+it counted 501,508 violations at 30% of its first iteration and was stopped. The cause was not
+known then, so the fixes were tried in the stages before the detailed route instead (next section).
+It was found later in the stage's own extraction, not in the M5 strips (see the last section).
 
 Fixes moved ahead of the detailed route (a trial, not kept)
 -----------------------------------------------------------
@@ -404,5 +402,67 @@ minutes. The full route before repair is the recorded one to within 0.05% of its
 against 408,613 tracks, no overflow), and the M5 strips changed neither the router's resources nor
 its blockage count, so the global router did not see them. What differs is the repair: 187 buffers in
 102 nets for slew against 126 in 68, and 420 hold buffers against 433. The stage stops before it
-writes its congestion report, so where the incremental route overflowed was not read. The recorded
-slice stays as it was, and the three misses stay open.
+writes its congestion report, so where the incremental route overflowed was not read. The trial was
+not kept.
+
+ECO in the build
+----------------
+
+The first attempt's detailed route failed because the stage extracted parasitics in its own session
+before routing. ``extract_parasitics`` rewrites the wires that it reads: it merges each net's paths
+and drops the router's patches. Writing the routed database as DEF before and after extraction shows
+this. The count of ``NEW`` wire statements fell from 659,575 to 86,212. The detailed router then reads
+those merged paths wrongly. A route of the edited database (without the M5 strips) again counted
+506,967 violations at 30% of its first iteration, reported thousands of untouched nets as open ("pin
+not visited"), printed zero-length segments from its connectivity check and stopped with a
+segmentation fault after that iteration:
+
+.. code-block:: text
+
+   Error2: bp.y() >= ep.y()( 10881 49563 ) ( 10881 49563 )
+   Error: _00002_ 6 pin not visited #guides = 65
+   Error: checkConnectivity break, net cfg_addr[1]
+
+The extraction now runs in a session of its own (``flow/slice_route_extract.tcl``), which writes
+``route.spef`` and no database. The ECO (``flow/slice_eco.tcl``) reads that file for each corner with
+``read_spef -corner`` and does not extract. It then runs ``remove_fillers`` and
+``global_route -start_incremental``, makes the same edits as before and legalizes only the new and
+resized cells. After that it destroys the wires of every net whose pins changed or moved, and of the
+signal net that the route's markers name, then ends the incremental global route and runs
+``detailed_route``. The M5 strips are gone. ``make slice-eco`` runs both sessions, and the finish
+stage now reads ``eco.odb``, so ``make slice-final`` includes the ECO.
+
+With the extraction moved out, the first iteration ended with 2,876 violations. The third iteration
+stopped at a pin of an untouched net:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_class_map.word\[24\].classes\[30\]$_DFF_P_/SI does not have access point
+
+That net (``_03004_``) now loses its wires with the changed nets, 148 in all. The stage also destroys
+the wires of any net at which a later DRT-1231 stops the router, and routes again. That retry was not
+needed, so it has not been exercised. The route then ran to its 20-iteration limit on 6 threads, in
+2 hours 6 minutes. Its iterations left 2,876, 1,737, 1,687, 98, 39, 39 and 3 violations, and after
+that 2 or 3. Iteration 6 alone took 47 minutes. The two that remain are the same two M4 shorts at bank 1's
+``read_data[29]`` pin as before. Routing that net again from a new global route gave the same
+geometry, so this ECO does not fix the shorts. ``check_antennas`` found no violation.
+
+================================  ==================  ===========================================
+figure                            routed slice        after the ECO's edits (route estimates)
+================================  ==================  ===========================================
+router violations                 2                   2 (ECO route)
+clock pins over 60 ps at TT       57, worst 170.1 ps  not measured
+max slew pins at SS               50, worst 0.360 ns  0 by repair_design (43 nets, 20 buffers)
+setup WNS, SS                     +26.6 ps            +16.7 ps
+hold WNS, SS                      +23.8 ps            +20.2 ps
+hold WNS, FF                      +3.0 ps             +5.9 ps
+hold buffers                      7.79%               7.87% (55 added)
+cells                             27,247              27,328
+================================  ==================  ===========================================
+
+The left column is the signoff run on the routed slice's final database. The right column is the
+ECO's own report after its edits (``reports/eco_hold_summary.rpt``). It uses the routed slice's
+extraction for the old nets and no parasitics for the new ones, so it is an estimate. The finish
+stage, the views and ``signoff`` have not been run on the ECO's database. Clock slew, max slew,
+slack and the hold buffer share after the ECO are therefore still unchecked, and so is whether
+the shorts are still the only routing and LVS miss.

@@ -36,6 +36,9 @@ stage_summary grt_repair_before
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+# Hold repair legalizes its buffers with the default reach, which fails on the slew repair's buffers
+# over a slice (run 16), so those are legalized first.
+legalize
 set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack max] < 0 || $hold_worst < 0} {
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100

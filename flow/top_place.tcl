@@ -3,12 +3,9 @@
 # With the result arbiter in the spine, OpenSTA's required-time search stops the second timing-driven
 # pass of global placement on an out-of-range index (RequiredCmp::requiredsSave, from the resizer's
 # rebuffering), at 6 threads and at 4 alike. The top therefore reweights its nets once, at 64%
-# overflow, where the stock schedule does so at 64% and again at 20%. The wrapper also sets the signal
-# wire estimate to M6's, which the shared stage's setup would otherwise leave at the platform's.
+# overflow, where the stock schedule does so at 64% and again at 20%.
 rename global_placement global_placement_stock
 proc global_placement {args} {
-  global signal_wire_layer
-  set_wire_rc -signal -layer $signal_wire_layer
   if {"-timing_driven" in $args} {
     lappend args -timing_driven_net_reweight_overflow 64
   }

@@ -20,6 +20,9 @@ stage_summary grt_before_repair
 # Setup with scan_en at 0 and hold with it free, as after the tree
 global_route -start_incremental
 repair_design
+# Hold repair legalizes its buffers with the default reach, which fails on the slew repair's buffers
+# over a slice (run 16), so those are legalized first.
+legalize
 repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_hold $route_hold_margin

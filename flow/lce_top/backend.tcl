@@ -1,8 +1,5 @@
 # Settings of the top's stages after placement, by stage
 
-# Parasitic estimates
-set_wire_rc -signal -layer $signal_wire_layer
-
 # H-tree
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L

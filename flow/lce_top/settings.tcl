@@ -36,8 +36,6 @@ set m9_strap_pitch 7.2
 
 # Placement
 set place_density 0.58
-# The long nets run on M6 and M7, where the platform's signal estimate is about 2.6 times too resistive
-set signal_wire_layer M6
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_repair_margin 20

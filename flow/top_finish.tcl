@@ -1,6 +1,6 @@
 # Fill, final database, parasitics, netlist and GDS of the routed top, with the slice's GDS merged
 
-set design_input route.odb
+set design_input eco.odb
 source flow/top_corners.tcl
 
 source flow/finish.tcl

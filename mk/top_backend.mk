@@ -81,9 +81,20 @@ $(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
 	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
+# ECO: hold repair on the extracted routed database, in scan shift and then in func
+$(TOP_DIR)/eco_shift.md5: $(TOP_DIR)/route.odb FORCE | top-slice-views
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) sdc/lce_top_shift.sdc flow/finish.tcl flow/top_eco.tcl)
+$(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift.md5
+	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_shift,$(TOP_ENVIRONMENT) MODE=shift ECO_INPUT=route.odb ECO_OUTPUT=eco_shift.odb)
+
+$(TOP_DIR)/eco.md5: $(TOP_DIR)/eco_shift.odb FORCE | top-slice-views
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_eco.tcl)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.md5
+	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func ECO_INPUT=eco_shift.odb ECO_OUTPUT=eco.odb)
+
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in
 
-$(TOP_DIR)/finish.md5: $(TOP_DIR)/route.odb FORCE | top-slice-views
+$(TOP_DIR)/finish.md5: $(TOP_DIR)/eco.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(SLICE_DIR)/final.gds $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_finish.tcl)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/finish.md5
 	$(call openroad_stage,lce_top,flow/top_finish.tcl,finish,$(TOP_ENVIRONMENT))
@@ -96,9 +107,10 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/image.tcl
 top-signoff: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 	signoff run signoff/lce_top.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lce_top
 
-.PHONY: top-grt top-grt-repair top-route top-final top-final-image
+.PHONY: top-grt top-grt-repair top-route top-eco top-final top-final-image
 top-grt: $(TOP_DIR)/grt.odb
 top-grt-repair: $(TOP_DIR)/grt_repair.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 top-final-image: $(TOP_DIR)/final.png

@@ -574,3 +574,68 @@ lie in two places:
 The global route had no overflow in either place, at the gcell's grain. Both are places where a
 narrow channel holds many cells and their pins; the next run needs fewer cells, or room for wiring,
 in the spine beside slice 0 and at that channel's mouth.
+
+Room in the spine and at the channel mouth (runs 15 and 16)
+-----------------------------------------------------------
+
+We measured the cell area on run 14's repaired global route. In the spine beside slice 0 the rows were
+8 um wide, between 2 um halos, and held 46 to 77 um2 of cells per 10 um of height, so 60% to 96% of
+the rows. The largest groups were the spine stages' flops (229 um2), 481 long-wire buffers of x12 and
+x16 (144 um2), 672 hold buffers and the arbiter's 191 flops. Above the field map SRAM (x = 49 to
+78 um, y = 84 to 125 um) the dealer's 1,166 flops and 1,037 hold buffers filled 85% of the rows.
+
+Run 15 and run 16 took these changes from the floorplan on. The macro halo went from 2 um to 1 um,
+so the spine's rows are 10 um wide. Utilization went from 0.55 to 0.45, which made the band 8 um
+taller and the die 390.4 um tall. Placement density went from 0.70 to 0.58. M8 straps moved to a
+5.4 um pitch and M9 straps to 7.2 um. The flow now times hold at the ports that are timed against clk
+into the AXI domain. Runs 15 and 16 also estimated signal wires at M6's RC in placement and after
+the tree. At placement, the spine held 22 to 69 um2 of cells per 10 um of height (run 15), against
+rows of 100 um2.
+
+Estimating signal wires on M6 was a mistake. Placement left long nets unbuffered. Run 16's global
+route read -1,004.8 ps of setup at SS before repair, including one wire of 257 ps into a single
+gate. The tree's AXI branch came out at 576 ps, against 442 ps for lce_ctrl's core side. The
+estimate is now back to the platform's. Run 15 stopped after the tree, where four repair buffers
+over a slice did not legalize. Run 16 stopped in the second repair round, where hold repair's own
+legalization failed on the same kind of buffer. Both stages now legalize with the wider reach first.
+
+Run 16b (commit ad22649, 8 threads) changed only the estimate, back to the platform's. The tree did
+not balance its gated branches:
+
+=======================  ==============  ==============
+figure (SS, placement)   run 14          run 16b
+=======================  ==============  ==============
+slice taps               162.0-170.2 ps  159.4-165.9 ps
+band_gated max           500.6 ps        791.6 ps
+north_gated mean         439.7 ps        581.8 ps
+axi mean                 431.2 ps        511.5 ps
+setup WNS after tree     -22.6 ps        -142.1 ps
+hold WNS at FF           +3.6 ps         -143.5 ps
+=======================  ==============  ==============
+
+The global route then failed with 353 overflows, all on M6 (296) and M7 (57). We did not read where
+they are. Every figure in this section is an estimate. None of these runs reached the detailed route.
+The most likely cause of the late gated branches is the lower density, which spreads each gate's
+registers further. That is not yet checked.
+
+IR drop
+-------
+
+We estimated the static drop with OpenROAD's analyze_power_grid in a scratch session, with the
+resistances and feed points of sign-off's run 14 and its instance powers (the mean power density for new cells). It ran
+on run 14's final database and read 3.94% on VDD, where sign-off read 3.86%. The grid's M8 and M9
+set the drop. M9 is 0.4 ohm a square, the straps stood 43.2 um apart for each net, and each bump fed
+a single strap.
+
+=====================================  ==========  ==========
+grid (run 15's tree database)          VDD         VSS
+=====================================  ==========  ==========
+M8 10.8 um, M9 7.2 um                  1.42%       2.39%
+M8 5.4 um, M9 7.2 um (committed)       1.18%       1.34%
+M8 10.8 um, M9 7.2 um, 2 um wide       1.38%       2.24%
+=====================================  ==========  ==========
+
+The feed points are now generated from the grid (scripts/power_sources.tcl, ``make
+top-power-sources``). Each 16 um bump feeds every strap of its own net that it covers, at three
+points along the strap. On run 14's grid the script gives the same 111 VDD points as the old
+hand-written list. These are probe estimates, not sign-off figures.

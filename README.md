@@ -19,8 +19,10 @@ slice 0 and at the mouth of the field map SRAM's channel, and on its extracted p
 -135.6 ps at SS in func. The run reads SIGNOFF FAIL: routing, DRC, LVS, slack, electrical, clock slew,
 IR drop, rtl, structure, crossings and levels are open, and twelve items that now pass failed only on
 pending rows written before the top was routed, which are removed (runs/lce_top_route.rst,
-runs/lce_top_signoff.rst). This page says which
-results exist, and which are open.
+runs/lce_top_signoff.rst). Runs 15 and 16 (commits c55a0d3 to ad22649) took the top from the
+floorplan again with more room in the spine, a stronger grid and a synthesis that keeps state
+encodings; none of them reached the detailed route, and the routed figures below are still run 14's.
+This page says which results exist, and which are open.
 
 ![Routed top, run 14: the detailed route stopped after ten iterations](runs/lce_top_final.png)
 
@@ -75,10 +77,11 @@ Closed:
 - The reference model, its vectors and the self-checking testbench, with all eight runs passing on the
   RTL, both throughput goals met, and 100% line and branch coverage at both levels.
 - The RTL of both levels, with twelve line contexts per slice. The top's cell count passes the size
-  check. Commit 115776f is proposed for RTL freeze. It keeps the spine stages' reset and table write
-  registers apart, which synthesis had merged across the four stages (runs/lce_top_route.rst, run 7);
-  the bench, coverage and mutant figures above are from before it, and the change is to synthesis
-  attributes alone.
+  check. Commit 3d86282 is proposed for RTL freeze. It ties the record output's tkeep bit 0 in the
+  RTL, which synthesis had tied already, and the top's synthesis keeps state encodings, so that
+  sign-off's comparison with the RTL can match the dealer's and the AXI slave's state registers
+  (3,076 registers and 3 outputs unmatched on run 14). The bench and coverage pass on it (`signoff run
+  --only lock,design,bench,coverage`); the mutant figures above are from commit 3ed586a.
 - Constraints of both levels in both modes, the four-state reset simulation, and the flow through
   placement of both levels on the designed floorplan, with the slices' pins and every SRAM's pin column
   on the routing tracks.
@@ -126,9 +129,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The slice's sign-off misses (runs/lce_slice_signoff.rst): two M4 shorts at bank 1's read_data[29]
   pin left by the detailed route's 21 iterations (routing and LVS), max slew over 0.32 ns on 50 pins at
   SS with the routed parasitics, and clock slew at TT of 170 ps against 60 ps on 57 clock pins of u_cfg
-  registers whose leaf buffer stands on the far side of bank 0 or bank 2. An ECO stage for all three
-  (`make slice-eco`, flow/slice_eco.tcl) is written and its edits run, but its detailed route fails in a
-  new session, so it is not part of the build (runs/lce_slice_route.rst). A trial with the same fixes
+  registers whose leaf buffer stands on the far side of bank 0 or bank 2. The ECO stage for all three
+  (`make slice-eco`) is now part of the build. Its detailed route works once the parasitics are
+  extracted in a session of their own, and it ends with the same two shorts. The finish, the views and
+  a sign-off run on its database have not run (runs/lce_slice_route.rst). A trial with the same fixes
   before the detailed route (clock buffers after the tree, a slew margin in the global route's repair,
   M5 blocked at the SRAMs' pin edges) stopped in the global route's first repair with GRT-0232, with
   and without the M5 blockages, and was not kept; where it overflowed was not read.
@@ -142,7 +146,17 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   at SS, and 67 clock pins over 60 ps at TT. The next run needs fewer cells, or more room for wiring,
   in those two places (runs/lce_top_route.rst). `make top-route` and everything after it take
   `TOP_ROUTE_ITERATIONS=10` to reuse run 14's route; without it the route runs all 64 iterations.
-- The top's static IR drop, 3.86% on VDD and 4.13% on VSS against 2% (estimates); not looked into.
+- The top's static IR drop, 3.86% on VDD and 4.13% on VSS against 2% on run 14 (estimates). The grid
+  now has M8 straps every 5.4 um and M9 every 7.2 um, with the bumps' feed points generated from it.
+  An analyze_power_grid estimate on run 16's tree database read 1.18% and 1.34%
+  (runs/lce_top_route.rst); no finished layout has this grid yet.
+- Runs 15 and 16 (runs/lce_top_route.rst): with 1 um halos, utilization 0.45 and density 0.58 the
+  spine's placed cells fell to 22 to 69% of its rows, but the tree's gated branches came out late
+  (up to 791.6 ps at SS, against 500.6 ps on run 14), setup read -142.1 ps at SS after the tree, and
+  the global route failed with 353 overflows on M6 and M7, which were not located.
+- The top's ECO stages (`make top-eco`) have run only up to their incremental global route, on run
+  14's route. They extract parasitics in the same session as their detailed route, which broke the
+  slice's ECO route, so they need the slice's separate extraction session before they are used.
 - `make signoff` has not yet run from a clean checkout in one go: run 14's figures come from its steps
   run one by one (`make top-route TOP_ROUTE_ITERATIONS=10`, `make top-final`, the top's `signoff run`,
   `make flat-timing`, `make targets-top` and `make targets-top-bad`).

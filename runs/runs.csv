@@ -50,3 +50,5 @@ lce_top_route,lce_top,grt,-235.0,-733.7,-4.5,0,,10083
 lce_top_route,lce_top,grt,-2.8,-2.8,4.8,0,,10156
 lce_top_route,lce_top,route,,,,,5737,
 lce_top_signoff,lce_top,final,-135.6,-6206.0,-79.3,,5737,10156
+lce_top_route,lce_top,cts,-142.1,-4564.0,-143.5,,,10034
+lce_top_route,lce_top,grt,,,,353,,

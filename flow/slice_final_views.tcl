@@ -20,6 +20,11 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 read_spef $run_dir/final_$corner.spef
 
+# The view carries the slice's delays without its SDC's derates: the top derates the view's arcs
+# with its own, early and late. With the late derate baked into the view's single arc, the top's
+# hold checks on the slice's outputs were about 44 ps optimistic against flat timing.
+unset_timing_derate
+
 file mkdir $run_dir/views
 write_timing_model -library_name lce_slice_$corner -cell_name lce_slice $run_dir/views/lce_slice_$corner.lib
 if {$corner eq "SS"} {

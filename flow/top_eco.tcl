@@ -1,5 +1,6 @@
 # ECO on the routed top: hold repair on the extracted parasitics in one mode (MODE), with new cells
-# legalized around the locked placement and only their nets routed again
+# legalized around the locked placement, and a new route of their nets and of the nets at the last
+# detailed route's markers (ECO_MARKERS)
 
 set design_input $::env(ECO_INPUT)
 source flow/top_corners.tcl
@@ -12,12 +13,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/eco_$mode.spef
+# Parasitics from top_route_extract.tcl, which extracts the input database in a session of its own
 foreach corner $corners {
-  read_spef -corner $corner $run_dir/eco_$mode.spef
+  read_spef -corner $corner $run_dir/[file rootname $design_input].spef
 }
 stage_summary eco_${mode}_before
 
@@ -62,12 +60,24 @@ if {$mode eq "shift" && [llength [get_ports -quiet s_axil_aclk]]} {
   set_dont_use [get_lib_cells */$port_delay_cell]
 }
 
-# Hold repair, with every cell that was there kept in place
+# In func, slew and capacitance first, with scan_en free as in the global route's second round, and
+# then setup: run 14's detailed route left 691 pins over their electrical limits and -135.6 ps of
+# setup at SS that the global route's parasitics had not shown.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+  report_worst_slack -max
+}
+
+# Hold repair, with every cell that was there and kept its size kept in place
 repair_hold $hold_repair_margin
 report_worst_slack -min
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [$inst getPlacementStatus] ne "FIRM"} {
+  if {[dict exists $masters_before $name] && [$inst getPlacementStatus] ne "FIRM" &&
+      [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -89,16 +99,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [dict size $changed_nets] nets of new or resized cells routed again"
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Nets at the last detailed route's markers, whose names the report spells as the database does
+set marked 0
+set drc [open $run_dir/reports/$::env(ECO_MARKERS)]
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $changed_nets $name]} {
+    dict set changed_nets $name $net
+    incr marked
   }
 }
-check_placement -verbose
-global_route -end_incremental
+close $drc
+puts "ECO: $marked more nets at the markers of $::env(ECO_MARKERS) routed again"
 
-detailed_route -output_drc $run_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 20 -verbose 1
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires [dict values $changed_nets]
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $run_dir/reports/eco_${mode}_congestion.rpt
+
+# Detailed route of the nets without wires. A net whose pin the router finds no access point for
+# (DRT-1231) loses its wires too and the route runs again, as in the slice's ECO.
+set route_log $run_dir/reports/eco_${mode}_route.log
+set route [list detailed_route -output_drc $run_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 20 -verbose 1]
+while {[catch {tee -file $route_log $route} message]} {
+  set log [open $route_log]
+  set stops [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$message ne "DRT-1231" || ![llength $stops]} {
+    error $message
+  }
+  set nets [lmap {-> pin_name} $stops {[$block findITerm $pin_name] getNet}]
+  puts "routing again without the wires of [join [lmap net $nets {$net getName}] {, }]"
+  destroy_wires $nets
+}
 check_antennas -report_file $run_dir/reports/eco_${mode}_antenna.rpt
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"

@@ -81,16 +81,23 @@ $(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
 	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
-# ECO: hold repair on the extracted routed database, in scan shift and then in func
+# ECO: hold repair on the extracted routed database, in scan shift and then in func, and a new route
+# of the nets at the last detailed route's markers. Each ECO's parasitics are extracted in a session
+# of their own first.
+TOP_ECO_INPUTS = $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_route_extract.tcl flow/top_eco.tcl
 $(TOP_DIR)/eco_shift.md5: $(TOP_DIR)/route.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) sdc/lce_top_shift.sdc flow/finish.tcl flow/top_eco.tcl)
+	$(call content_stamp,$@,$< $(TOP_DIR)/reports/route_drc.rpt $(TOP_ECO_INPUTS) sdc/lce_top_shift.sdc)
 $(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift.md5
-	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_shift,$(TOP_ENVIRONMENT) MODE=shift ECO_INPUT=route.odb ECO_OUTPUT=eco_shift.odb)
+	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,route_extract,EXTRACT_INPUT=route.odb)
+	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_shift,$(TOP_ENVIRONMENT) MODE=shift \
+	  ECO_INPUT=route.odb ECO_MARKERS=route_drc.rpt ECO_OUTPUT=eco_shift.odb)
 
 $(TOP_DIR)/eco.md5: $(TOP_DIR)/eco_shift.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_eco.tcl)
+	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_shift_drc.rpt $(TOP_ECO_INPUTS))
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.md5
-	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func ECO_INPUT=eco_shift.odb ECO_OUTPUT=eco.odb)
+	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,eco_shift_extract,EXTRACT_INPUT=eco_shift.odb)
+	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func \
+	  ECO_INPUT=eco_shift.odb ECO_MARKERS=eco_shift_drc.rpt ECO_OUTPUT=eco.odb)
 
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in
 

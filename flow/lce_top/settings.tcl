@@ -35,7 +35,10 @@ set m9_strap_width 1.6
 set m9_strap_pitch 7.2
 
 # Placement
-set place_density 0.58
+# At 0.58 the placer spread the spine stages' registers into the band and the strip under slice 1,
+# up to 150 um from the spine, and their gated clock branches came out up to 290 ps late; at 0.70
+# they stay in the spine, whose rows the 1 um halos widen from 8 um to 10 um
+set place_density 0.70
 set min_routing_layer M2
 set max_routing_layer M7
 set setup_repair_margin 20

@@ -1,19 +1,8 @@
 # Detailed routing of the top, only from a global route that meets timing within a few picoseconds
+# at each corner, which top_route_gate.tcl checks first
 
 set design_input grt_repair.odb
 source flow/top_corners.tcl
-
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -global_routing
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  if {$setup < $route_setup_floor || $hold < $route_hold_floor} {
-    error [format "global route misses timing at %s (setup %.1f ps, hold %.1f ps): repair before routing" \
-      $corner $setup $hold]
-  }
-}
 
 # A run may stop the route after fewer iterations than the settings give (make TOP_ROUTE_ITERATIONS=N).
 # On run 14 at 8 threads the violations fell from 44,456 after the first iteration to 10,433 after the

@@ -1,4 +1,4 @@
-# Second round of repair on the top's global route, in a session of its own
+# Further rounds of repair on the top's global route, each in a session of its own
 
 # The global route stage repairs once on its parasitics. On run 13 that round left setup at -235.0 ps
 # at SS and hold at -4.5 ps at FF, with 820 pins over the slew limit (up to 977 ps), on the nets that
@@ -12,7 +12,11 @@
 # resizer leaves a constant net alone. Here repair_design runs with scan_en free, and aims a tenth
 # inside the limits, as the slice's global route does, so this round runs whatever the timing.
 
-set design_input grt.odb
+# The stage runs this script twice, each time in a new session on the last one's database. On run 17
+# the first round's setup repair went from -50.3 ps to -100.8 ps at SS on u_ctrl's response data, whose
+# nets its own buffers and the incremental global route had lengthened past the slew limit.
+set design_input $::env(REPAIR_INPUT)
+set round [file rootname $::env(REPAIR_OUTPUT)]
 source flow/top_corners.tcl
 
 foreach {layer adjustment} $route_layer_adjustments {
@@ -32,7 +36,7 @@ proc worst_slack {side} {
 # Setup with scan_en at 0 and hold with it free, as in the global route stage
 set hold_worst [worst_slack min]
 set_case_analysis 0 [get_ports scan_en]
-stage_summary grt_repair_before
+stage_summary ${round}_before
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
@@ -49,12 +53,12 @@ if {[worst_slack max] < 0 || $hold_worst < 0} {
 }
 legalize
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $run_dir/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $run_dir/reports/${round}_congestion.rpt
 estimate_parasitics -global_routing
 
-set report $run_dir/reports/grt_repair_timing.rpt
+set report $run_dir/reports/${round}_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-stage_summary grt_repair
-write_db $run_dir/grt_repair.odb
+stage_summary $round
+write_db $run_dir/$::env(REPAIR_OUTPUT)

@@ -1,6 +1,10 @@
 # H-tree of the top from clk's pin at the foot of the spine, leaf trees under its branches, and the
 # branches' delays balanced to the arrival at the slices' registers
 
+# The tree is balanced at SS, and only SS is loaded. With FF loaded too, the timer took clk_axi's
+# source latency across both corners, so that run 17 measured the AXI registers at 464 ps and the tree
+# was balanced to that, while SS alone put them at 588 ps, 68 ps after lce_ctrl's core-side registers.
+set ::env(CORNERS) SS
 set design_input stitch.odb
 source flow/corners.tcl
 source flow/lce_top/backend.tcl

@@ -61,7 +61,7 @@ top-cts: $(TOP_DIR)/cts.odb
 
 # Routing
 # The detailed route starts only from a global route without overflow that meets timing within a
-# few picoseconds at both corners, which top_detail_route.tcl checks.
+# few picoseconds at each corner, which top_route_gate.tcl checks in a session for each.
 TOP_ROUTE_INPUTS = $(TOP_STAGES) flow/lce_top/backend.tcl flow/top_corners.tcl sdc/lce_top_func.sdc
 
 $(TOP_DIR)/grt.md5: $(TOP_DIR)/cts.odb FORCE | top-slice-views
@@ -69,16 +69,21 @@ $(TOP_DIR)/grt.md5: $(TOP_DIR)/cts.odb FORCE | top-slice-views
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.md5
 	$(call openroad_stage,lce_top,flow/top_route.tcl,grt,$(TOP_ENVIRONMENT))
 
-# The second round of repair runs in a session of its own (see top_grt_repair.tcl).
+# The second and third rounds of repair run in sessions of their own (see top_grt_repair.tcl).
 $(TOP_DIR)/grt_repair.md5: $(TOP_DIR)/grt.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_grt_repair.tcl)
 $(TOP_DIR)/grt_repair.odb: $(TOP_DIR)/grt_repair.md5
-	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT))
+	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair1,$(TOP_ENVIRONMENT) \
+	  REPAIR_INPUT=grt.odb REPAIR_OUTPUT=grt_repair1.odb)
+	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT) \
+	  REPAIR_INPUT=grt_repair1.odb REPAIR_OUTPUT=grt_repair.odb)
 
 TOP_ROUTE_ITERATIONS ?=
 $(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_detail_route.tcl,$(TOP_ROUTE_ITERATIONS))
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_route_gate.tcl flow/top_detail_route.tcl,$(TOP_ROUTE_ITERATIONS))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
+	$(call openroad_stage,lce_top,flow/top_route_gate.tcl,route_gate_SS,$(TOP_ENVIRONMENT) CORNERS=SS)
+	$(call openroad_stage,lce_top,flow/top_route_gate.tcl,route_gate_FF,$(TOP_ENVIRONMENT) CORNERS=FF)
 	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # ECO: hold repair on the extracted routed database, in scan shift and then in func, and a new route

@@ -12,9 +12,10 @@
 # resizer leaves a constant net alone. Here repair_design runs with scan_en free, and aims a tenth
 # inside the limits, as the slice's global route does, so this round runs whatever the timing.
 
-# The stage runs this script twice, each time in a new session on the last one's database. On run 17
-# the first round's setup repair went from -50.3 ps to -100.8 ps at SS on u_ctrl's response data, whose
-# nets its own buffers and the incremental global route had lengthened past the slew limit.
+# The stage runs this script three times, each time in a new session on the last one's database. On
+# run 17 the first round's setup repair went from -50.3 ps to -100.8 ps at SS on u_ctrl's response
+# data, whose nets its own buffers and the incremental global route had lengthened past the slew
+# limit, and with the tree balanced again two rounds left -24.7 ps.
 set design_input $::env(REPAIR_INPUT)
 set round [file rootname $::env(REPAIR_OUTPUT)]
 source flow/top_corners.tcl

@@ -69,14 +69,16 @@ $(TOP_DIR)/grt.md5: $(TOP_DIR)/cts.odb FORCE | top-slice-views
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.md5
 	$(call openroad_stage,lce_top,flow/top_route.tcl,grt,$(TOP_ENVIRONMENT))
 
-# The second and third rounds of repair run in sessions of their own (see top_grt_repair.tcl).
+# The global route's repair runs three more rounds, each in a session of its own (see top_grt_repair.tcl).
 $(TOP_DIR)/grt_repair.md5: $(TOP_DIR)/grt.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_grt_repair.tcl)
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_grt_repair.tcl,three rounds)
 $(TOP_DIR)/grt_repair.odb: $(TOP_DIR)/grt_repair.md5
 	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair1,$(TOP_ENVIRONMENT) \
 	  REPAIR_INPUT=grt.odb REPAIR_OUTPUT=grt_repair1.odb)
+	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair2,$(TOP_ENVIRONMENT) \
+	  REPAIR_INPUT=grt_repair1.odb REPAIR_OUTPUT=grt_repair2.odb)
 	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT) \
-	  REPAIR_INPUT=grt_repair1.odb REPAIR_OUTPUT=grt_repair.odb)
+	  REPAIR_INPUT=grt_repair2.odb REPAIR_OUTPUT=grt_repair.odb)
 
 TOP_ROUTE_ITERATIONS ?=
 $(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views

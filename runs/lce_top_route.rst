@@ -639,3 +639,84 @@ The feed points are now generated from the grid (scripts/power_sources.tcl, ``ma
 top-power-sources``). Each 16 um bump feeds every strap of its own net that it covers, at three
 points along the strap. On run 14's grid the script gives the same 111 VDD points as the old
 hand-written list. These are probe estimates, not sign-off figures.
+
+Run 17, the spine stages back in the spine and the corners timed apart
+-----------------------------------------------------------------------
+
+Run 16b's late gated branches came from the placement density. We measured every clock gate's
+registers on run 14's repaired global route and on run 16b's tree. At 0.58 the placer had spread
+the spine stages' registers into the band and the strip under slice 1, up to 150 um east of the
+spine, and the field range's job gate drove registers across most of the die:
+
+============================================  =====================  =====================
+clock gate (half perimeter of its registers)  run 14 (density 0.70)  run 16b (density 0.58)
+============================================  =====================  =====================
+``u_extract.u_field_range.u_job_gate``        227 um                 604 um
+``lanes[0].u_spine_stage.u_main_gate``        186 um                 557 um
+``lanes[1].u_spine_stage.u_main_gate``        183 um                 302 um
+============================================  =====================  =====================
+
+Run 17 (commit 8af86c9, 8 threads) went back to a density of 0.70 and kept the 1 um halos and the
+utilization of 0.45, so the spine's rows stay 10 um wide. It also took the slice's views from the
+slice's ECO database, written without the slice SDC's derates, which the top now applies to the
+views' arcs itself. The tree came out balanced again, and the global route finished without overflow:
+
+=======================  ==============  ==============
+figure                   run 16b         run 17
+=======================  ==============  ==============
+slice taps               159.4-165.9 ps  160.7-167.9 ps
+band_gated max           791.6 ps        575.3 ps
+north_gated mean         581.8 ps        479.0 ps
+setup WNS after tree     -142.1 ps       -35.1 ps
+global route overflow    353             0
+global route wire        998,181 um      784,609 um
+=======================  ==============  ==============
+
+The global route's repair left -101.2 ps at SS, and a second round in a new session -96.5 ps, on
+u_ctrl's ``slice_select`` (clk_axi) into its ``response_data`` (clk). The path runs from u_ctrl in the
+band up the spine to the north slices' read data at y = 281 um and back down to the spine's foot, and
+it starts 152 ps late, since the launching register's clock arrived at 587 ps against 435 ps at the
+capturing one.
+
+That skew came from the timer, not from the tree. Every stage after placement loads SS and FF in
+one session, and there OpenSTA mixes the corners in clk_axi's source latency and in the ports'
+reference arrival. In the hold report at FF, the capturing clk_axi path carried SS delays up to the
+divider. We timed the same databases with each corner alone:
+
+==================================================  ==================  ===========
+figure (run 17's tree, and its first repair round)  SS and FF together  one corner
+==================================================  ==================  ===========
+scan_in[10] into u_ctrl.s_axil_rdata[5]'s SI, FF    -155.4 ps hold      +53.4 ps
+the same path at SS                                 +133.9 ps setup     +312.5 ps
+clk_axi registers' mean latency, SS                 457.5 ps            546.9 ps
+clk_axi registers' mean latency, FF                 405.7 ps            301.2 ps
+==================================================  ==================  ===========
+
+The tree stage balances clk_axi to lce_ctrl's core side on figures of the first kind, and had put four
+delay buffers on the divider's branch. With SS alone the AXI registers' clock pins stood at 588 ps and
+lce_ctrl's core-side registers at 520 ps. The tree is now balanced with SS alone loaded, and the
+detailed route's timing gate (``flow/top_route_gate.tcl``) runs once for each corner. Sign-off
+already times each corner in a session of its own. The stages' repairs still run with both corners,
+where the mixed figures are pessimistic.
+
+Run 17 then ran again from its tree (commit e064cf3 and the third round below). With SS alone the
+tree stage put one delay buffer on the divider's branch instead of four, and clk_axi's registers
+came out at 478.4 ps against 471.3 ps for lce_ctrl's core side (placement estimates). The global
+route again had no overflow. Its repair now runs in three sessions, each on the last one's database,
+since the u_ctrl path still read -24.7 ps after two:
+
+===========================  ==============  ==============
+figure (SS, both corners)    first tree      tree at SS
+===========================  ==============  ==============
+setup WNS after the tree     -35.1 ps        -24.6 ps
+global route, before repair  -200.3 ps       -257.8 ps
+global route stage           -374.7 ps       -109.9 ps
+repair round 1               -101.2 ps       -51.9 ps
+repair round 2               -96.5 ps        -33.4 ps
+repair round 3               not run         -23.2 ps
+===========================  ==============  ==============
+
+The gate then read, one corner a session, setup -14.5 ps at SS (``u_ctrl.response_data[21]``) and
++149.0 ps at FF, hold +6.7 ps at SS and +5.0 ps at FF, and the detailed route started (``make
+top-route TOP_ROUTE_ITERATIONS=10``, 8 threads). The repaired global route has 63,616 cells, 9,981 um2
+of cell area, 6.95% hold buffers and 7.74% SLVT cells.

@@ -52,3 +52,6 @@ lce_top_route,lce_top,route,,,,,5737,
 lce_top_signoff,lce_top,final,-135.6,-6206.0,-79.3,,5737,10156
 lce_top_route,lce_top,cts,-142.1,-4564.0,-143.5,,,10034
 lce_top_route,lce_top,grt,,,,353,,
+lce_top_route,lce_top,cts,-24.6,-46.5,-77.1,,,9829
+lce_top_route,lce_top,grt,-109.9,-827.3,-83.3,0,,9903
+lce_top_route,lce_top,grt_repair,-23.2,-61.9,-83.3,,,9981

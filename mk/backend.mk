@@ -65,9 +65,21 @@ $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.md5
 	$(call openroad_stage,lce_slice,flow/slice_route_extract.tcl,route_extract)
 	$(call openroad_stage,lce_slice,flow/slice_eco.tcl,eco)
 
+# Second ECO on the first one's database: the clock leaves that the first ECO carried across the
+# SRAMs hang one level higher, hold and slew repair, and bank 1's read_data[29] with its neighbours is
+# routed again under an M5 blockage. The top's extraction script takes its database by name and serves
+# here unchanged, so the first ECO's stamp stays as it is.
+
+$(SLICE_DIR)/eco2.md5: $(SLICE_DIR)/eco.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/eco_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc \
+	  flow/top_route_extract.tcl flow/slice_eco2.tcl)
+$(SLICE_DIR)/eco2.odb: $(SLICE_DIR)/eco2.md5
+	$(call openroad_stage,lce_slice,flow/top_route_extract.tcl,eco_extract,EXTRACT_INPUT=eco.odb)
+	$(call openroad_stage,lce_slice,flow/slice_eco2.tcl,eco2)
+
 # Finish: fill, final database, parasitics and GDS
 
-$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/eco.odb FORCE
+$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/eco2.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/finish.tcl flow/slice_finish.tcl)
 SLICE_FINAL = $(addprefix $(SLICE_DIR)/,final.odb final.def final.gds final.v final.spef \
   final_SS.spef final_TT.spef final_FF.spef)
@@ -92,12 +104,13 @@ $(SLICE_DIR)/views/lce_slice_FF.lib: $(SLICE_VIEW_INPUTS)
 slice-signoff: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 	signoff run signoff/lce_slice.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lce_slice
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-final slice-final-image slice-final-views
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-eco2 slice-final slice-final-image slice-final-views
 slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-grt: $(SLICE_DIR)/grt.odb
 slice-route: $(SLICE_DIR)/route.odb
 slice-eco: $(SLICE_DIR)/eco.odb
+slice-eco2: $(SLICE_DIR)/eco2.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 slice-final-image: $(SLICE_DIR)/final.png
 slice-final-views: $(SLICE_DIR)/views/lce_slice.lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/lce_slice_$(corner).lib)

@@ -1,0 +1,337 @@
+# Second ECO on the routed slice: port registers behind the first ECO's clock buffers, hold, slew and
+# the short at bank 1's read_data[29]
+
+set design_input eco.odb
+set ::clock_tree_built 1
+set ::env(CORNERS) {SS TT FF}
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Parasitics from the extraction session
+# The SDC takes the mean clock arrival for the port budgets when it is read, so it is read again once
+# the parasitics are in. Shift paths stay timed, as in the first ECO.
+foreach corner $corners {
+  read_spef -corner $corner $run_dir/eco.spef
+}
+read_sdc sdc/lce_slice_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $run_dir/reports/eco2_before.rpt
+stage_summary eco2_before
+
+remove_fillers
+
+# M5 blockage along bank 1's pin column
+# The route reaches rd_out[29] from M5 over the SRAM and drops onto the SRAM's M4 VSS stripe, since the
+# M3 and M4 tracks at the foot of the pin column are full. No other wire uses M5 over the column's
+# first 1.3 um, so the blockage costs nothing while this stage routes, and it is taken out before the
+# database is written.
+set sram [$block findInst {u_table.bank\[1\].u_sram.u_ram}]
+set sram_box [$sram getBBox]
+set blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+  [$sram_box xMin] [$sram_box yMin] [expr {[$sram_box xMin] + round(1.3 * $dbu)}] [$sram_box yMax]]
+
+# Placement and pins before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc pin_names {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [pin_names $net]
+}
+
+# insert_buffer and the repairs legalize at once and need the detailed placement grid, which a
+# detailed placement with every cell LOCKED builds without moving anything.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets that the edits create are estimated from the placement until the global route has them.
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# Port registers behind the first ECO's clock buffers
+# clkbuf_eco_0 and clkbuf_eco_1 clock u_cfg's access_data registers, which take cfg_wdata from the
+# ports, on the far side of bank 0 from u_cfg.access_clk's tree. Each hung from a leaf buffer west of
+# the SRAM, so those registers had one buffer level more than the rest of the tree and a BUFx4 behind
+# about 100 um of wire around the SRAM's end: 66 ps later than the mean at SS against the 47 ps allowed.
+# Each now hangs from its leaf's own input as a BUFx12, like the leaves, and a leaf left without load
+# is removed.
+foreach name {clkbuf_eco_0 clkbuf_eco_1} {
+  set leaf_net [get_nets -of_objects [get_pins $name/A]]
+  set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+  set root_net [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]
+  disconnect_pin $leaf_net [get_pins $name/A]
+  connect_pin $root_net [get_pins $name/A]
+  replace_cell [get_cells $name] BUFx12_ASAP7_75t_L
+  if {[llength [get_pins -of_objects $leaf_net -filter "direction == input"]] == 0} {
+    puts "[get_full_name $leaf] has no load left and is removed"
+    disconnect_pin $root_net [get_pins [get_full_name $leaf]/A]
+    delete_instance $leaf
+    delete_net $leaf_net
+  }
+  puts "$name now hangs from [get_full_name $root_net]"
+}
+
+# Slew repair
+repair_design -slew_margin 10 -cap_margin 10
+
+# Loads across an SRAM
+# repair_design judges a net by the slew at its driver, so a load at the end of a long wire round an
+# SRAM can stay over the limit: the first ECO left seven such pins, all east of bank 0 with their
+# drivers west of it. Each load still over the limit gets a buffer of its own beside the driver, which
+# then drives the long wire alone.
+report_check_types -max_slew -violators -digits 1 > $run_dir/reports/eco2_slew.rpt
+set report [open $run_dir/reports/eco2_slew.rpt]
+set far_loads [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [read $report]]
+close $report
+foreach {-> pin_name} $far_loads {
+  set pin [get_pins $pin_name]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name slew_eco \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]]
+  puts "[get_full_name $buffer] drives $pin_name from [get_full_name $driver]"
+}
+
+# Only new and resized cells move: the rest stay LOCKED while they are legalized.
+proc legalize_changes {} {
+  global block before
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+legalize_changes
+global_route -end_incremental
+
+# Parasitics of the changed nets
+# A placement estimate draws a net that crosses an SRAM straight over it, where no horizontal layer
+# passes, at half its routed length. The global route's estimate goes round the SRAM's end, so the nets
+# that it routed again take theirs from it, and every other net keeps its extracted parasitics. A
+# second read_spef replaces the first, so both go into one file in the extraction's units.
+proc merge_spef {extracted estimated to} {
+  set in [open $estimated]
+  set lines {}
+  set nets {}
+  set units {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*(C|R)_UNIT (.*)$} $line -> kind unit]} {
+      dict set units $kind $unit
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
+      dict set nets $name 1
+    }
+    if {[dict size $nets]} {
+      lappend lines $line
+    }
+  }
+  close $in
+  if {$units ne {C {1 FF} R {1 KOHM}}} {
+    error "unexpected units in $estimated: $units"
+  }
+
+  set in [open $extracted]
+  set out [open $to w]
+  set map {}
+  set dropped {}
+  set drop 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      set name [string map {\\ {}} $name]
+      dict set map $name $index
+      if {[dict exists $nets $name]} {
+        dict set dropped $index 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+      set drop [dict exists $dropped $index]
+    }
+    if {!$drop} {
+      puts $out $line
+    } elseif {[string match {\*END*} $line]} {
+      set drop 0
+    }
+  }
+  close $in
+
+  # The estimate names objects in full, and the extraction by its name map.
+  set part {}
+  foreach line $lines {
+    set words [lmap word [split $line " "] {
+      if {[regexp {^(.*):([^:]*)$} $word -> object suffix] && [dict exists $map $object]} {
+        string cat [dict get $map $object] : $suffix
+      } elseif {[dict exists $map $word]} {
+        dict get $map $word
+      } else {
+        set word
+      }
+    }]
+    if {[regexp {^\*(D_NET|CONN|CAP|RES|END)} $line -> part]} {
+      if {$part eq "D_NET"} {
+        lset words 2 [expr {[lindex $words 2] * 1e-3}]
+      }
+    } elseif {$part eq "CAP"} {
+      lset words end [expr {[lindex $words end] * 1e-3}]
+    } elseif {$part eq "RES"} {
+      lset words end [expr {[lindex $words end] * 1e3}]
+    }
+    puts $out [join $words " "]
+  }
+  close $out
+  return [dict keys $nets]
+}
+estimate_parasitics -global_routing -spef_file $run_dir/eco2_estimate.spef
+foreach corner $corners {
+  set estimated [merge_spef $run_dir/eco.spef $run_dir/eco2_estimate_$corner.spef $run_dir/eco2_$corner.spef]
+  read_spef -corner $corner $run_dir/eco2_$corner.spef
+}
+puts "nets with the global route's parasitics: [join $estimated {, }]"
+
+
+stage_summary eco2_repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $run_dir/reports/eco2_repaired.rpt
+
+# Clock arrival of the re-hung registers
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set out [open $run_dir/reports/eco2_clock.rpt w]
+foreach corner $corners {
+  foreach name {clkbuf_eco_0 clkbuf_eco_1} {
+    set latest 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+      set latest [expr {max($latest, [sta::time_sta_ui [dict get $arrivals $pin $corner]])}]
+    }
+    puts $out [format "%s %s: latest register %.1f ps, mean of all registers %.1f ps" $corner $name \
+      $latest [mean_clock_arrival clk $corner]]
+  }
+}
+close $out
+
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# Hold repair at every corner
+# The first ECO repaired to 5 ps with no parasitics on its new clock nets and missed by 8 ps at
+# sign-off. Here the clock nets carry the global route's estimate and new data nets the placement's.
+proc worst_slack {side} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+if {[worst_slack min] < 8} {
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+  legalize_changes
+  stage_summary eco2_hold
+}
+if {[worst_slack max] < 0} {
+  error [format "setup misses by %.1f ps after the ECO's edits" [worst_slack max]]
+}
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $run_dir/reports/eco2_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $run_dir/reports/eco2_timing.rpt
+
+# Nets whose pins changed or moved
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && [dict exists $net_pins $name] &&
+      [dict get $net_pins $name] ne [pin_names $net]} {
+    dict set rerouted $name $net
+  }
+}
+
+# Nets at the first ECO's markers, and the read data nets beside the short
+# Bank 1's read data nets whose pins lie within 2.5 um of rd_out[29] lose their wires too, so that the
+# router can share out the tracks at the foot of the pin column again.
+set drc [open $run_dir/reports/eco_drc.rpt]
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set rerouted $name $net
+  }
+}
+close $drc
+set short_y [[[$sram findITerm {rd_out[29]}] getBBox] yCenter]
+foreach iterm [$sram getITerms] {
+  set net [$iterm getNet]
+  if {[string match rd_out* [[$iterm getMTerm] getName]] && $net ne "NULL" &&
+      abs([[$iterm getBBox] yCenter] - $short_y) <= 2.5 * $dbu} {
+    dict set rerouted [$net getName] $net
+  }
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "nets with their wires removed: [dict size $rerouted]"
+destroy_wires [dict values $rerouted]
+
+global_route -end_incremental -congestion_report_file $run_dir/reports/eco2_congestion.rpt
+
+# Detailed route of the nets without wires
+# A stop with DRT-1231 at a pin of an untouched net is handled as in the first ECO. The first ECO's
+# route stood at 3 violations from its sixth iteration on, so ten are enough.
+set route_log $run_dir/reports/eco2_route.log
+set route [list detailed_route -output_drc $run_dir/reports/eco2_drc.rpt -droute_end_iter 10 -verbose 1]
+while {[catch {tee -file $route_log $route} message]} {
+  set log [open $route_log]
+  set stops [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$message ne "DRT-1231" || ![llength $stops]} {
+    error $message
+  }
+  set nets [lmap {-> pin_name} $stops {[$block findITerm $pin_name] getNet}]
+  puts "routing again without the wires of [join [lmap net $nets {$net getName}] {, }]"
+  destroy_wires $nets
+}
+odb::dbObstruction_destroy $blockage
+check_antennas -report_file $run_dir/reports/eco2_antenna.rpt
+if {![design_is_routed]} {
+  error "the slice has unrouted nets after the second ECO"
+}
+
+write_db $run_dir/eco2.odb

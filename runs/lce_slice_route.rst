@@ -466,3 +466,161 @@ extraction for the old nets and no parasitics for the new ones, so it is an esti
 stage, the views and ``signoff`` have not been run on the ECO's database. Clock slew, max slew,
 slack and the hold buffer share after the ECO are therefore still unchecked, and so is whether
 the shorts are still the only routing and LVS miss.
+
+Second ECO
+----------
+
+The first ECO's database went through the finish stage, the views and a complete ``signoff run``.
+Clock slew passed at TT (31.3 ps at worst) and only 7 pins were left over the slew limit at SS, but
+hold now failed, and port skew, slew and the short stayed open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lce_slice (not signed off): 23 passed; failed: slack; open: routing, lvs, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   fail hold/func/FF: -0.008162 ns (at least 0), u_cfg.access_addr[9]$_DFF_P_/QN to
+   u_cfg.table_row[6]$_DFF_P_/D; 7 of 12934 endpoints miss, by 0.03715 ns in all
+   fail port_skew/func/SS/clk: 0.066225 ns (at most 0.04717), u_cfg.access_data[26]$_DFF_P_/CLK at
+   0.3389, mean 0.2727; 16 of 5609 port registers over
+   fail slew/func/SS: 7 pins over; worst u_cfg.access_data[10]$_DFF_P_/D 0.3635 ns (at most 0.32)
+   fail shorts: 1 shorts: VSS to u_table.bank[1].u_sram.read_data[29] on V4 at 87.756 22.812 um
+
+A second stage on that database (``flow/slice_eco2.tcl``, ``make slice-eco2``) takes these on and
+writes ``eco2.odb``, which the finish stage now reads. Its parasitics are extracted in a session of
+their own, as in the first ECO. The top's extraction script takes its database by name and serves
+unchanged, so the first ECO's files and stamp stay as they are.
+
+The 16 late port registers are all u_cfg.access_data registers behind ``clkbuf_eco_0``, one of the
+first ECO's buffers across the SRAMs. The tree of ``u_cfg.access_clk`` stands west of bank 0, and its
+leaf ``clkbuf_2_3__f_u_cfg.access_clk`` drove nothing but about 100 um of wire round the SRAM's north
+end to that BUFx4 in the channel. A wire cannot cross the SRAM from west to east, since M4 is blocked
+over it and M5 runs north and south. Those registers therefore had one buffer level more than the
+rest of the tree, with 104 ps of slew at the BUFx4's input (30.5 ps of wire and 53.8 ps of buffer at
+SS). The stage hangs ``clkbuf_eco_0`` and ``clkbuf_eco_1`` (the other access_data group, 315 ps) from
+their leaves' input, the root net of ``u_cfg.access_clk``, as BUFx12 like the leaves, and removes the
+leaf that is left without load. The long wire then hangs on the root buffer.
+
+Judging that edit before a detailed route took two tries. With the extraction read, a net whose pins
+change keeps its old extracted network, and the estimate that ``est::estimate_parasitic_net`` gave
+the root net did not reach the timing, which saw no wire on it at all. On that, the clock of the
+re-hung registers came 95 ps early, and hold repair asked for 1,404 buffers (hold buffers at 9.96% of
+the cell area). A placement estimate draws the net straight across the SRAM (14.9 fF of wire), the
+global route round its end (31.9 fF), and ``read_spef`` replaces every net's parasitics, so a second
+file cannot add to the first. The stage therefore routes its changed nets globally, writes the global
+route's estimate for them (``estimate_parasitics -global_routing -spef_file``) and merges them into a
+copy of the extraction, in its units. On those parasitics the re-hung registers arrive 23.4 ps after
+the mean at SS (296.0 against 272.6 ps), 21.0 ps at TT and 20.5 ps at FF, against 47.2 ps allowed.
+
+All seven slew pins lie in the channel east of bank 0, at the end of a net whose driver stands west
+of it. For example, ``place2805`` (BUFx6f, x = 27 um) drives 24 class map registers nearby and
+u_cfg.access_data[10] at x = 79 um through 36 fF of wire. ``repair_design`` judges a net by its
+driver's slew and left them, in the first ECO and again here, where it repaired 22 other nets within
+its 10% margin with one buffer. The stage reads its slew report back and gives each pin still over
+the limit a BUFx4 beside its driver, which then drives the long wire alone. With the global route's
+estimate for those nets no pin is over the limit.
+
+Hold then read -3.3 ps at FF, at u_cfg.table_row[6], which the first ECO's ``clkbuf_eco_5`` clocks.
+That ECO repaired hold with no parasitics on its new clock nets. Repair at SS, TT and FF with 8 ps of
+margin added 17 buffers and read +8.0 ps at FF, +11.4 ps at TT and +15.6 ps at SS, with hold buffers
+at 7.90% of the cell area.
+
+Read from ``eco.odb``, the wire of bank 1's ``read_data[29]`` leaves rd_out[29] (an M4 square at
+x = 87.620 to 87.644, y = 23.520 to 23.544 um) westward on M4 to x = 87.525, drops to M3 and runs
+down to y = 22.812. It then turns back east on M4 to x = 87.756, 0.136 um inside the SRAM, and climbs
+to M5, which it follows south over the SRAM to y = 15.036, below the macro, and on to its two loads
+at x = 83.4 um. The M4 jog lies in the SRAM's M4 obstruction, which covers the whole macro, and on
+its VSS stripe at y = 22.800 to 22.896 um (the LEF's stripes begin 0.048 um inside the pin edge, at
+a pitch of 0.768 um). The router lands there because the foot of bank 1's pin column is full. Between
+y = 15.1 and 23.9 um every M4 track west of the pins carries a read data stub, and the M3 tracks
+within 0.7 um of the edge are taken by those stubs' vias and by read data of banks 2 and 3 on their
+way to the logic. That leaves M5 over the SRAM, which can be reached only through M4 inside the macro.
+No other wire used M5 over the first 1.3 um of bank 1. The stage puts an M5 obstruction over that
+strip for the height of the macro while it routes and takes it out before writing the database, and
+it routes ``read_data[29]`` again together with the 17 read data nets of bank 1 whose pins lie within
+2.5 um of it, 71 nets in all.
+
+The stage ran as ``make slice-final slice-final-views slice-final-image NUM_CORES=6`` (commit
+9d499f3). The stamps of every earlier stage were checked by hand first, since ``make -n`` lists every
+stage behind a content stamp, and only the second ECO and the stages after it ran. The extraction took
+10 seconds, the stage 97 minutes (its detailed route 92 of them, on 6 threads), the finish stage 1.3
+minutes, the three views 1.5 minutes and the picture 4 seconds. The detailed route was capped at
+iteration 10 and needed all of them, although it stood at one violation from iteration 7 on:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          1,579       19
+1          1,039       19
+2          1,031       15
+3          102         15
+4          22          6
+5, 6       20          2 each
+7          1           12
+8 to 10    1           under 2
+=========  ==========  =======
+
+Both shorts at bank 1's ``read_data[29]`` are gone. The one violation left is of the same kind at
+bank 0, on the clock root net that the stage gave its wire round the SRAM's north end. That wire comes
+down M5 at x = 75.612 um, one track east of bank 0's pin edge (75.604 um), and its via to M4 at
+y = 95.628 um reaches 15 nm into the SRAM:
+
+.. code-block:: text
+
+   violation type: Short
+        srcs: net:clknet_0_u_cfg.access_clk inst:u_table.bank\[0\].u_sram.u_ram
+        bbox = (75.5890, 95.6160) - (75.6040, 95.6400) on Layer M4
+
+It touches only the obstruction, not a pin or the VSS stripes, so LVS sees no short.
+``check_antennas`` found no violation. The finish stage read +36.6 ps of setup and +19.9 ps of hold at
+SS and +7.9 ps of hold at FF.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/lce_slice.toml -j 6 --out build/signoff/lce_slice_eco2`` took 15 minutes. Slack,
+clocks, electrical and LVS passed every item. The run still failed on lvs, clocks and electrical,
+because their pending rows had nothing left to excuse:
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row lce_slice:lvs: remove the row
+   fail rules/Short/M4: 1 in .../routing/violations.txt: clknet_0_u_cfg.access_clk and
+   inst:u_table.bank[0].u_sram.u_ram at 75.596 95.628 um
+   SIGNOFF FAIL lce_slice (not signed off): 24 passed; failed: lvs, clocks, electrical; open:
+   routing; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Those three rows were removed and the routing row rewritten, and the run was repeated
+(``--out build/signoff/lce_slice_eco2_pending``, 16 minutes). Routing is the one open item:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lce_slice (not signed off): 27 passed; open: routing; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults
+
+=================================  ===============================  ===============================
+figure (sign-off)                  first ECO                        second ECO
+=================================  ===============================  ===============================
+setup, func, SS                    +25.1 ps                         +36.6 ps
+hold, func, FF (worst of all)      -8.2 ps, 7 endpoints             +8.1 ps
+hold, func, SS and TT              +5.7 ps, +1.2 ps                 +22.8 ps, +14.5 ps
+port skew, func, SS                66.2 ps, 16 registers over       26.6 ps, none over
+port skew, func, TT and FF         53.6 ps, 46.4 ps                 21.3 ps, 21.5 ps
+clock slew, TT                     31.3 ps                          26.8 ps
+max slew pins, SS / TT / FF        7 / 1 / 1                        0 / 0 / 0 (worst 0.314 ns)
+router violations                  2 shorts (bank 1, VSS)           1 short (bank 0 obstruction)
+LVS shorts                         1                                0
+cells, cell area                   27,328, 4,389.2 um2              27,352, 4,391.4 um2
+hold buffers (ECO report)          7.87%                            7.90%
+=================================  ===============================  ===============================
+
+The power (31.7 mW at SS) and static IR figures (0.31%) are estimates, since the SRAMs have typical
+views only, and so are the timing figures of paths that touch the SRAMs.
+
+What failed or went unchecked: the first form of the stage judged the clock edit on a root net
+without parasitics and wanted 1,404 hold buffers, and it was not run past its hold repair. The M5
+blockage was tried only at bank 1 and only in this one route, so whether it alone or the 17 rerouted
+neighbours cleared the short is not known. The new short at bank 0 needs the same treatment, an M5
+blockage along bank 0's pin column while the route runs, which has not been tried, nor has a check
+that no other wire uses M5 there. The global route's estimate of the re-hung clock (23.4 ps after the
+mean at SS) came out close to sign-off, where no port register is over, but it was not compared
+register by register. The layout picture in runs/ was not updated.

@@ -52,3 +52,4 @@ lce_top_route,lce_top,route,,,,,5737,
 lce_top_signoff,lce_top,final,-135.6,-6206.0,-79.3,,5737,10156
 lce_top_route,lce_top,cts,-142.1,-4564.0,-143.5,,,10034
 lce_top_route,lce_top,grt,,,,353,,
+lce_slice_route,lce_slice,eco2,36.6,0.0,8.1,,1,4391

@@ -55,3 +55,4 @@ lce_top_route,lce_top,grt,,,,353,,
 lce_top_route,lce_top,cts,-24.6,-46.5,-77.1,,,9829
 lce_top_route,lce_top,grt,-109.9,-827.3,-83.3,0,,9903
 lce_top_route,lce_top,grt_repair,-23.2,-61.9,-83.3,,,9981
+lce_slice_route,lce_slice,eco2,36.6,0.0,8.1,,1,4391

@@ -623,4 +623,4 @@ neighbours cleared the short is not known. The new short at bank 0 needs the sam
 blockage along bank 0's pin column while the route runs, which has not been tried, nor has a check
 that no other wire uses M5 there. The global route's estimate of the re-hung clock (23.4 ps after the
 mean at SS) came out close to sign-off, where no port register is over, but it was not compared
-register by register. The layout picture in runs/ was not updated.
+register by register. The layout picture runs/lce_slice_final.png is now this database's.

@@ -128,7 +128,9 @@ global_route -end_incremental -congestion_report_file $run_dir/reports/eco_${mod
 # Detailed route of the nets without wires. A net whose pin the router finds no access point for
 # (DRT-1231) loses its wires too and the route runs again, as in the slice's ECO.
 set route_log $run_dir/reports/eco_${mode}_route.log
-set route [list detailed_route -output_drc $run_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 20 -verbose 1]
+# Run 17's detailed route spent 7 to 8 minutes an iteration once under a hundred violations were left,
+# so the ECO's route stops after eight.
+set route [list detailed_route -output_drc $run_dir/reports/eco_${mode}_drc.rpt -droute_end_iter 8 -verbose 1]
 while {[catch {tee -file $route_log $route} message]} {
   set log [open $route_log]
   set stops [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]

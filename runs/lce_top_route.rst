@@ -720,3 +720,25 @@ The gate then read, one corner a session, setup -14.5 ps at SS (``u_ctrl.respons
 +149.0 ps at FF, hold +6.7 ps at SS and +5.0 ps at FF, and the detailed route started (``make
 top-route TOP_ROUTE_ITERATIONS=10``, 8 threads). The repaired global route has 63,616 cells, 9,981 um2
 of cell area, 6.95% hold buffers and 7.74% SLVT cells.
+
+The detailed route ran its eleven iterations (0 to 10) in 1 hour 33 minutes on 8 threads and ended
+with **52 violations**, against run 14's 5,737, and no antenna violation:
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          25,827
+1          4,422
+2          3,164
+3          315
+4          156
+5          113
+6          98
+7, 8       97
+9, 10      52
+=========  ==========
+
+Of the 52, 48 are rect-only markers, with two shorts and two metal spacings. By layer 36 are on M5,
+6 on M4, 6 on M6, 2 on M3 and 2 on M7. They lie in small clusters in the spine (x = 151 to 159 um)
+and a few in the band, and the spine beside slice 0 and the field map SRAM's channel, where run 14's
+route failed, no longer stand out. The ECO stages route the nets at these markers again.

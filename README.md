@@ -10,19 +10,16 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 ![Placed top level, with the four slices as macros](runs/lce_top_place.png)
 
-The design is **not signed off**. The slice is routed, and its complete `signoff run` reads OPEN: 23
-items pass, and routing, LVS, electrical and clock slew items are open (runs/lce_slice_signoff.rst, run
-again on commit 980e729 with the same verdict). The top is now routed for the first time (run 14,
-commit 7c8fa48, on the routed slice's views), with GDS and its first complete `signoff run`, however
-dirty: its detailed route was stopped after ten iterations with 5,737 violations, in the spine beside
-slice 0 and at the mouth of the field map SRAM's channel, and on its extracted parasitics setup reads
--135.6 ps at SS in func. The run reads SIGNOFF FAIL: routing, DRC, LVS, slack, electrical, clock slew,
-IR drop, rtl, structure, crossings and levels are open, and twelve items that now pass failed only on
-pending rows written before the top was routed, which are removed (runs/lce_top_route.rst,
-runs/lce_top_signoff.rst). Runs 15 and 16 (commits c55a0d3 to ad22649) took the top from the
-floorplan again with more room in the spine, a stronger grid and a synthesis that keeps state
-encodings; none of them reached the detailed route, and the routed figures below are still run 14's.
-This page says which results exist, and which are open.
+The design is **not signed off**. The slice, after two ECO stages on its routed database, reads
+SIGNOFF OPEN with 27 items passing and only routing open, on one M4 short where a clock wire's via
+reaches 15 nm into bank 0's obstruction (runs/lce_slice_route.rst, commit 8705880). The top's latest
+layout is run 17 (commits 8af86c9 to cacab6b, on the views of the slice's first ECO): the spine stages
+stayed in the spine at a placement density of 0.70, the tree was balanced with SS alone loaded, the
+global route had no overflow, and the detailed route ended with 52 violations, against run 14's 5,737.
+Its ECO stages, finish and sign-off were still running when this page was written, so the top's
+signed-off figures below are still run 14's (commit 7c8fa48), whose `signoff run` reads SIGNOFF FAIL
+with routing, DRC, LVS, slack, electrical, clock slew, IR drop, rtl and levels open
+(runs/lce_top_route.rst, runs/lce_top_signoff.rst). This page says which results exist, and which are open.
 
 ![Routed top, run 14: the detailed route stopped after ten iterations](runs/lce_top_final.png)
 
@@ -120,55 +117,58 @@ Closed:
   iterations, fill, extraction, GDS with the slices' layout merged, and a complete `signoff run` of
   the top in both modes, recorded in runs/signoff.csv (runs/lce_top_signoff.rst). Flat timing and the
   top's target scripts ran on its final database.
+- The slice's two ECO stages on its routed database (`make slice-eco`, `make slice-eco2`), each with
+  its parasitics extracted in a session of its own. The second re-hung the port registers behind the
+  first's clock buffers, repaired hold and slew, and routed bank 1's read data again under an M5
+  blockage. Its sign-off passes slack (+36.6 ps setup at SS, +8.1 ps hold at FF), clocks (port skew
+  26.6 ps), electrical and LVS (runs/lce_slice_route.rst).
+- The top's run 17 to its detailed route (runs/lce_top_route.rst): placement density back at 0.70 with
+  the 1 um halos, which keeps the spine stages' registers in the spine; the tree balanced with SS alone
+  loaded, since with both corners in one session the timer mixes them in clk_axi's source latency;
+  a global route without overflow, three rounds of repair and a timing gate run one corner a session
+  (-14.5 ps setup at SS, hold met); and a detailed route of eleven iterations that ended with 52
+  violations and no antenna violation.
 - Scripts for the targets that signoff does not measure (tap spread, skew, insertion delay, hold
   buffers, SLVT share, channels, slice utilization and aspect) and flat timing, each seen to fail on a
   bad case, and `make signoff`, which runs everything to GDS and sign-off with one verdict a step.
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The slice's sign-off misses (runs/lce_slice_signoff.rst): two M4 shorts at bank 1's read_data[29]
-  pin left by the detailed route's 21 iterations (routing and LVS), max slew over 0.32 ns on 50 pins at
-  SS with the routed parasitics, and clock slew at TT of 170 ps against 60 ps on 57 clock pins of u_cfg
-  registers whose leaf buffer stands on the far side of bank 0 or bank 2. The ECO stage for all three
-  (`make slice-eco`) is now part of the build. Its detailed route works once the parasitics are
-  extracted in a session of their own, and it ends with the same two shorts. The finish, the views and
-  a sign-off run on its database have not run (runs/lce_slice_route.rst). A trial with the same fixes
-  before the detailed route (clock buffers after the tree, a slew margin in the global route's repair,
-  M5 blocked at the SRAMs' pin edges) stopped in the global route's first repair with GRT-0232, with
-  and without the M5 blockages, and was not kept; where it overflowed was not read.
-- The top's detailed route: stopped after ten iterations of 64 (about 9 minutes each) with 5,737
-  violations, 3,600 of them in the spine beside slice 0 (x = 152 to 162 um) and 1,790 at the north end
-  of the field map SRAM's channel, where many cells and pins stand in a narrow channel; the global
-  route had no overflow there at the gcell's grain. From it follow the top's sign-off misses in
-  routing, DRC and LVS (147 shorts), and likely part of its electrical and slack misses: on the
-  extracted parasitics setup reads -135.6 ps at SS in func (the arbiter's last_taken into job_bound,
-  173 endpoints) and hold -79.3 ps (scan_in[10] into a scan input), 691 pins are over the slew limit
-  at SS, and 67 clock pins over 60 ps at TT. The next run needs fewer cells, or more room for wiring,
-  in those two places (runs/lce_top_route.rst). `make top-route` and everything after it take
-  `TOP_ROUTE_ITERATIONS=10` to reuse run 14's route; without it the route runs all 64 iterations.
+- The slice's one routing miss: after the second ECO, a via of the clock wire that the ECO added
+  round bank 0 reaches 15 nm into the SRAM's obstruction at its pin edge. An M5 blockage along bank 0's
+  pin column, as at bank 1, has not been tried. The top's run 17 still uses the views of the first
+  ECO, so the next top run starts from its floorplan on the second ECO's views.
+- The top's sign-off on run 17: its ECO stages (hold in scan shift and func, slew and setup in func,
+  and a new route of the nets at the 52 markers), finish and `signoff run` had not finished when this
+  page was written. Run 14's misses stand until then: its route was stopped with 5,737 violations,
+  and on its extracted parasitics setup read -135.6 ps at SS in func, hold -79.3 ps, 691 pins were
+  over the slew limit at SS and 67 clock pins over 60 ps at TT. `make top-route` and everything after
+  it take `TOP_ROUTE_ITERATIONS=10` to reuse run 17's route; without it the route runs all 64
+  iterations.
+- On run 17's repaired global route the worst setup path is u_ctrl's `slice_select` (clk_axi) into
+  its `response_data` (clk), -14.5 ps at SS, which runs from the band up the spine to the north
+  slices' read data and back down. No multicycle reasoning has been applied to it.
 - The top's static IR drop, 3.86% on VDD and 4.13% on VSS against 2% on run 14 (estimates). The grid
   now has M8 straps every 5.4 um and M9 every 7.2 um, with the bumps' feed points generated from it.
   An analyze_power_grid estimate on run 16's tree database read 1.18% and 1.34%
-  (runs/lce_top_route.rst); no finished layout has this grid yet.
-- Runs 15 and 16 (runs/lce_top_route.rst): with 1 um halos, utilization 0.45 and density 0.58 the
-  spine's placed cells fell to 22 to 69% of its rows, but the tree's gated branches came out late
-  (up to 791.6 ps at SS, against 500.6 ps on run 14), setup read -142.1 ps at SS after the tree, and
-  the global route failed with 353 overflows on M6 and M7, which were not located.
-- The top's ECO stages (`make top-eco`) have run only up to their incremental global route, on run
-  14's route. They extract parasitics in the same session as their detailed route, which broke the
-  slice's ECO route, so they need the slice's separate extraction session before they are used.
+  (runs/lce_top_route.rst); run 17 is the first layout with this grid, and its sign-off had not run.
 - `make signoff` has not yet run from a clean checkout in one go: run 14's figures come from its steps
   run one by one (`make top-route TOP_ROUTE_ITERATIONS=10`, `make top-final`, the top's `signoff run`,
   `make flat-timing`, `make targets-top` and `make targets-top-bad`).
 - Flat timing (run 14): hold misses of 53.4 and 66.7 ps at SS on slices 0 and 1's outputs and setup
   misses of 7.5 and 20.2 ps on slices 1 and 2's inputs, so the slice's port budgets need their
-  rebudget from these figures, which has not been done.
+  rebudget from these figures, which has not been done. The slice's views now leave out the slice
+  SDC's derates, which the top applies, so the top's own repair sees about 44 ps more of that output
+  hold than on run 14; flat timing has not run on run 17.
 - The divider register is clocked early by design (160.5 ps at SS on run 14, against a latest core
   register at 551.2 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
   script counts it among the core registers, and its skew target then misses.
 - Hold between clk and clk_axi, and between clk_axi and the forwarded s_axil_aclk at the AXI ports, is
   left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
-  latency carries the SS delays up to the divider (flow/top_corners.tcl).
+  latency carries the SS delays up to the divider (flow/top_corners.tcl). The stages' other repairs
+  still run with both corners, where the figures of clk_axi's paths and of the ports are pessimistic
+  (scan_in[10]'s hold read -155.4 ps at FF with both corners and +53.4 ps with FF alone); the tree
+  and the route's gate now run one corner a session.
   Sign-off times those crossings one corner at a time; on run 14 it reads -110.2 ps of output hold at
   SS in shift mode, clk to s_axil_aclk, which is open.
 - The placement stage's incremental global placement after repair_design does nothing ("all instances
@@ -182,7 +182,9 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   global route stage, the top's global route repair stage and the slice's ECO is repeated too, and the
   top's repair sequence stands in both its global route stage and its second round's stage (lines 23
   to 38 and 41 to 57); folding them into the shared corner setup reruns both levels from their clock
-  trees.
+  trees. The three ECO scripts (the slice's two and the top's) repeat the removal of the changed nets'
+  wires and the detailed route that routes again past a pin without an access point (DRT-1231);
+  folding them into one procedure reruns both levels from their ECO stages.
 - Four mutants drawn over the slice's modules (two in its end-of-line arbiter, a lost credit and a
   result register's reload) and two at the top (the page pool's link write enable and a slice's credit
   reset) survive the bench. They are judged unobservable at the ports, with the reasoning in

@@ -742,3 +742,27 @@ Of the 52, 48 are rect-only markers, with two shorts and two metal spacings. By 
 6 on M4, 6 on M6, 2 on M3 and 2 on M7. They lie in small clusters in the spine (x = 151 to 159 um)
 and a few in the band, and the spine beside slice 0 and the field map SRAM's channel, where run 14's
 route failed, no longer stand out. The ECO stages route the nets at these markers again.
+
+ECO stages on run 17's route
+----------------------------
+
+The ECO stages (``make top-final TOP_ROUTE_ITERATIONS=10``, 12 threads) each read parasitics that a
+session of their own extracts first. The scan shift ECO read -177.5 ps of hold at SS and -123.5 ps at
+FF on the extracted route, with both corners loaded. It put four HB4 delay cells on s_axil_aclk's pin
+(its hold went from -177.5 to +40.2 ps, still with both corners), 688 hold buffers for 623 endpoints,
+and routed again 1,364 nets of new cells and 9 nets at the route's markers. Its detailed route of nine
+iterations (40 minutes) went from 2,673 violations to 66, with no antenna violation:
+
+.. code-block:: text
+
+   s_axil_aclk hold slack -177.5 ps after 0 delay cells
+   s_axil_aclk hold slack 40.2 ps after 4 delay cells
+   [INFO RSZ-0046] Found 623 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 688 hold buffers.
+   ECO: 1364 nets of new or resized cells routed again
+   ECO: 9 more nets at the markers of route_drc.rpt routed again
+
+Most of the route's 52 markers carry no net (rect-only markers on M5), so only 9 nets were routed
+again for them. The shift figures were taken with both corners in one session, where the AXI clock's
+figures are pessimistic, so some of the 688 buffers may answer misses that a single corner would
+not show; that was not checked.

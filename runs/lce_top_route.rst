@@ -766,3 +766,9 @@ Most of the route's 52 markers carry no net (rect-only markers on M5), so only 9
 again for them. The shift figures were taken with both corners in one session, where the AXI clock's
 figures are pessimistic, so some of the 688 buffers may answer misses that a single corner would
 not show; that was not checked.
+
+The func ECO then repaired 255 slew violations with 183 buffers and 70 resized cells, and started its
+setup repair at -96.6 ps at SS (176 endpoints, the worst ``u_result_arb.job_bound[14]``). That repair
+runs on one thread on the extracted parasitics and had shown no progress line after 20 minutes when
+this record was written. The finish stage, the layout picture and the top's ``signoff run`` on run 17
+had not run.

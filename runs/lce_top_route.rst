@@ -769,6 +769,8 @@ not show; that was not checked.
 
 The func ECO then repaired 255 slew violations with 183 buffers and 70 resized cells, and started its
 setup repair at -96.6 ps at SS (176 endpoints, the worst ``u_result_arb.job_bound[14]``). That repair
-runs on one thread on the extracted parasitics and had shown no progress line after 20 minutes when
-this record was written. The finish stage, the layout picture and the top's ``signoff run`` on run 17
-had not run.
+ran on one thread on the extracted parasitics and showed no progress line after its first in 51
+minutes, so the run was stopped there. The finish stage, the layout picture and the top's ``signoff
+run`` on run 17 have not run. The next run needs a bound on that repair, or its setup repair on the
+global route's parasitics instead, before the func ECO can finish; why each pass is so slow on the
+extracted parasitics was not looked into.

@@ -16,8 +16,9 @@ reaches 15 nm into bank 0's obstruction (runs/lce_slice_route.rst, commit 870588
 layout is run 17 (commits 8af86c9 to cacab6b, on the views of the slice's first ECO): the spine stages
 stayed in the spine at a placement density of 0.70, the tree was balanced with SS alone loaded, the
 global route had no overflow, and the detailed route ended with 52 violations, against run 14's 5,737.
-Its ECO stages, finish and sign-off were still running when this page was written, so the top's
-signed-off figures below are still run 14's (commit 7c8fa48), whose `signoff run` reads SIGNOFF FAIL
+Its scan shift ECO ran, but the func ECO's setup repair showed no progress in 51 minutes and was
+stopped, so run 17 has no finish, GDS or sign-off yet, and the top's signed-off figures below are
+still run 14's (commit 7c8fa48), whose `signoff run` reads SIGNOFF FAIL
 with routing, DRC, LVS, slack, electrical, clock slew, IR drop, rtl and levels open
 (runs/lce_top_route.rst, runs/lce_top_signoff.rst). This page says which results exist, and which are open.
 
@@ -138,9 +139,9 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   round bank 0 reaches 15 nm into the SRAM's obstruction at its pin edge. An M5 blockage along bank 0's
   pin column, as at bank 1, has not been tried. The top's run 17 still uses the views of the first
   ECO, so the next top run starts from its floorplan on the second ECO's views.
-- The top's sign-off on run 17: its ECO stages (hold in scan shift and func, slew and setup in func,
-  and a new route of the nets at the 52 markers), finish and `signoff run` had not finished when this
-  page was written. Run 14's misses stand until then: its route was stopped with 5,737 violations,
+- The top's sign-off on run 17: the scan shift ECO ran (688 hold buffers, 66 route violations left),
+  but the func ECO's setup repair on the extracted parasitics showed no progress in 51 minutes and was
+  stopped, so finish, GDS and `signoff run` have not run. That repair needs a bound. Run 14's misses stand until then: its route was stopped with 5,737 violations,
   and on its extracted parasitics setup read -135.6 ps at SS in func, hold -79.3 ps, 691 pins were
   over the slew limit at SS and 67 clock pins over 60 ps at TT. `make top-route` and everything after
   it take `TOP_ROUTE_ITERATIONS=10` to reuse run 17's route; without it the route runs all 64

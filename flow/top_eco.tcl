@@ -13,18 +13,36 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Parasitics from top_route_extract.tcl, which extracts the input database in a session of its own
+# Parasitics from top_route_extract.tcl, which extracts the input database in a session of its own.
+# Nets that the repair makes or changes have no extracted parasitics; the placement estimate, made
+# first, stands in for them (without it the resizer fell back on wire load models on run 17).
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $run_dir/[file rootname $design_input].spef
 }
 stage_summary eco_${mode}_before
 
-# Cells before the edits
+# Cells, their places and each net's pins before the edits
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
 set masters_before [dict create]
+set locations_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
+# The incremental global route follows the edits and routes the nets that they make or change. The
+# setup repair alone runs without it: with it active, every setup repair on run 17's extracted route
+# stopped on GRT-0703 (no route segment at a moved pin) after about 150 iterations.
 global_route -start_incremental
 
 # In scan shift the forwarded AXI clock's pin is timed as an output of clk, against the mean arrival
@@ -39,13 +57,68 @@ proc port_hold_slack {port} {
   return $slack
 }
 set port_delay_cell HB4xp67_ASAP7_75t_R
-if {$mode eq "shift" && [llength [get_ports -quiet s_axil_aclk]]} {
+
+# In test mode the clock mux passes clk from the divider's branch, which the tree takes early by the
+# divider's clock-to-output delay, so that clk_axi is balanced in func. In scan shift the AXI domain's
+# registers are therefore early against lce_ctrl's core-side registers (run 17 at SS: 298 ps at
+# u_clock_reset.axi_reset against 487 ps at u_ctrl.busy, for -10.8 ps of hold and five hold buffers on
+# that cone, which left u_ctrl.busy -19.8 ps short of setup in func). Delay cells go on the mux's test
+# input alone, which func does not use, until the two groups' mean arrivals at SS meet.
+proc test_leg_early {} {
+  set block [ord::get_db_block]
+  set sums {axi 0.0 ctrl_core 0.0}
+  set counts {axi 0 ctrl_core 0}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin by_corner} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set source [clock_source $inst]
+      if {$source ne "" && [$source getName] eq "u_clock_reset.u_clock_mux.u_mux"} {
+        set group axi
+      } elseif {[string match u_ctrl.* [$inst getName]] && $source eq ""} {
+        set group ctrl_core
+      } else {
+        continue
+      }
+      dict set sums $group [expr {[dict get $sums $group] + [sta::time_sta_ui [dict get $by_corner SS]]}]
+      dict incr counts $group
+    }
+  }
+  if {![dict get $counts axi] || ![dict get $counts ctrl_core]} {
+    error "no AXI or no lce_ctrl core-side registers found for the test clock leg"
+  }
+  return [expr {[dict get $sums ctrl_core] / [dict get $counts ctrl_core] - \
+    [dict get $sums axi] / [dict get $counts axi]}]
+}
+if {$mode eq "shift"} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
+}
+if {$mode eq "shift" && "SS" in $corners} {
+  set mux_pin [[$block findInst u_clock_reset.u_clock_mux.u_mux] findITerm A1]
+  unset_dont_use [get_lib_cells */$port_delay_cell]
+  set count 0
+  # HB4 cells (about 120 ps at SS) while the leg is 110 ps or more early, then BUFx2 cells (about 25 ps)
+  foreach {cell floor} [list $port_delay_cell 110.0 BUFx2_ASAP7_75t_R 12.5] {
+    while {$count < 12} {
+      set early [test_leg_early]
+      puts [format "test clock leg early by %.1f ps after %d delay cells" $early $count]
+      if {$early < $floor} {
+        break
+      }
+      insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [[$mux_pin getNet] getName]]] \
+        -load_pins [get_pins u_clock_reset.u_clock_mux.u_mux/A1] \
+        -buffer_cell [lindex [get_lib_cells */$cell] 0] -buffer_name test_clock_leg_delay_$count
+      incr count
+    }
+  }
+  set_dont_use [get_lib_cells */$port_delay_cell]
+}
+
+if {$mode eq "shift" && [llength [get_ports -quiet s_axil_aclk]]} {
   unset_dont_use [get_lib_cells */$port_delay_cell]
   for {set count 0} {$count < 8} {incr count} {
     set slack [port_hold_slack s_axil_aclk]
@@ -62,13 +135,55 @@ if {$mode eq "shift" && [llength [get_ports -quiet s_axil_aclk]]} {
 
 # In func, slew and capacitance first, with scan_en free as in the global route's second round, and
 # then setup: run 14's detailed route left 691 pins over their electrical limits and -135.6 ps of
-# setup at SS that the global route's parasitics had not shown.
+# setup at SS that the global route's parasitics had not shown. Run 17's setup repair, with both
+# corners loaded and the incremental global route active, made no progress in 51 minutes. On its
+# database with SS alone and without the incremental route, sizing, pin swaps and buffer removal took
+# the worst slack from -96.5 to -35.4 ps in 150 iterations and no further in 2,000 (94 s); the flow's
+# full sequence, with new buffers and clones, reached -49.0 ps in 400. These moves make no new net, so
+# the nets that they change are known to the global route and are handed to it afterwards.
+set eco_setup_iterations 1000
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100
+  global_route -end_incremental
+  set setup_pins_before [dict create]
+  set setup_masters_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set setup_pins_before [$net getName] [net_pins $net]
+    }
+  }
+  foreach inst [$block getInsts] {
+    dict set setup_masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 \
+    -sequence unbuffer,sizeup,swap,vt_swap -max_iterations $eco_setup_iterations
   report_worst_slack -max
+  global_route -start_incremental
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $setup_pins_before $name] || [dict get $setup_pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$changed || ![dict exists $setup_masters_before [$inst getName]] ||
+          [dict get $setup_masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
+        set changed 1
+        break
+      }
+    }
+    if {$changed && [llength [$net getITerms]]} {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr touched
+    }
+  }
+  puts "ECO: $touched nets that the setup repair changed handed to the global route"
 }
 
 # Hold repair, with every cell that was there and kept its size kept in place
@@ -82,23 +197,35 @@ foreach inst [$block getInsts] {
   }
 }
 legalize
-set changed_nets [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+}
+
+# Changed nets: new nets, and nets whose pins changed (new, resized or moved cells, swapped pins, or
+# a removed buffer's two nets merged)
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed_nets $name $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $masters_before [$inst getName]] ||
+        [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName] ||
+        [dict get $locations_before [$inst getName]] ne [$inst getLocation]} {
+      dict set changed_nets $name $net
+      break
     }
   }
 }
-puts "ECO: [dict size $changed_nets] nets of new or resized cells routed again"
+puts "ECO: [dict size $changed_nets] nets of new, resized or moved cells routed again"
 
 # Nets at the last detailed route's markers, whose names the report spells as the database does
 set marked 0
@@ -123,7 +250,17 @@ proc destroy_wires {nets} {
 }
 destroy_wires [dict values $changed_nets]
 check_placement -verbose
+
 global_route -end_incremental -congestion_report_file $run_dir/reports/eco_${mode}_congestion.rpt
+set unguided 0
+foreach net [dict values $changed_nets] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "$unguided changed nets have no global route after the incremental global route"
+}
 
 # Detailed route of the nets without wires. A net whose pin the router finds no access point for
 # (DRT-1231) loses its wires too and the route runs again, as in the slice's ECO.

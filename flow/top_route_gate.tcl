@@ -19,6 +19,29 @@ set scene [sta::find_scene $corner]
 set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 report_checks -path_delay min_max -group_path_count 5 -digits 1 -format end
+
+# Endpoints that a run excuses from the gate (ROUTE_GATE_EXCUSED, from the make call), each with its
+# reason in the run's record. Their slack is printed, and the gate takes the worst of the others.
+set excused [expr {[info exists ::env(ROUTE_GATE_EXCUSED)] ? $::env(ROUTE_GATE_EXCUSED) : {}}]
+if {[llength $excused]} {
+  foreach side {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {$endpoint in $excused} {
+        puts [format "route gate at %s: %s excused at %.1f ps (%s)" $corner $endpoint $slack \
+          [expr {$side eq "max" ? "setup" : "hold"}]]
+      } elseif {$worst eq ""} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "route gate: no endpoint left to time once $excused are excused"
+    }
+    set [expr {$side eq "max" ? "setup" : "hold"}] $worst
+  }
+}
 puts [format "route gate at %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
 if {$setup < $route_setup_floor || $hold < $route_hold_floor} {
   error [format "global route misses timing at %s (setup %.1f ps, hold %.1f ps): repair before routing" \

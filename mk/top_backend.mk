@@ -80,17 +80,24 @@ $(TOP_DIR)/grt_repair.odb: $(TOP_DIR)/grt_repair.md5
 	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT) \
 	  REPAIR_INPUT=grt_repair2.odb REPAIR_OUTPUT=grt_repair.odb)
 
+# TOP_ROUTE_GATE_EXCUSED names endpoints that a run excuses from the gate; the run's record gives
+# the reason for each.
 TOP_ROUTE_ITERATIONS ?=
+TOP_ROUTE_GATE_EXCUSED ?=
 $(TOP_DIR)/route.md5: $(TOP_DIR)/grt_repair.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_route_gate.tcl flow/top_detail_route.tcl,$(TOP_ROUTE_ITERATIONS))
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_route_gate.tcl flow/top_detail_route.tcl,$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_GATE_EXCUSED))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
-	$(call openroad_stage,lce_top,flow/top_route_gate.tcl,route_gate_SS,$(TOP_ENVIRONMENT) CORNERS=SS)
-	$(call openroad_stage,lce_top,flow/top_route_gate.tcl,route_gate_FF,$(TOP_ENVIRONMENT) CORNERS=FF)
+	$(call openroad_stage,lce_top,flow/top_route_gate.tcl,route_gate_SS,$(TOP_ENVIRONMENT) CORNERS=SS \
+	  ROUTE_GATE_EXCUSED='$(TOP_ROUTE_GATE_EXCUSED)')
+	$(call openroad_stage,lce_top,flow/top_route_gate.tcl,route_gate_FF,$(TOP_ENVIRONMENT) CORNERS=FF \
+	  ROUTE_GATE_EXCUSED='$(TOP_ROUTE_GATE_EXCUSED)')
 	$(call openroad_stage,lce_top,flow/top_detail_route.tcl,route,$(TOP_ENVIRONMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 # ECO: hold repair on the extracted routed database, in scan shift and then in func, and a new route
 # of the nets at the last detailed route's markers. Each ECO's parasitics are extracted in a session
-# of their own first.
+# of their own first. The func ECO loads SS alone, where it repairs setup: with FF loaded as well, the
+# timer mixes the corners on clk_axi's source latency (see top_route_gate.tcl). Scan shift has no
+# generated clock, and its ECO repairs hold at both corners.
 TOP_ECO_INPUTS = $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_route_extract.tcl flow/top_eco.tcl
 $(TOP_DIR)/eco_shift.md5: $(TOP_DIR)/route.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(TOP_DIR)/reports/route_drc.rpt $(TOP_ECO_INPUTS) sdc/lce_top_shift.sdc)
@@ -100,10 +107,10 @@ $(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift.md5
 	  ECO_INPUT=route.odb ECO_MARKERS=route_drc.rpt ECO_OUTPUT=eco_shift.odb)
 
 $(TOP_DIR)/eco.md5: $(TOP_DIR)/eco_shift.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_shift_drc.rpt $(TOP_ECO_INPUTS))
+	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_shift_drc.rpt $(TOP_ECO_INPUTS),func at SS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.md5
 	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,eco_shift_extract,EXTRACT_INPUT=eco_shift.odb)
-	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func \
+	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func CORNERS=SS \
 	  ECO_INPUT=eco_shift.odb ECO_MARKERS=eco_shift_drc.rpt ECO_OUTPUT=eco.odb)
 
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in

@@ -46,57 +46,8 @@ set hold_worst [worst_slack min]
 set_case_analysis 0 [get_ports scan_en]
 stage_summary ${round}_before
 global_route -start_incremental
-
-# Nets into a slice pin from a driver beside the spine: repair's Steiner tree runs such a net straight
-# over the slices, where no buffer can stand, and leaves it unbuffered. On run 18 lane 2's
-# slice_cfg_write register stood in the band 80 um west of the spine and drove u_slice2/cfg_write
-# 200 um away, with 564 ps of slew and 188 ps on the wire; its hold buffer left it -77.9 ps short of
-# setup at SS. A buffer in the spine's centre, level with the driver, turns the net into two straight
-# legs, one along the band or the north strip and one up the spine, both over rows.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set spine_centre [expr {round(([[[$block findInst u_slice0] getBBox] xMax] + \
-  [[[$block findInst u_slice1] getBBox] xMin]) / 2.0)}]
-set corner_buffers 0
-# The resizer places an inserted buffer through the detailed placer, which a legalization sets up
-legalize
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  foreach iterm [[$block findInst $slice] getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq "" || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    lassign [$driver getAvgXY] -> dx dy
-    lassign [$iterm getAvgXY] -> px py
-    if {abs($dx - $spine_centre) <= 45 * $dbu || abs($dx - $px) + abs($dy - $py) < 100 * $dbu} {
-      continue
-    }
-    set sta_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
-    insert_buffer -net $sta_net -load_pins [get_pins [string map {[ \\[ ] \\]} $slice/[[$iterm getMTerm] getName]]] \
-      -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] \
-      -location [list [expr {$spine_centre / double($dbu)}] [expr {$dy / double($dbu)}]] \
-      -buffer_name spine_corner_buffer_$corner_buffers
-    incr corner_buffers
-  }
-}
-puts "$corner_buffers buffers at the spine for slice pins driven from beside it"
-
-# repair_design buffers on the placement's Steiner trees: on the global route's own trees its
-# rebuffering failed (RSZ-0075, makeBufferedNet failed) and left run 18's 14 slew violations as they
-# were, where on the placement's trees it put 15 buffers on 11 of them.
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-estimate_parasitics -global_routing
 # Hold repair legalizes its buffers with the default reach, which fails on the slew repair's buffers
 # over a slice (run 16), so those are legalized first.
 legalize

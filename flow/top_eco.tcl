@@ -14,8 +14,8 @@ if {$mode eq "shift"} {
 }
 
 # Parasitics from top_route_extract.tcl, which extracts the input database in a session of its own.
-# Nets that the repair makes or changes have no extracted parasitics; the placement estimate, made
-# first, stands in for them (without it the resizer fell back on wire load models on run 17).
+# The placement estimate is made first and stands in for the nets that the repair makes or changes.
+# Without it the resizer fell back on wire load models (run 17).
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $run_dir/[file rootname $design_input].spef
@@ -41,7 +41,7 @@ foreach net [$block getNets] {
 }
 
 # The incremental global route follows the edits and routes the nets that they make or change. The
-# setup repair alone runs without it: with it active, every setup repair on run 17's extracted route
+# setup repair runs without it, because with it active every setup repair on run 17's extracted route
 # stopped on GRT-0703 (no route segment at a moved pin) after about 150 iterations.
 global_route -start_incremental
 
@@ -59,11 +59,11 @@ proc port_hold_slack {port} {
 set port_delay_cell HB4xp67_ASAP7_75t_R
 
 # In test mode the clock mux passes clk from the divider's branch, which the tree takes early by the
-# divider's clock-to-output delay, so that clk_axi is balanced in func. In scan shift the AXI domain's
-# registers are therefore early against lce_ctrl's core-side registers (run 17 at SS: 298 ps at
-# u_clock_reset.axi_reset against 487 ps at u_ctrl.busy, for -10.8 ps of hold and five hold buffers on
-# that cone, which left u_ctrl.busy -19.8 ps short of setup in func). Delay cells go on the mux's test
-# input alone, which func does not use, until the two groups' mean arrivals at SS meet.
+# divider's clock-to-output delay so that clk_axi is balanced in func. In scan shift the AXI domain's
+# registers are therefore early against lce_ctrl's core-side registers. On run 17 at SS they were
+# clocked at 298 ps against 487 ps at u_ctrl.busy, and the five hold buffers on that cone left
+# u_ctrl.busy 19.8 ps short of setup in func. Delay cells go on the mux's test input alone, which func
+# does not use, until the two groups' mean arrivals at SS meet.
 proc test_leg_early {} {
   set block [ord::get_db_block]
   set sums {axi 0.0 ctrl_core 0.0}
@@ -133,14 +133,16 @@ if {$mode eq "shift" && [llength [get_ports -quiet s_axil_aclk]]} {
   set_dont_use [get_lib_cells */$port_delay_cell]
 }
 
-# In func, slew and capacitance first, with scan_en free as in the global route's second round, and
-# then setup: run 14's detailed route left 691 pins over their electrical limits and -135.6 ps of
-# setup at SS that the global route's parasitics had not shown. Run 17's setup repair, with both
-# corners loaded and the incremental global route active, made no progress in 51 minutes. On its
-# database with SS alone and without the incremental route, sizing, pin swaps and buffer removal took
-# the worst slack from -96.5 to -35.4 ps in 150 iterations and no further in 2,000 (94 s); the flow's
-# full sequence, with new buffers and clones, reached -49.0 ps in 400. These moves make no new net, so
-# the nets that they change are known to the global route and are handed to it afterwards.
+# In func, slew and capacitance are repaired first, with scan_en free as in the global route's second
+# round, and then setup. Run 14's detailed route left 691 pins over their electrical limits and
+# -135.6 ps of setup at SS that the global route's parasitics had not shown.
+#
+# Run 17's setup repair, with both corners loaded and the incremental global route active, made no
+# progress in 51 minutes. On its database with SS alone and without the incremental route, sizing, pin
+# swaps and buffer removal took the worst slack from -96.5 to -35.4 ps in 150 iterations and no
+# further in 2,000 (94 s). The flow's full sequence, with new buffers and clones, reached -49.0 ps in
+# 400. These moves make no new net, so the global route knows every net that they change, and each is
+# handed to it afterwards.
 set eco_setup_iterations 1000
 if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
@@ -203,8 +205,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Changed nets: new nets, and nets whose pins changed (new, resized or moved cells, swapped pins, or
-# a removed buffer's two nets merged)
+# Changed nets, which are new nets and nets with new, resized or moved cells, swapped pins or a
+# removed buffer
 set changed_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

@@ -37,6 +37,9 @@ module lce_field_map (
             access_valid <= cfg_valid;
     end
 
+    // Kept apart from the spine stages' copies of the same inputs. Synthesis had merged them into lane
+    // 2's copy, which then drove both this SRAM and slice 2 from 200 um away.
+    (* keep *)
     always @(posedge clk) begin
         access_write <= cfg_write;
         access_addr <= cfg_addr;

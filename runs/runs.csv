@@ -56,3 +56,7 @@ lce_top_route,lce_top,cts,-24.6,-46.5,-77.1,,,9829
 lce_top_route,lce_top,grt,-109.9,-827.3,-83.3,0,,9903
 lce_top_route,lce_top,grt_repair,-23.2,-61.9,-83.3,,,9981
 lce_slice_route,lce_slice,eco2,36.6,0.0,8.1,,1,4391
+lce_top_route,lce_top,cts,-87.9,-87.9,-43.4,,,10135
+lce_top_route,lce_top,grt,-299.8,-3028.9,-50.2,0,,10213
+lce_top_route,lce_top,grt_repair,-77.9,-77.9,-50.2,,,10304
+lce_top_route,lce_top,route,,,,,3845,

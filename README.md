@@ -13,14 +13,15 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 The design is **not signed off**. The slice, after two ECO stages on its routed database, reads
 SIGNOFF OPEN with 27 items passing and only routing open, on one M4 short where a clock wire's via
 reaches 15 nm into bank 0's obstruction (runs/lce_slice_route.rst, commit 8705880). The top's latest
-layout is run 17 (commits 8af86c9 to cacab6b, on the views of the slice's first ECO): the spine stages
-stayed in the spine at a placement density of 0.70, the tree was balanced with SS alone loaded, the
-global route had no overflow, and the detailed route ended with 52 violations, against run 14's 5,737.
-Its scan shift ECO ran, but the func ECO's setup repair showed no progress in 51 minutes and was
-stopped, so run 17 has no finish, GDS or sign-off yet, and the top's signed-off figures below are
-still run 14's (commit 7c8fa48), whose `signoff run` reads SIGNOFF FAIL
-with routing, DRC, LVS, slack, electrical, clock slew, IR drop, rtl and levels open
-(runs/lce_top_route.rst, runs/lce_top_signoff.rst). This page says which results exist, and which are open.
+layout is run 18 (commits e9af20a to 6c3b9de, on the views of the slice's second ECO and on the
+netlist before commit 943e315). Its global route had no overflow, and its timing gate read +23.4 ps of
+setup at SS apart from one excused endpoint, u_slice2/cfg_write at -77.9 ps, whose register synthesis
+had shared with the field map SRAM (fixed in the RTL by commit 943e315, not yet run). Its detailed
+route was stopped after five iterations with 3,845 violations, most of them in the spine where the
+row channel meets it, and its scan shift ECO was running when this page was written. Run 18 has no
+finish, GDS or sign-off yet, so the top's signed-off figures below are still run 14's (commit
+7c8fa48), whose `signoff run` reads SIGNOFF FAIL with routing, DRC, LVS, slack, electrical, clock
+slew, IR drop, rtl and levels open (runs/lce_top_route.rst, runs/lce_top_signoff.rst). This page says which results exist, and which are open.
 
 ![Routed top, run 14: the detailed route stopped after ten iterations](runs/lce_top_final.png)
 
@@ -79,7 +80,8 @@ Closed:
   RTL, which synthesis had tied already, and the top's synthesis keeps state encodings, so that
   sign-off's comparison with the RTL can match the dealer's and the AXI slave's state registers
   (3,076 registers and 3 outputs unmatched on run 14). The bench and coverage pass on it (`signoff run
-  --only lock,design,bench,coverage`); the mutant figures above are from commit 3ed586a.
+  --only lock,design,bench,coverage`); the mutant figures above are from commit 3ed586a. Commit
+  943e315 adds a keep attribute on the field map's access registers, with no change to function.
 - Constraints of both levels in both modes, the four-state reset simulation, and the flow through
   placement of both levels on the designed floorplan, with the slices' pins and every SRAM's pin column
   on the routing tracks.
@@ -123,6 +125,13 @@ Closed:
   first's clock buffers, repaired hold and slew, and routed bank 1's read data again under an M5
   blockage. Its sign-off passes slack (+36.6 ps setup at SS, +8.1 ps hold at FF), clocks (port skew
   26.6 ps), electrical and LVS (runs/lce_slice_route.rst).
+- Top ECO stages whose repairs run in minutes (runs/lce_top_route.rst, run 18, probes on run 17's
+  database up to the ECO's global route). The scan shift ECO balances the test clock mux's leg to
+  lce_ctrl's core registers before hold repair, which took run 17's shift hold buffers from 688 to
+  35; on run 18 it put in 229. The func ECO loads SS
+  alone and repairs setup by sizing, pin swaps and buffer removal without the incremental global
+  route (-96.5 to -35.4 ps in 94 s, where run 17's repair stopped after 51 minutes), and every net
+  that an ECO changes is checked for a global route before the detailed route.
 - The top's run 17 to its detailed route (runs/lce_top_route.rst): placement density back at 0.70 with
   the 1 um halos, which keeps the spine stages' registers in the spine; the tree balanced with SS alone
   loaded, since with both corners in one session the timer mixes them in clk_axi's source latency;
@@ -137,22 +146,32 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 
 - The slice's one routing miss: after the second ECO, a via of the clock wire that the ECO added
   round bank 0 reaches 15 nm into the SRAM's obstruction at its pin edge. An M5 blockage along bank 0's
-  pin column, as at bank 1, has not been tried. The top's run 17 still uses the views of the first
-  ECO, so the next top run starts from its floorplan on the second ECO's views.
-- The top's sign-off on run 17: the scan shift ECO ran (688 hold buffers, 66 route violations left),
-  but the func ECO's setup repair on the extracted parasitics showed no progress in 51 minutes and was
-  stopped, so finish, GDS and `signoff run` have not run. That repair needs a bound. Run 14's misses stand until then: its route was stopped with 5,737 violations,
-  and on its extracted parasitics setup read -135.6 ps at SS in func, hold -79.3 ps, 691 pins were
-  over the slew limit at SS and 67 clock pins over 60 ps at TT. `make top-route` and everything after
-  it take `TOP_ROUTE_ITERATIONS=10` to reuse run 17's route; without it the route runs all 64
-  iterations.
-- On run 17's repaired global route the worst setup path is u_ctrl's `slice_select` (clk_axi) into
+  pin column, as at bank 1, has not been tried. The top's run 18 uses the second ECO's views.
+- The top's sign-off on run 18: its detailed route was stopped after five iterations with 3,845
+  violations (2,652 of them in the spine at x = 150 to 175 um, y = 200 to 250 um), which the ECO
+  stages route again. The func ECO, finish, GDS and `signoff run` had not run when this page was
+  written. Run 14's misses stand until then: its route was stopped with 5,737 violations, and on its
+  extracted parasitics setup read -135.6 ps at SS in func, hold -79.3 ps, 691 pins were over the slew
+  limit at SS and 67 clock pins over 60 ps at TT. Without `TOP_ROUTE_ITERATIONS` the detailed route
+  runs all 64 iterations (run 18 used 4).
+- Run 18's route gate excused u_slice2/cfg_write (`TOP_ROUTE_GATE_EXCUSED`). Synthesis had merged 38
+  of the field map's access registers into lane 2's spine copies, which then drove slice 2's table
+  port and the field map SRAM together over 200 um nets (564 ps of slew on cfg_write). Commit 943e315
+  keeps them apart, and the next top run starts from synthesis.
+- The global route's repair runs with SS and FF in one session. Run 18 tried rounds at SS, SS and FF
+  alone, and a spine buffer on slice pin nets with slew repair on placement trees, and both came out
+  worse (-59.1 and -41.4 ps at the gate), so neither was kept. repair_design's rebuffering on the
+  global route's trees fails (RSZ-0075) and leaves about 14 nets over the slew limit.
+- The H-tree stage does not yet balance the test clock mux's leg; the scan shift ECO does it on the
+  routed database.
+- On run 17's repaired global route the worst setup path was u_ctrl's `slice_select` (clk_axi) into
   its `response_data` (clk), -14.5 ps at SS, which runs from the band up the spine to the north
   slices' read data and back down. No multicycle reasoning has been applied to it.
 - The top's static IR drop, 3.86% on VDD and 4.13% on VSS against 2% on run 14 (estimates). The grid
   now has M8 straps every 5.4 um and M9 every 7.2 um, with the bumps' feed points generated from it.
   An analyze_power_grid estimate on run 16's tree database read 1.18% and 1.34%
-  (runs/lce_top_route.rst); run 17 is the first layout with this grid, and its sign-off had not run.
+  (runs/lce_top_route.rst); runs 17 and 18 are the first layouts with this grid, and neither has been
+  signed off.
 - `make signoff` has not yet run from a clean checkout in one go: run 14's figures come from its steps
   run one by one (`make top-route TOP_ROUTE_ITERATIONS=10`, `make top-final`, the top's `signoff run`,
   `make flat-timing`, `make targets-top` and `make targets-top-bad`).
@@ -160,7 +179,7 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   misses of 7.5 and 20.2 ps on slices 1 and 2's inputs, so the slice's port budgets need their
   rebudget from these figures, which has not been done. The slice's views now leave out the slice
   SDC's derates, which the top applies, so the top's own repair sees about 44 ps more of that output
-  hold than on run 14; flat timing has not run on run 17.
+  hold than on run 14; flat timing has not run on runs 17 and 18.
 - The divider register is clocked early by design (160.5 ps at SS on run 14, against a latest core
   register at 551.2 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
   script counts it among the core registers, and its skew target then misses.

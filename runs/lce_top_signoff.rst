@@ -128,3 +128,38 @@ At the slices' ports, func SS: slice 0's outputs miss hold by 53.4 ps and slice 
 by 20.2 ps. The south slices' taps arrive 12 to 13 ps before the north ones' (180.2 and 181.4 ps
 against 193.8 and 193.5 ps). These are the figures that the slice's port rebudget is to start from;
 the rebudget itself has not been made.
+
+Run 18
+------
+
+The top of run 18 (commits e9af20a to 6c3b9de, runs/lce_top_route.rst) went through a complete
+``signoff run signoff/lce_top.toml -j 12`` without ``--record``, on the views and GDS of the slice's
+second ECO (about 30 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lce_top (not signed off): 20 passed; failed: rtl, ir, record; open: routing, drc,
+   lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+``rtl`` and ``ir`` fail only on their stale pending rows (the comparison with the RTL passes, and the
+static drop reads 1.37% with the grid of commit c55a0d3), and those rows are removed. ``record`` fails
+because runs/signoff.csv holds run 14's figures. The items that miss, shortened:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.11134 ns, u_ctrl.slice_select[1]$_SDFFE_PP0P_/QN to
+        u_ctrl.response_data[30]$_DFFE_PP_/D; 13 of 26312 endpoints miss
+   fail output_hold/func/SS: -0.043335 ns, u_ctrl.s_axil_rdata[0]$_DFFE_PP_/QN to s_axil_rdata[0];
+        35 of 199 endpoints miss
+   fail hold/func/FF: -0.010674 ns, lanes[3].u_spine_stage.result_valid$_SDFFE_PP0P_/QN to
+        u_result_arb.result_ready[2]$_SDFFE_PP0P_/D; 17 of 26310 endpoints miss
+   fail hold/shift/SS: -0.025205 ns, s_axil_wdata[13] to u_ctrl.access_data[13]$_DFFE_PP_/D;
+        24 of 38995 endpoints miss
+   fail slew/func/SS: 26 pins over; worst u_record_out.high_word[37]$_DFF_P_/D 0.7034 ns
+   fail slew/func/TT (clocks): 74.407 ps (at most 60), 40 of 12461 pins over
+   fail shorts: 92 shorts
+   fail lce_slice: no run of its own has judged this GDS
+
+The power estimate reads 39.9 mW (25.0 mW of it in the SRAMs' typical views), against 166.8 mW on
+run 14. The reason for that difference was not checked. Every timing and power figure here rests on the SRAMs' typical-only views and is an
+estimate.

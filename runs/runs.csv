@@ -60,3 +60,5 @@ lce_top_route,lce_top,cts,-87.9,-87.9,-43.4,,,10135
 lce_top_route,lce_top,grt,-299.8,-3028.9,-50.2,0,,10213
 lce_top_route,lce_top,grt_repair,-77.9,-77.9,-50.2,,,10304
 lce_top_route,lce_top,route,,,,,3845,
+lce_top_route,lce_top,eco_shift,,,,,2165,
+lce_top_route,lce_top,eco,6.5,,14.5,,1051,10408

@@ -163,3 +163,11 @@ because runs/signoff.csv holds run 14's figures. The items that miss, shortened:
 The power estimate reads 39.9 mW (25.0 mW of it in the SRAMs' typical views), against 166.8 mW on
 run 14. The reason for that difference was not checked. Every timing and power figure here rests on the SRAMs' typical-only views and is an
 estimate.
+
+With the two stale rows removed, the same database went through ``signoff run signoff/lce_top.toml
+-j 10 --record``, which wrote runs/signoff.csv anew (about 35 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN lce_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record

@@ -14,16 +14,16 @@ The design is **not signed off**. The slice, after two ECO stages on its routed 
 SIGNOFF OPEN with 27 items passing and only routing open, on one M4 short where a clock wire's via
 reaches 15 nm into bank 0's obstruction (runs/lce_slice_route.rst, commit 8705880). The top's latest
 layout is run 18 (commits e9af20a to 6c3b9de, on the views of the slice's second ECO and on the
-netlist before commit 943e315). Its global route had no overflow, and its timing gate read +23.4 ps of
-setup at SS apart from one excused endpoint, u_slice2/cfg_write at -77.9 ps, whose register synthesis
-had shared with the field map SRAM (fixed in the RTL by commit 943e315, not yet run). Its detailed
-route was stopped after five iterations with 3,845 violations, most of them in the spine where the
-row channel meets it, and its scan shift ECO was running when this page was written. Run 18 has no
-finish, GDS or sign-off yet, so the top's signed-off figures below are still run 14's (commit
-7c8fa48), whose `signoff run` reads SIGNOFF FAIL with routing, DRC, LVS, slack, electrical, clock
-slew, IR drop, rtl and levels open (runs/lce_top_route.rst, runs/lce_top_signoff.rst). This page says which results exist, and which are open.
+netlist before commit 943e315). Its detailed route and two ECO routes left 1,051 violations, in the
+spine where the row channel meets it and at the field map SRAM's channel, and its `signoff run --record` reads
+SIGNOFF OPEN with 22 items passing: setup -111.3 ps at SS on 13 endpoints (u_ctrl's response data),
+output hold -43.3 ps at SS on s_axil_rdata, hold -10.7 ps at FF and -25.2 ps in shift, 26 pins over
+the slew limit, 40 clock pins over 60 ps at TT, 92 shorts and DRC markers at the route's leftovers
+open, while the static IR drop (1.37%) and the RTL comparison now pass (runs/lce_top_route.rst,
+runs/lce_top_signoff.rst). Run 18's gate excused u_slice2/cfg_write, whose register synthesis had
+shared with the field map SRAM; commit 943e315 keeps them apart and has not been run. This page says which results exist, and which are open.
 
-![Routed top, run 14: the detailed route stopped after ten iterations](runs/lce_top_final.png)
+![Routed top, run 18, after its ECO stages](runs/lce_top_final.png)
 
 ![Routed slice](runs/lce_slice_final.png)
 
@@ -34,7 +34,7 @@ commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826
 commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in
 runs/ (the run table there gives each run's stage and figures). The slice's routed figures were made
 again on commit 980e729, on a new machine, and came out the same. The slice's routed figures and the
-top's routed ones (run 14, on commit 7c8fa48, whose detailed route was stopped after ten iterations)
+top's routed ones (run 18, on commits e9af20a to 6c3b9de, whose routes left 1,051 violations)
 come from extracted parasitics; the top's other figures are estimates from placement or global-route
 parasitics. Every timing, power and IR figure rests on the typical-only SRAM views, so they are
 estimates too.
@@ -55,18 +55,18 @@ estimates too.
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
 | setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
-| setup and hold, routed, both modes, SS and FF | met | slice: +26.6 ps setup, +3.0 ps hold over all modes and corners; top (route stopped with 5,737 violations): -135.6 ps setup at SS, -79.3 ps hold at SS in func, -110.2 ps output hold in shift | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 14, commit 7c8fa48 |
-| flat timing over both levels, SS and FF, both modes | met | setup -135.6 ps (func SS); hold -92.7 ps (func SS), -94.8 ps (shift SS); slice 0 and 1's outputs miss hold by 53.4 and 66.7 ps at SS | `make flat-timing` on run 14, commit 7c8fa48 |
+| setup and hold, routed, both modes, SS and FF | met | slice: +26.6 ps setup, +3.0 ps hold over all modes and corners; top (1,051 route violations left): -111.3 ps setup at SS on 13 endpoints, -43.3 ps output hold at SS on s_axil_rdata, -10.7 ps hold at FF, -25.2 ps hold at SS in shift | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 18 |
+| flat timing over both levels, SS and FF, both modes | met | setup -111.3 ps (func SS); hold -55.6 ps at SS and -46.2 ps at FF in both modes, on the slices' outputs (slice 0 -55.6 ps, slice 1 -50.9 ps at SS) | `make flat-timing` on run 18 |
 | hold buffers, slice | under 10% of cell area | 7.79% routed (`make targets-slice`) | runs/lce_slice_route.rst, commit 980e729 |
-| hold buffers, top | under 10% of cell area | 7.03% routed | `make targets-top` on run 14, commit 9bf5b8e |
-| SLVT share | at most 32% of cells | slice 5.70% routed, top 7.38% routed (run 14) | `make targets-slice`, `make targets-top` |
+| hold buffers, top | under 10% of cell area | 7.84% routed | `make targets-top` on run 18 |
+| SLVT share | at most 32% of cells | slice 5.70% routed, top 7.71% routed (run 18) | `make targets-slice`, `make targets-top` |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.0% routed, 1.30 | `make targets-slice` on commit 980e729, runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 13.6 ps on extracted parasitics (180.2 to 193.8 ps at SS) | `make targets-top` on run 14, commit 7c8fa48 |
-| core skew over both levels | 100 ps | 390.7 ps over 36,703 registers: the divider register, clocked early by design, at 160.5 ps, the latest at 551.2 ps (open) | `make targets-top` on run 14, commit 7c8fa48 |
-| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 551.2 ps (mean 462.0 ps); clk_axi 133.4 ps from its mux | `make targets-top` on run 14, commit 7c8fa48 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.25% on VDD, 0.31% on VSS; top 3.86% on VDD, 4.13% on VSS (estimates) | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 14 |
-| DRC, LVS, antennas | clean | slice: DRC deck and antennas clean, two M4 shorts at one SRAM pin (routing and LVS open); top: antennas clean, 5,737 route violations and 147 shorts (LVS) | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 14 |
+| tap spread at the four slices | 20 ps | 6.3 ps on extracted parasitics (188.2 to 194.5 ps at SS) | `make targets-top` on run 18 |
+| core skew over both levels | 100 ps | 491.9 ps over 36,660 registers: the divider register, clocked early by design, at 117.7 ps, the latest at 609.6 ps in the result arbiter (open) | `make targets-top` on run 18 |
+| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 609.6 ps at u_result_arb.job_bound[33] (mean 470.4 ps, open); clk_axi 125.9 ps from its mux | `make targets-top` on run 18 |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.25% on VDD, 0.31% on VSS; top 1.37% (estimates) | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 18 |
+| DRC, LVS, antennas | clean | slice: DRC deck and antennas clean, two M4 shorts at one SRAM pin (routing and LVS open); top: no antenna violation, 1,051 route violations, 92 shorts (LVS) and 19 of 22 deck rules failing at them | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 18 |
 
 ## What is closed and what is open
 
@@ -147,13 +147,15 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The slice's one routing miss: after the second ECO, a via of the clock wire that the ECO added
   round bank 0 reaches 15 nm into the SRAM's obstruction at its pin edge. An M5 blockage along bank 0's
   pin column, as at bank 1, has not been tried. The top's run 18 uses the second ECO's views.
-- The top's sign-off on run 18: its detailed route was stopped after five iterations with 3,845
-  violations (2,652 of them in the spine at x = 150 to 175 um, y = 200 to 250 um), which the ECO
-  stages route again. The func ECO, finish, GDS and `signoff run` had not run when this page was
-  written. Run 14's misses stand until then: its route was stopped with 5,737 violations, and on its
-  extracted parasitics setup read -135.6 ps at SS in func, hold -79.3 ps, 691 pins were over the slew
-  limit at SS and 67 clock pins over 60 ps at TT. Without `TOP_ROUTE_ITERATIONS` the detailed route
-  runs all 64 iterations (run 18 used 4).
+- The top's sign-off on run 18 misses timing, routing, DRC and LVS (signoff/pending). Its detailed
+  route was stopped after five iterations with 3,845 violations, and the ECO routes left 1,051, 586 of
+  them in the spine at y = 225 to 250 um among the result arbiter's registers and 182 at the field
+  map SRAM's channel. That congestion must be relieved before the next detailed route. Without
+  `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (run 18 used 4).
+- u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk) misses setup by 111.3 ps on run
+  18's extraction, where the func ECO's extraction before its route read +6.5 ps. The path runs from
+  the band up the spine to the north slices' read data and back down. No multicycle reasoning has
+  been applied to it.
 - Run 18's route gate excused u_slice2/cfg_write (`TOP_ROUTE_GATE_EXCUSED`). Synthesis had merged 38
   of the field map's access registers into lane 2's spine copies, which then drove slice 2's table
   port and the field map SRAM together over 200 um nets (564 ps of slew on cfg_write). Commit 943e315
@@ -164,24 +166,14 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   global route's trees fails (RSZ-0075) and leaves about 14 nets over the slew limit.
 - The H-tree stage does not yet balance the test clock mux's leg; the scan shift ECO does it on the
   routed database.
-- On run 17's repaired global route the worst setup path was u_ctrl's `slice_select` (clk_axi) into
-  its `response_data` (clk), -14.5 ps at SS, which runs from the band up the spine to the north
-  slices' read data and back down. No multicycle reasoning has been applied to it.
-- The top's static IR drop, 3.86% on VDD and 4.13% on VSS against 2% on run 14 (estimates). The grid
-  now has M8 straps every 5.4 um and M9 every 7.2 um, with the bumps' feed points generated from it.
-  An analyze_power_grid estimate on run 16's tree database read 1.18% and 1.34%
-  (runs/lce_top_route.rst); runs 17 and 18 are the first layouts with this grid, and neither has been
-  signed off.
-- `make signoff` has not yet run from a clean checkout in one go: run 14's figures come from its steps
-  run one by one (`make top-route TOP_ROUTE_ITERATIONS=10`, `make top-final`, the top's `signoff run`,
-  `make flat-timing`, `make targets-top` and `make targets-top-bad`).
-- Flat timing (run 14): hold misses of 53.4 and 66.7 ps at SS on slices 0 and 1's outputs and setup
-  misses of 7.5 and 20.2 ps on slices 1 and 2's inputs, so the slice's port budgets need their
-  rebudget from these figures, which has not been done. The slice's views now leave out the slice
-  SDC's derates, which the top applies, so the top's own repair sees about 44 ps more of that output
-  hold than on run 14; flat timing has not run on runs 17 and 18.
-- The divider register is clocked early by design (160.5 ps at SS on run 14, against a latest core
-  register at 551.2 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
+- `make signoff` has not yet run from a clean checkout in one go: run 18's figures come from its steps
+  run one by one (`make top-final TOP_ROUTE_ITERATIONS=4 TOP_ROUTE_GATE_EXCUSED=u_slice2/cfg_write`,
+  the top's `signoff run`, `make flat-timing` and `make targets-top`).
+- Flat timing (run 18): the slices' outputs miss hold by up to 55.6 ps at SS and 46.2 ps at FF (slice
+  0 and 1 the most), which the top's own timing on the slice's views does not show. The slice's port
+  budgets need their rebudget from these figures, which has not been done.
+- The divider register is clocked early by design (117.7 ps at SS on run 18, against a latest core
+  register at 609.6 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
   script counts it among the core registers, and its skew target then misses.
 - Hold between clk and clk_axi, and between clk_axi and the forwarded s_axil_aclk at the AXI ports, is
   left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
@@ -189,8 +181,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   still run with both corners, where the figures of clk_axi's paths and of the ports are pessimistic
   (scan_in[10]'s hold read -155.4 ps at FF with both corners and +53.4 ps with FF alone); the tree
   and the route's gate now run one corner a session.
-  Sign-off times those crossings one corner at a time; on run 14 it reads -110.2 ps of output hold at
-  SS in shift mode, clk to s_axil_aclk, which is open.
+  Sign-off times those crossings one corner at a time; on run 18 shift mode holds at s_axil_aclk,
+  but func misses output hold on s_axil_rdata by 43.3 ps at SS.
 - The placement stage's incremental global placement after repair_design does nothing ("all instances
   placed"), so repair's buffers are legalized where repair put them.
 - At the top, the second timing-driven pass of global placement stops in OpenSTA's required-time search
@@ -227,7 +219,7 @@ OpenROAD-flow-scripts in `/opt/orfs`, Yosys, Verilator, Icarus Verilog, KLayout 
 | `make cases` | checks the model and writes the vectors in tests/cases/ |
 | `make slice-place`, `make top-place` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-final-views` | the slice's clock tree, routing, GDS and views for the top |
-| `make top-stitch`, `make top-htree`, `make top-cts`, `make top-grt`, `make top-grt-repair`, `make top-route`, `make top-final` | the top's scan chains, H-tree, repair, global route and its second repair, detailed route and GDS; `TOP_ROUTE_ITERATIONS=N` stops the detailed route after N iterations (run 14 used 10) |
+| `make top-stitch`, `make top-htree`, `make top-cts`, `make top-grt`, `make top-grt-repair`, `make top-route`, `make top-final` | the top's scan chains, H-tree, repair, global route and its second repair, detailed route and GDS; `TOP_ROUTE_ITERATIONS=N` stops the detailed route after N iterations (run 18 used 4), and `TOP_ROUTE_GATE_EXCUSED` names endpoints that the route's timing gate excuses |
 | `make scan-shift`, `make top-scan-shift` | shift a pattern through every chain of the slice or the top, with their `-broken` cases |
 | `make reset-sim`, `make reset-sim-bad` | the four-state reset simulation in Icarus and its failing case |
 | `make targets-slice`, `make targets-top`, `make flat-timing` | the project's own target scripts and flat timing, each with a `-bad` case |

@@ -199,10 +199,16 @@ foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {
 close $drc
 
 # Pins without an access point
-# The ECO's first route stopped in its third iteration with DRT-1231 at this pin of an untouched net.
-# A net that the router stops on loses its wires too, and is routed with the changed nets.
-set net [[$block findITerm {u_class_map.word\[24\].classes\[30\]$_DFF_P_/SI}] getNet]
-dict set rerouted [$net getName] $net
+# The ECO's first route stopped in its third iteration with DRT-1231 at the first pin of an untouched
+# net on an earlier layout, and at the second on the clean route. A net that the router stops on loses
+# its wires too, and is routed with the changed nets; a routing again after such a stop started from
+# the stopped route's wires and doubled its markers.
+foreach pin_name {{u_class_map.word\[24\].classes\[30\]$_DFF_P_/SI} {u_class_map.word\[0\].classes\[1\]$_DFF_P_/SE}} {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set rerouted [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
 
 proc destroy_wires {nets} {
   foreach net $nets {
@@ -220,7 +226,13 @@ global_route -end_incremental -congestion_report_file $run_dir/reports/eco_conge
 # Detailed route of the nets without wires
 # A stop with DRT-1231 at another pin is handled the same way, by the pin names in the route's log.
 set route_log $run_dir/reports/eco_route.log
-set route [list detailed_route -output_drc $run_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1]
+# Each iteration's markers are written as it ends, so that a route stopped before its end leaves them:
+# the first run of this stage on the clean route (commit 992d0ea) stopped on DRT-1231 in its third
+# iteration and, routed again, stood at about 1,800 markers from its fourth iteration on, with the same
+# 1,214 M1 spacing markers in every iteration (607 in the first try's), and was stopped with none
+# written.
+set route [list detailed_route -output_drc $run_dir/reports/eco_drc.rpt -droute_end_iter 20 \
+  -drc_report_iter_step 1 -verbose 1]
 while {[catch {tee -file $route_log $route} message]} {
   set log [open $route_log]
   set stops [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]

@@ -1,6 +1,5 @@
-# Second ECO on the routed slice: port registers behind the first ECO's clock buffers, hold, slew and
-# the short at bank 1's read_data[29]
-
+# Second ECO on the routed slice: the first ECO's clock buffers one tree level higher, hold, slew, and
+# the read data nets at any short that the first ECO's route left at an SRAM's pin column
 set design_input eco.odb
 set ::clock_tree_built 1
 set ::env(CORNERS) {SS TT FF}
@@ -24,15 +23,42 @@ stage_summary eco2_before
 
 remove_fillers
 
-# M5 blockage along bank 1's pin column
-# The route reaches rd_out[29] from M5 over the SRAM and drops onto the SRAM's M4 VSS stripe, since the
-# M3 and M4 tracks at the foot of the pin column are full. No other wire uses M5 over the column's
-# first 1.3 um, so the blockage costs nothing while this stage routes, and it is taken out before the
-# database is written.
-set sram [$block findInst {u_table.bank\[1\].u_sram.u_ram}]
-set sram_box [$sram getBBox]
-set blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
-  [$sram_box xMin] [$sram_box yMin] [expr {[$sram_box xMin] + round(1.3 * $dbu)}] [$sram_box yMax]]
+# M5 blockages along SRAM pin columns
+# On an earlier layout the first ECO's route reached bank 1's rd_out[29] from M5 over the SRAM and
+# dropped onto the SRAM's M4 VSS stripe, since the M3 and M4 tracks at the foot of the pin column were
+# full. Each read data pin whose net the first ECO's route left at a marker gets an M5 blockage over the
+# first 1.3 um of its SRAM's pin column, which on that layout no other wire used, so that the blockage
+# cost nothing while this stage routed. It is taken out before the database is written. A route
+# without such a marker adds no blockage.
+set marked_pins {}
+set drc [open $run_dir/reports/eco_drc.rpt]
+set eco_markers [regexp -all -inline {net:(\S+)} [read $drc]]
+close $drc
+foreach {-> name} $eco_markers {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match rd_out* [[$iterm getMTerm] getName]]} {
+      dict set marked_pins [$iterm getName] $iterm
+    }
+  }
+}
+set blockages {}
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach iterm [dict values $marked_pins] {
+  set sram_box [[$iterm getInst] getBBox]
+  if {[[$iterm getBBox] xCenter] < [$sram_box xCenter]} {
+    set x0 [$sram_box xMin]
+    set x1 [expr {[$sram_box xMin] + round(1.3 * $dbu)}]
+  } else {
+    set x0 [expr {[$sram_box xMax] - round(1.3 * $dbu)}]
+    set x1 [$sram_box xMax]
+  }
+  lappend blockages [odb::dbObstruction_create $block $m5 $x0 [$sram_box yMin] $x1 [$sram_box yMax]]
+  puts "M5 blockage along the pin column of [[$iterm getInst] getName] for [[$iterm getMTerm] getName]"
+}
 
 # Placement and pins before the edits
 set before {}
@@ -65,14 +91,17 @@ foreach inst $placed {
 est::set_parasitics_src placement
 global_route -start_incremental
 
-# Port registers behind the first ECO's clock buffers
-# clkbuf_eco_0 and clkbuf_eco_1 clock u_cfg's access_data registers, which take cfg_wdata from the
-# ports, on the far side of bank 0 from u_cfg.access_clk's tree. Each hung from a leaf buffer west of
-# the SRAM, so those registers had one buffer level more than the rest of the tree and a BUFx4 behind
-# about 100 um of wire around the SRAM's end: 66 ps later than the mean at SS against the 47 ps allowed.
-# Each now hangs from its leaf's own input as a BUFx12, like the leaves, and a leaf left without load
-# is removed.
-foreach name {clkbuf_eco_0 clkbuf_eco_1} {
+# Registers behind the first ECO's clock buffers
+# Each clkbuf_eco buffer drives registers on the far side of an SRAM from their leaf buffer, so they
+# have one buffer level more than the rest of their tree and a BUFx4 behind about 100 um of wire round
+# the SRAM's end. On an earlier layout two of them clocked u_cfg's access_data registers, which take
+# cfg_wdata from the ports, 66 ps later than the mean at SS against the 47 ps allowed. Each now hangs
+# from its leaf's own input as a BUFx12, like the leaves, and a leaf left without load is removed.
+set eco_clock_buffers [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match clkbuf_eco_* [$inst getName]]} continue
+  $inst getName
+}]]
+foreach name $eco_clock_buffers {
   set leaf_net [get_nets -of_objects [get_pins $name/A]]
   set leaf [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
   set root_net [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]
@@ -220,7 +249,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
 set out [open $run_dir/reports/eco2_clock.rpt w]
 foreach corner $corners {
-  foreach name {clkbuf_eco_0 clkbuf_eco_1} {
+  foreach name $eco_clock_buffers {
     set latest 0
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
       set latest [expr {max($latest, [sta::time_sta_ui [dict get $arrivals $pin $corner]])}]
@@ -279,23 +308,23 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets at the first ECO's markers, and the read data nets beside the short
-# Bank 1's read data nets whose pins lie within 2.5 um of rd_out[29] lose their wires too, so that the
+# Nets at the first ECO's markers, and the read data nets beside a short at an SRAM
+# The read data nets whose pins lie within 2.5 um of a marked pin lose their wires too, so that the
 # router can share out the tracks at the foot of the pin column again.
-set drc [open $run_dir/reports/eco_drc.rpt]
-foreach {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {
+foreach {-> name} $eco_markers {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
     dict set rerouted $name $net
   }
 }
-close $drc
-set short_y [[[$sram findITerm {rd_out[29]}] getBBox] yCenter]
-foreach iterm [$sram getITerms] {
-  set net [$iterm getNet]
-  if {[string match rd_out* [[$iterm getMTerm] getName]] && $net ne "NULL" &&
-      abs([[$iterm getBBox] yCenter] - $short_y) <= 2.5 * $dbu} {
-    dict set rerouted [$net getName] $net
+foreach marked [dict values $marked_pins] {
+  set short_y [[$marked getBBox] yCenter]
+  foreach iterm [[$marked getInst] getITerms] {
+    set net [$iterm getNet]
+    if {[string match rd_out* [[$iterm getMTerm] getName]] && $net ne "NULL" &&
+        abs([[$iterm getBBox] yCenter] - $short_y) <= 2.5 * $dbu} {
+      dict set rerouted [$net getName] $net
+    }
   }
 }
 
@@ -328,7 +357,9 @@ while {[catch {tee -file $route_log $route} message]} {
   puts "routing again without the wires of [join [lmap net $nets {$net getName}] {, }]"
   destroy_wires $nets
 }
-odb::dbObstruction_destroy $blockage
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 check_antennas -report_file $run_dir/reports/eco2_antenna.rpt
 if {![design_is_routed]} {
   error "the slice has unrouted nets after the second ECO"

@@ -1,5 +1,6 @@
 # Third ECO on the routed slice: the clock root net's via at bank 0's pin edge
 #
+# Written for an earlier layout, where the second ECO's route left one short.
 # The second ECO gave clknet_0_u_cfg.access_clk a wire round bank 0's north end. It comes down M5 on
 # the first track east of the SRAM's pin edge (x = 75.612 um against the edge at 75.604 um), and the
 # M4 end of its via at y = 95.628 um reaches 15 nm into the SRAM's obstruction. The route left that
@@ -17,6 +18,22 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m5 [[ord::get_db_tech] findLayer M5]
+
+# The stage acts only on that short. A second ECO route without a marker passes its database on
+# unchanged, and a marker on any other net stops the stage, since nothing here is written for it.
+set drc [open $run_dir/reports/eco2_drc.rpt]
+set marked_nets [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} [read $drc]] {set name}]]
+close $drc
+if {![llength $marked_nets]} {
+  puts "the second ECO's route left no marker: no net is routed again"
+  write_db $run_dir/eco3.odb
+  exit
+}
+set unhandled [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $marked_nets VSS] VDD]
+set unhandled [lsearch -all -inline -not -exact $unhandled clknet_0_u_cfg.access_clk]
+if {[llength $unhandled]} {
+  error "the second ECO's route left markers on nets that this stage does not handle: [join $unhandled {, }]"
+}
 
 set sram [$block findInst {u_table.bank\[0\].u_sram.u_ram}]
 if {$sram eq "NULL" || [$sram getOrient] ne "MY"} {

@@ -1,6 +1,7 @@
-# Fill, final database, parasitics, netlist and GDS of the slice after its third ECO
+# Fill, final database, parasitics, netlist and GDS of the slice after its third ECO, or after the
+# stage that FINISH_INPUT names (make's SLICE_FINISH_FROM)
 
-set design_input eco3.odb
+set design_input $::env(FINISH_INPUT)
 set ::clock_tree_built 1
 source flow/corners.tcl
 set_propagated_clock [all_clocks]

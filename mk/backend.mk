@@ -65,10 +65,11 @@ $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.md5
 	$(call openroad_stage,lce_slice,flow/slice_route_extract.tcl,route_extract)
 	$(call openroad_stage,lce_slice,flow/slice_eco.tcl,eco)
 
-# Second ECO on the first one's database: the clock leaves that the first ECO carried across the
-# SRAMs hang one level higher, hold and slew repair, and bank 1's read_data[29] with its neighbours is
-# routed again under an M5 blockage. The top's extraction script takes its database by name and serves
-# here unchanged, so the first ECO's stamp stays as it is.
+# Second ECO on the first one's database: the clock buffers that the first ECO added across the
+# SRAMs hang one level higher, hold and slew repair, and a read data net that the first ECO's route left
+# at a marker by an SRAM's pin column is routed again with its neighbours under an M5 blockage. The
+# top's extraction script takes its database by name and serves here unchanged, so the first ECO's
+# stamp stays as it is.
 
 $(SLICE_DIR)/eco2.md5: $(SLICE_DIR)/eco.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/eco_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc \
@@ -77,22 +78,27 @@ $(SLICE_DIR)/eco2.odb: $(SLICE_DIR)/eco2.md5
 	$(call openroad_stage,lce_slice,flow/top_route_extract.tcl,eco_extract,EXTRACT_INPUT=eco.odb)
 	$(call openroad_stage,lce_slice,flow/slice_eco2.tcl,eco2)
 
-# Third ECO: the clock root net that the second ECO routed round bank 0 is routed again under an M5
-# blockage at bank 0's pin edge, where its via reached into the SRAM. No cell changes.
+# Third ECO: where the second ECO's route left its short on the clock root net at bank 0's pin edge,
+# where the net's via reached into the SRAM, the net is routed again under an M5 blockage there; a
+# route without a marker passes the database on unchanged. No cell changes.
 
 $(SLICE_DIR)/eco3.md5: $(SLICE_DIR)/eco2.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_eco3.tcl)
+	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/eco2_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_eco3.tcl)
 $(SLICE_DIR)/eco3.odb: $(SLICE_DIR)/eco3.md5
 	$(call openroad_stage,lce_slice,flow/slice_eco3.tcl,eco3)
 
 # Finish: fill, final database, parasitics and GDS
+# The finish reads the third ECO's database. SLICE_FINISH_FROM=route finishes the detailed route's
+# database without the ECO stages, for a layout whose ECO route does not end; its sign-off then judges
+# the route as the clock tree and global route stages left it.
 
-$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/eco3.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/finish.tcl flow/slice_finish.tcl)
+SLICE_FINISH_FROM ?= eco3
+$(SLICE_DIR)/finish.md5: $(SLICE_DIR)/$(SLICE_FINISH_FROM).odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/finish.tcl flow/slice_finish.tcl,$(SLICE_FINISH_FROM))
 SLICE_FINAL = $(addprefix $(SLICE_DIR)/,final.odb final.def final.gds final.v final.spef \
   final_SS.spef final_TT.spef final_FF.spef)
 $(SLICE_FINAL) &: $(SLICE_DIR)/finish.md5
-	$(call openroad_stage,lce_slice,flow/slice_finish.tcl,finish)
+	$(call openroad_stage,lce_slice,flow/slice_finish.tcl,finish,FINISH_INPUT=$(SLICE_FINISH_FROM).odb)
 
 $(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/image.tcl
 	$(call openroad_stage,lce_slice,flow/image.tcl,final_image,IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen)

@@ -735,8 +735,68 @@ iteration  violations
 
 The layout picture runs/lce_slice_route.png is this database's. The ECO stage that follows it (clock
 buffers, slew and hold repair on extracted parasitics) was started and then stopped, since it could
-not end within this session; the routed database (``route.odb``) is kept in the build folder, and no
-timing of the routed slice has been read yet. The second and third ECO stages were written for the
-earlier route's shorts at bank 1's read data and bank 0's clock root net, which this route does not
-have.
+not end within this session. The second and third ECO stages were written for the earlier route's
+shorts at bank 1's read data and bank 0's clock root net, which this route does not have.
 
+ECO stages on the clean route
+-----------------------------
+
+The first ECO stage (8 threads, commit 3c2b426) read the routed slice's extraction: +18.0 ps of setup
+at SS, +4.4 ps of hold at FF and 66 pins over the 0.32 ns slew limit, worst 0.398 ns at ``_27597_/A``.
+It found registers of u_cfg's gated clocks across an SRAM from their leaf buffer on six leaf nets and
+gave each group a buffer (``clkbuf_eco_0`` to ``clkbuf_eco_5``); ``repair_design`` added 25 buffers,
+and hold repair 28 more, for +5.6 ps of hold at FF and +18.0 ps of setup at SS on the ECO's own
+estimates. It removed the wires of 113 nets and routed them again. The route stopped in its third
+iteration with DRT-1231 at ``u_class_map.word[0].classes[1]$_DFF_P_/SE``, a pin of an untouched net,
+after 3,120 and 1,778 violations. The stage then removed that net's wires and routed again, as written,
+but the second route started from the stopped route's wires:
+
+=========  =============================================================
+iteration  violations
+=========  =============================================================
+0 to 3     4,898, 3,550, 3,515, 2,004
+4 to 6     1,851, 1,833, 1,796 (610 M1 and 1,116 M2 metal spacing)
+=========  =============================================================
+
+Its M1 spacing markers were 1,214 in its first iterations against 607 in both iterations of the first
+try, and by its sixth iteration the iterations used about one and a half of the eight threads, so the
+markers lay in few places. It was stopped there, with no marker file written, since the route
+writes its markers only at its end; where they lay was not read. Commit 02968df routes that net with
+the changed nets from the start and writes the markers after each iteration. The second and third ECO
+stages now act on any layout: the second re-hangs every ``clkbuf_eco`` buffer one level higher and
+blocks M5 only at SRAM read data pins that the first ECO's route left at a marker, and the third passes
+its database on when the second's route left no marker. Neither has been run in that form.
+
+Sign-off of the route without its ECO stages
+--------------------------------------------
+
+``make SLICE_FINISH_FROM=route slice-final slice-final-image slice-final-views`` (commit 02968df)
+finishes the detailed route's database as it stands, without the ECO stages: +18.0 ps of setup at SS
+and +4.4 ps of hold at FF, 27,971 cells, 4,425.39 um2, 8.98% hold buffers, clock arrival at the 6,051
+registers 243.8 to 329.6 ps at SS (mean 271.1 ps). Its abstract and its three timing views are byte
+for byte the views written from ``route.odb`` before the finish, which the top's run 22 reads.
+
+``signoff run signoff/lce_slice.toml -j 6 --record`` on it (11 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 209 s
+         fail slew/func/SS: 59 pins over; worst _27597_/A 0.3975 ns (at most 0.32), _26880_/A 0.3974 ns (at most 0.32)
+         fail slew/func/TT: 31 pins over; worst _27597_/A 0.3734 ns (at most 0.32), _26880_/A 0.3733 ns (at most 0.32)
+         fail slew/func/FF: 44 pins over; worst _27597_/A 0.3702 ns (at most 0.32), _26880_/A 0.3701 ns (at most 0.32)
+   FAIL  clocks       8 of 10 items passed, 342 s
+         fail slew/func/TT: 171.06 ps (at most 60), u_cfg.sram_class$_DFF_P_/CLK; 57 of 6051 pins over
+   FAIL  routing      6 of 7 items passed, 469 s
+         fail pending/*: nothing fails under the pending row lce_slice:routing: remove the row
+   figures: ... cell_area_um2=4425.4 wire_length_um=2.41e+05 power_mw=31.724 period_ns=0.9434
+   setup_slack_ns=0.018038 hold_slack_ns=0.004404 timed_endpoints=32659 exceptions=1 excepted_endpoints=0
+   SIGNOFF FAIL lce_slice (not signed off): 24 passed; failed: routing, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The same slews show in shift mode. Routing and LVS pass on this build of the slice: the route has no
+short, and the only failing routing item is the pending row that had held the old shorts open. Slack
+(+18.0 ps setup, +4.4 ps hold, 32,659 endpoints), drc, ir, gatesim, power (31.7 mW, an estimate on
+typical-only SRAM views) and the rest pass. The routing row is removed and the two misses stand as
+lce_slice:clocks and lce_slice:electrical in signoff/pending; ``signoff run --only
+routing,clocks,electrical`` with its own output folder then read routing PASS and clocks and
+electrical OPEN under those rows. Both misses are what the first ECO stage is written to repair.

@@ -50,3 +50,22 @@ with the same figures on every item above, and runs/signoff.csv written again un
 slew misses are now traced to five leaf nets of u_cfg's gated clocks, each driven from the far side
 of bank 0 or bank 2; an ECO stage for them and for the data slews and the short is written, and its
 detailed route fails in a new session (the routed slice's record).
+
+Rebuilt slice, finished from its detailed route
+-----------------------------------------------
+
+The slice built again with the rebudgeted output holds was finished from its clean detailed route
+without the ECO stages (``make SLICE_FINISH_FROM=route``, commit 02968df) and signed off with
+``signoff run signoff/lce_slice.toml -j 6 --record`` in 11 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lce_slice (not signed off): 24 passed; failed: routing, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Routing and LVS pass on this build, since its route has no short; routing failed only on its pending
+row, which no longer held a miss and is removed. Slack passes at every mode and corner (+18.0 ps setup,
++4.4 ps hold). Clock slew at TT (171.1 ps against 60 ps, 57 pins) and data slew (59 pins at SS, worst
+0.398 ns) fail in both modes, and stand in signoff/pending. The tool's lines and the cause are in the
+routed slice's record (runs/lce_slice_route.rst, "Sign-off of the route without its ECO stages").
+runs/signoff.csv holds this run's figures.

@@ -72,3 +72,5 @@ lce_top_route,lce_top,grt_repair,48.1,0.0,-65.9,0,,9610
 lce_slice_route,lce_slice,route,,,,,0,
 lce_top_route,lce_top,route,,,,,0,
 lce_top_route,lce_top,eco_shift,,,,,0,
+lce_slice_route,lce_slice,finish,18.0,0.0,4.4,,0,4425
+lce_slice_signoff,lce_slice,signoff,18.0,,4.4,,0,4425

@@ -206,3 +206,17 @@ Not checked yet
 The top's clock figures after its repaired tree, the flat timing itself and the top's hold buffer
 share wait for the top's repair and routing. No figure above rests on extracted parasitics, and the
 slice's view that the top read came from the placed slice, not from the one measured here.
+
+Rebuilt slice, finished from its route
+--------------------------------------
+
+``make targets-slice`` on the slice finished from its detailed route (commit 02968df, ``make
+SLICE_FINISH_FROM=route``, with its extraction):
+
+.. code-block:: text
+
+   note slice arrivals: 6051 registers, min 241.5 mean 271.2 max 333.4 ps, spread 92.0 ps, in build/targets/slice_arrivals.txt
+   PASS hold_buffer_share lce_slice: 8.98% of 4425.4 um2 of cells (5449 buffers, 397.2 um2, BUFx2_ASAP7_75t_R), under 10%
+   PASS slvt_share lce_slice: 5.52% of 27971 cells (LVT 9691, RVT 16737, SLVT 1543), at most 32%
+   PASS slice_utilization: 59.2% (10123 of 17087 um2), aim 54% within 6 points
+   PASS slice_aspect: 1.30 to 1 (core 149.26 x 114.48 um), aim 1.30 within 0.05

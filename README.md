@@ -11,34 +11,29 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 ![Placed top level, with the four slices as macros](runs/lce_top_place.png)
 
 The design is **not signed off**. The machine was replaced and every database was lost, so both
-levels are being built again, and neither has a layout that a complete sign-off run has judged.
+levels were built again.
 
-- The slice is rebuilt from synthesis with the output hold budgets derived from flat timing (commit
-  0242f3c) and a global route at a layer adjustment of 0.16 (commit 992d0ea), which routed without
-  overflow and met timing at both corners (+19.3 ps setup at SS, +9.9 ps hold at FF, 8.98% hold
-  buffers). Its detailed route ended without a violation after 19 iterations (3 hours 8 minutes on 8
-  threads), where every earlier build had left two shorts at an SRAM's pin edge. Its ECO stages,
-  finish, views and sign-off run are still to come: the first ECO was started and then stopped before
-  it could end, and no timing of the routed slice has been read yet. The earlier layout, after three ECO stages,
-  routed clean and its sign-off run failed only gatesim, on an assertion that commit 59d884f fixed
-  (runs/lce_slice_route.rst).
-- The top's runs 20 and 21 route on probe views of the new slice, taken from its clock tree stage
-  (runs/lce_top_route.rst). Run 20 (commit 0242f3c) passed its route gate at +48.0 ps of setup at SS
-  with hold met at both corners, and its detailed route came to 85 violations after six iterations
-  (run 18: 3,845 after five), all on the trunk's double-width wires, which the kit's width tables do
-  not allow. Run 21 (commit 8c33f7f) has the trunk at the default width with double spacing and the
-  leaf buffers moved beside their registers, which took the clock pins over 50 ps at TT on the
-  placement estimate from 131 to 5. It passed its route gate at +36.9 ps of setup at SS with hold
-  met at both corners, and its detailed route ended **without a violation** after seven iterations
-  (65 minutes on 6 threads), the top's first clean route (runs/lce_top_route.png). Its scan shift ECO
-  (512 hold buffers) routed clean as well. Its func ECO, on that ECO's extracted parasitics at SS,
-  repaired 191 slew violations and setup to +25.2 ps with its 6,581 hold buffers kept as they were,
-  and hold to +20.4 ps, and routed its 427 changed nets clean too. The last session, with FF alone,
-  found 17 endpoints under its 10 ps hold margin and put in 17 buffers; its route, the finish and a
-  sign-off run had not ended when this page was written.
+- The slice, rebuilt from synthesis with the output hold budgets derived from flat timing (commit
+  0242f3c) and a global route at a layer adjustment of 0.16 (commit 992d0ea), routed without a
+  violation. Finished from that route without its ECO stages (`make SLICE_FINISH_FROM=route`, commit
+  02968df), its complete sign-off run passes 24 checks, routing, LVS, DRC, slack (+18.0 ps setup,
+  +4.4 ps hold over both modes and all corners) and gatesim among them, and fails two: clock slew at
+  TT (171.1 ps against 60 ps on 57 clock pins) and data slew (59 pins over 0.32 ns at SS). Both are
+  what its first ECO stage repairs. That stage's route stopped on a pin without an access point and,
+  routed again from the stopped route's wires, stood at about 1,800 violations; commit 02968df routes
+  that pin's net from the start, and its second run went 3,132, 1,784, 1,749, 238, 85, 61, 15 over its
+  first seven iterations and had not ended when this page was written (runs/lce_slice_route.rst).
+- The top's run 22 (commit 3c2b426) is built on the finished slice's views: the views written from
+  the slice's route are byte for byte those of its finish. It passed its route gate at +33.5 ps of
+  setup and +7.4 ps of hold at SS (+5.1 ps hold at FF), with the slice taps 12.4 ps apart, and its
+  detailed route ended **without a violation** after seven iterations (runs/lce_top_route.rst). Its
+  scan shift ECO left 241 violations after two restarts on pins without an access point; the func
+  ECO, which routes the nets at those markers again, the FF hold ECO, the finish and the sign-off run
+  had not ended when this page was written. Run 21 before it (probe views) routed clean through all
+  three ECO stages.
 - The last complete sign-off of the top is run 18's (SIGNOFF OPEN, 22 items passing), on the slice's
-  second ECO; the figures below from run 18 are the latest measured, and the changes made since for
-  its misses are listed under Open.
+  second ECO of the layout before the machine's replacement; the top figures below from run 18 are the
+  latest measured, and the changes made since for its misses are listed under Open.
 
 This page says which results exist, and which are open.
 
@@ -46,18 +41,16 @@ This page says which results exist, and which are open.
 
 ![Routed top, run 18, after its ECO stages](runs/lce_top_final.png)
 
-![Routed slice, rebuilt with the rebudgeted output holds, before its ECO stages](runs/lce_slice_route.png)
-
-![Routed slice, after its second ECO, before the machine's replacement](runs/lce_slice_final.png)
+![Finished slice, rebuilt, from its detailed route without the ECO stages](runs/lce_slice_final.png)
 
 ## Targets and results
 
 Each figure names the run that made it. The bench figures, coverage and the mutants of the top are from
 commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826ce and the top's from
 commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in
-runs/ (the run table there gives each run's stage and figures). The slice's routed figures were made
-again on commit 980e729, on a new machine, and came out the same. The slice's routed figures and the
-top's routed ones (run 18, on commits e9af20a to 6c3b9de, whose routes left 1,051 violations)
+runs/ (the run table there gives each run's stage and figures). The slice's routed figures come from
+its rebuild, finished from its detailed route on commit 02968df and signed off there. The slice's
+routed figures and the top's routed ones (run 18, on commits e9af20a to 6c3b9de, whose routes left 1,051 violations)
 come from extracted parasitics; the top's other figures are estimates from placement or global-route
 parasitics. Every timing, power and IR figure rests on the typical-only SRAM views, so they are
 estimates too.
@@ -78,18 +71,18 @@ estimates too.
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
 | setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
-| setup and hold, routed, both modes, SS and FF | met | slice: +26.6 ps setup, +3.0 ps hold over all modes and corners; top (1,051 route violations left): -111.3 ps setup at SS on 13 endpoints, -43.3 ps output hold at SS on s_axil_rdata, -10.7 ps hold at FF, -25.2 ps hold at SS in shift | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 18 |
+| setup and hold, routed, both modes, SS and FF | met | slice: +18.0 ps setup, +4.4 ps hold over all modes and corners; top (1,051 route violations left): -111.3 ps setup at SS on 13 endpoints, -43.3 ps output hold at SS on s_axil_rdata, -10.7 ps hold at FF, -25.2 ps hold at SS in shift | slice sign-off on commit 02968df, finished from its route (runs/lce_slice_signoff.rst); runs/lce_top_signoff.rst, run 18 |
 | flat timing over both levels, SS and FF, both modes | met | setup -111.3 ps (func SS); hold -55.6 ps at SS and -46.2 ps at FF in both modes, on the slices' outputs (slice 0 -55.6 ps, slice 1 -50.9 ps at SS) | `make flat-timing` on run 18 |
-| hold buffers, slice | under 10% of cell area | 7.79% routed (`make targets-slice`, commit 980e729); 8.98% after the global route with the rebudgeted output holds (commit 992d0ea) | runs/lce_slice_route.rst |
+| hold buffers, slice | under 10% of cell area | 8.98% routed, with the rebudgeted output holds | `make targets-slice` on commit 02968df's finish, runs/targets.rst |
 | hold buffers, top | under 10% of cell area | 7.84% routed | `make targets-top` on run 18 |
-| SLVT share | at most 32% of cells | slice 5.70% routed, top 7.71% routed (run 18) | `make targets-slice`, `make targets-top` |
-| slice utilization and aspect | near 54%, 1.3 to 1 | 59.0% routed, 1.30 | `make targets-slice` on commit 980e729, runs/targets.rst |
+| SLVT share | at most 32% of cells | slice 5.52% routed (commit 02968df), top 7.71% routed (run 18) | `make targets-slice`, `make targets-top` |
+| slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% routed, 1.30 | `make targets-slice` on commit 02968df's finish, runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
 | tap spread at the four slices | 20 ps | 6.3 ps on extracted parasitics (188.2 to 194.5 ps at SS) | `make targets-top` on run 18 |
 | core skew over both levels | 100 ps | 491.9 ps over 36,660 registers: the divider register, clocked early by design, at 117.7 ps, the latest at 609.6 ps in the result arbiter (open) | `make targets-top` on run 18 |
 | insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 609.6 ps at u_result_arb.job_bound[33] (mean 470.4 ps, open); clk_axi 125.9 ps from its mux | `make targets-top` on run 18 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.25% on VDD, 0.31% on VSS; top 1.37% (estimates) | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 18 |
-| DRC, LVS, antennas | clean | slice: DRC deck and antennas clean, two M4 shorts at one SRAM pin (routing and LVS open); top: no antenna violation, 1,051 route violations, 92 shorts (LVS) and 19 of 22 deck rules failing at them | runs/lce_slice_signoff.rst, commit 3ab4c60; runs/lce_top_signoff.rst, run 18 |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.32% at worst; top 1.37% (estimates) | slice sign-off on commit 02968df; runs/lce_top_signoff.rst, run 18 |
+| DRC, LVS, antennas | clean | slice: routing, LVS and the DRC deck pass, no antenna violation in the flow's check; top: no antenna violation, 1,051 route violations, 92 shorts (LVS) and 19 of 22 deck rules failing at them | slice sign-off on commit 02968df (runs/lce_slice_signoff.rst); runs/lce_top_signoff.rst, run 18 |
 
 ## What is closed and what is open
 
@@ -118,10 +111,12 @@ replacement are lost):
 - Scan at both levels: the slice's two chains (3,026 and 3,025 flops) and the top's own three (6,200
   and 6,200 flops in the core domain, 99 in the AXI domain, five lockup latches), all eleven shifted in
   a netlist simulation that fails on a broken chain.
-- The slice through detailed route, fill, extraction and GDS, with its views for the top written one
-  corner a run, and its first complete sign-off run: setup and hold met in both modes at SS, TT and FF
-  on extracted parasitics, gate-level simulation, equivalence, DRC deck, antennas, power and IR drop
-  passing (runs/lce_slice_route.rst, runs/lce_slice_signoff.rst, commit 3ab4c60).
+- The slice, rebuilt, through a detailed route without a violation, fill, extraction and GDS, with its
+  views for the top written one corner a run, and a complete sign-off run (commit 02968df, finished
+  from the route): 24 checks pass, among them routing, LVS, the DRC deck, slack in both modes at SS,
+  TT and FF on extracted parasitics, gate-level simulation, equivalence, power and IR drop; clocks
+  and electrical fail (see Open; runs/lce_slice_route.rst, runs/lce_slice_signoff.rst). The first
+  layout's sign-off runs are recorded there too (commit 3ab4c60).
 - The top's floorplan for the loads of the spine: the north strip's rows in a window on the spine, the
   record output's register stages set out, and the result arbiter's registers set out at first at the
   spine's foot (commits ab93a31, 3feeca0, 523cb1c) and now in the spine below the record pipeline's
@@ -150,7 +145,7 @@ replacement are lost):
   iterations, fill, extraction, GDS with the slices' layout merged, and a complete `signoff run` of
   the top in both modes, recorded in runs/signoff.csv (runs/lce_top_signoff.rst). Flat timing and the
   top's target scripts ran on its final database.
-- The slice's two ECO stages on its routed database (`make slice-eco`, `make slice-eco2`), each with
+- On the slice's layout before the machine's replacement, its two ECO stages (`make slice-eco`, `make slice-eco2`), each with
   its parasitics extracted in a session of its own. The second re-hung the port registers behind the
   first's clock buffers, repaired hold and slew, and routed bank 1's read data again under an M5
   blockage. Its sign-off passes slack (+36.6 ps setup at SS, +8.1 ps hold at FF), clocks (port skew
@@ -174,21 +169,32 @@ replacement are lost):
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The slice's rebuild: its detailed route and ECO stages, finish, views and sign-off. The second
-  and third ECO stages were written for the earlier route's shorts at bank 1's read_data[29] and bank
-  0's clock root net; on the new route they may find nothing to do, or something else.
+- The rebuilt slice's sign-off fails clocks (clock slew at TT 171.1 ps against 60 ps on 57 pins, in
+  leaf nets of u_cfg's gated clocks whose buffers sit across bank 0 or bank 2 from some of their
+  registers) and electrical (59 pins over the slew limit at SS, worst 0.398 ns), on the route
+  finished without its ECO stages. The first ECO stage adds a buffer for each register group across
+  an SRAM and repairs slew and hold on the extraction; its second run (commit 02968df) was in its
+  eighth route iteration at 8 violations when this page was written. The second and third ECO stages
+  are rewritten to act on any layout and have not run in that form. The top's run 22 merges the
+  slice finished without its ECO stages, so a slice after its ECOs means another top run on its views.
+- A detailed route that stops with DRT-1231 at a pin of an untouched net is started again, in the
+  ECO stages of both levels, from the stopped route's wires, and then converges worse: the slice's
+  first ECO doubled its M1 spacing markers and stood at about 1,800, and run 22's scan shift ECO ended
+  at 241 after two such restarts. The slice's first ECO now routes its two known nets from the start;
+  the general cure (starting again from the stage's input) is not written.
 - The top's sign-off on run 18 misses timing, routing, DRC and LVS (signoff/pending). Run 18's
   route left 1,051 violations, in the spine among the result arbiter's registers and at the field map
   SRAM's channel; runs 19 and 20 set the arbiter's registers out along the spine and routed to 4,643
   violations after two iterations (run 19) and 85 after six (run 20), and run 20's 85 lay all on the
   trunk's double-width wires. With the trunk at the default width, run 21's route ended without a
-  violation, on probe views of the slice. No run since run 18 has reached GDS. Without
+  violation, on probe views of the slice, and so did run 22's on the finished slice's views. No run
+  since run 18 has reached GDS. Without
   `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 and 21 used 6).
 - Run 18's clock slew miss at TT (74.4 ps against 60 ps on 40 pins of the field range) came from leaf
   buffers that the tree builder had set across an SRAM from their registers. The H-tree stage now
   moves them beside their registers and splits leaves whose registers lie in two groups (commits
   63f4a16 and a399c8f); on the placement estimate one clock pin stays over 50 ps at TT, at 57.4 ps.
-  Run 21 has the first change only, and no extracted figure exists yet.
+  Run 21 has the first change only; run 22 has both, and no extracted figure exists yet.
 - Run 18's hold misses at FF (-10.7 ps) and in scan shift (-25.2 ps at SS): the func ECO's setup
   repair now leaves hold buffers alone, and a last ECO session with FF alone repairs func hold
   (commit 6014857). Run 21's func ECO kept its 6,581 hold buffers through the setup repair, and its

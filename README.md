@@ -21,8 +21,10 @@ levels were built again.
   TT (171.1 ps against 60 ps on 57 clock pins) and data slew (59 pins over 0.32 ns at SS). Both are
   what its first ECO stage repairs. That stage's route stopped on a pin without an access point and,
   routed again from the stopped route's wires, stood at about 1,800 violations; commit 02968df routes
-  that pin's net from the start, and its second run went 3,132, 1,784, 1,749, 238, 85, 61, 15 over its
-  first seven iterations and had not ended when this page was written (runs/lce_slice_route.rst).
+  that pin's net from the start, and its second run routed clean in nine iterations. Finished from
+  it, the slice passes clock slew and 25 checks in a sign-off run of its own folder, and misses port
+  skew (62.5 ps against 47.2 ps), slew on 15 pins and hold by 1.7 ps at FF, which the second ECO
+  stage is written for; that stage was routing when this page was written (runs/lce_slice_route.rst).
 - The top's run 22 (commit 3c2b426) is built on the finished slice's views: the views written from
   the slice's route are byte for byte those of its finish. It passed its route gate at +33.5 ps of
   setup and +7.4 ps of hold at SS (+5.1 ps hold at FF), with the slice taps 12.4 ps apart, and its
@@ -173,9 +175,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   leaf nets of u_cfg's gated clocks whose buffers sit across bank 0 or bank 2 from some of their
   registers) and electrical (59 pins over the slew limit at SS, worst 0.398 ns), on the route
   finished without its ECO stages. The first ECO stage adds a buffer for each register group across
-  an SRAM and repairs slew and hold on the extraction; its second run (commit 02968df) was in its
-  eighth route iteration at 8 violations when this page was written. The second and third ECO stages
-  are rewritten to act on any layout and have not run in that form. The top's run 22 merges the
+  an SRAM and repairs slew and hold on the extraction; its second run (commit 02968df) routed clean
+  and took clock slew within its limit, leaving port skew, 15 slew pins and 1.7 ps of FF hold. The
+  second and third ECO stages are rewritten to act on any layout; the second was routing when this
+  page was written. The top's run 22 merges the
   slice finished without its ECO stages, so a slice after its ECOs means another top run on its views.
 - A detailed route that stops with DRT-1231 at a pin of an untouched net is started again, in the
   ECO stages of both levels, from the stopped route's wires, and then converges worse: the slice's

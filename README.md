@@ -29,9 +29,9 @@ levels were built again.
   the slice's route are byte for byte those of its finish. It passed its route gate at +33.5 ps of
   setup and +7.4 ps of hold at SS (+5.1 ps hold at FF), with the slice taps 12.4 ps apart, and its
   detailed route ended **without a violation** after seven iterations (runs/lce_top_route.rst). Its
-  scan shift ECO left 241 violations after two restarts on pins without an access point; the func
-  ECO, which routes the nets at those markers again, the FF hold ECO, the finish and the sign-off run
-  had not ended when this page was written. Run 21 before it (probe views) routed clean through all
+  scan shift ECO left 241 violations after two restarts on pins without an access point, and the
+  func ECO, which routed the nets at those markers again, left 314 after one such restart. The FF
+  hold ECO, the finish and the sign-off run had not ended when this page was written. Run 21 before it (probe views) routed clean through all
   three ECO stages.
 - The last complete sign-off of the top is run 18's (SIGNOFF OPEN, 22 items passing), on the slice's
   second ECO of the layout before the machine's replacement; the top figures below from run 18 are the
@@ -182,8 +182,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   slice finished without its ECO stages, so a slice after its ECOs means another top run on its views.
 - A detailed route that stops with DRT-1231 at a pin of an untouched net is started again, in the
   ECO stages of both levels, from the stopped route's wires, and then converges worse: the slice's
-  first ECO doubled its M1 spacing markers and stood at about 1,800, and run 22's scan shift ECO ended
-  at 241 after two such restarts. The slice's first ECO now routes its two known nets from the start;
+  first ECO doubled its M1 spacing markers and stood at about 1,800, and run 22's scan shift and func
+  ECOs ended at 241 and 314 after such restarts, where run 21's, without one, routed clean. The slice's first ECO now routes its two known nets from the start;
   the general cure (starting again from the stage's input) is not written.
 - The top's sign-off on run 18 misses timing, routing, DRC and LVS (signoff/pending). Run 18's
   route left 1,051 violations, in the spine among the result arbiter's registers and at the field map

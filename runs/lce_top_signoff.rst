@@ -171,3 +171,52 @@ With the two stale rows removed, the same database went through ``signoff run si
 
    SIGNOFF OPEN lce_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks,
    electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 22: the first clean route to GDS since the machine's replacement
+---------------------------------------------------------------------
+
+Run 22 (commit 3c2b426, runs/lce_top_route.rst) went through its FF hold ECO, whose route took the
+func ECO's 314 markers to **0** in seven iterations (3,793, 195, 111, 11, 5, 5, 0; 31 minutes), and
+its finish stage, which merged the slice finished from its detailed route (commit 02968df) into the
+GDS. ``signoff run signoff/lce_top.toml -j 8 --record`` on it, from a checkout of commit 1734f91
+(about 35 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 166 s
+         fail slew/func/SS: 16 pins over; worst _51560_/A 0.3316 ns (at most 0.32), _51556_/A 0.3316 ns (at most 0.32)
+         fail slew/func/FF: 20 pins over; worst _51560_/A 0.3506 ns (at most 0.32), _51556_/A 0.3506 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed, 168 s
+         fail setup/func/SS: -0.028422 ns (at least 0), u_line_buffer.u_bank0.u_ram/rd_out[63] to lanes[3].u_feeder.beat_data[63]$_DFF_P_/D; 6 of 26388 endpoints miss, by 0.08209 ns in all
+         fail output_hold/func/SS: -0.023614 ns (at least 0), u_ctrl.s_axil_bresp[1]$_DFFE_PP_/QN to s_axil_bresp[1]; 18 of 199 endpoints miss, by 0.1676 ns in all
+         fail output_hold/func/TT: -0.014145 ns (at least 0), u_ctrl.s_axil_bresp[1]$_DFFE_PP_/QN to s_axil_bresp[1]; 16 of 199 endpoints miss, by 0.08535 ns in all
+         fail output_hold/func/FF: -0.0098 ns (at least 0), u_ctrl.s_axil_rdata[4]$_SDFFCE_PP0P_/QN to s_axil_rdata[4]; 15 of 199 endpoints miss, by 0.04745 ns in all
+         fail hold/shift/SS: -0.008127 ns (at least 0), s_axil_bready to u_ctrl.s_axil_bvalid$_SDFFE_PP0P_/D; 2 of 39109 endpoints miss, by 0.01438 ns in all
+   FAIL  clocks       13 of 14 items passed, 413 s
+         fail pending/*: nothing fails under the pending row lce_top:clocks: remove the row
+   FAIL  routing      6 of 7 items passed, 542 s
+         fail pending/*: nothing fails under the pending row lce_top:routing: remove the row
+   FAIL  lvs          7 of 8 items passed, 555 s
+         fail pending/*: nothing fails under the pending row lce_top:lvs: remove the row
+   OPEN  drc          3 of 5 items passed, 1921 s
+         fail rule/M6.W.2: 564 of 'Max. vertical width of M6 : 640nm' at (167.04, 197.64) in lce_top, (167.04, 203.04) in lce_top, (167.04, 186.84) in lce_top and 561 more; stock blocks have none
+         fail rule/V6.S.1-2-3: 33908 of 'Min. spacing between V6 : 45nm' at (167.04, 202.81) in lce_top, (167.04, 202.61) in lce_top, (167.07, 202.58) in lce_top and 33905 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail lce_slice: build/signoff/lce_slice/report.json says FAIL
+   figures: ... synth_cells=51201 cell_area_um2=9714.7 wire_length_um=5.8765e+05 power_mw=166.64
+   period_ns=0.9434 setup_slack_ns=-0.028422 hold_slack_ns=-0.023614 timed_endpoints=65898
+   exceptions=9 excepted_endpoints=84 max_delays_ns=0.9434 multicycles=3
+   SIGNOFF FAIL lce_top (not signed off): 22 passed; failed: routing, lvs, clocks; open: drc, slack,
+   electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+(The TT and shift slew lines, the same pins, are left out here.) Routing, LVS and clocks fail only on
+their pending rows: the route has no violation and no short, and the clock slew at TT that run 18
+missed on 40 pins now passes, with the leaf buffers beside their registers. Those rows and the
+insertion delay row (525.8 ps against 595 ps, runs/targets.rst) are removed. Slack misses by 28.4 ps
+of setup at SS on six line buffer read paths and by up to 23.6 ps of output hold on the AXI4-Lite
+outputs, where run 18 missed by 111.3 and 43.3 ps. The DRC deck fails M6.W.2 564 times and V6
+spacing 33,908 times at one place in the spine, x = 167.04 um, y = 187 to 203 um; run 18's 581
+M6.W.2 markers had been taken for the trunk's double-width wires, but run 22's trunk has the default
+width and the markers stand at the same x, so that cause was wrong, and the real one is not yet
+traced. Levels stays open on the slice's own sign-off run. Power reads 166.6 mW (estimate, typical-only
+SRAM views). runs/signoff.csv holds this run's figures.

@@ -74,3 +74,10 @@ lce_top_route,lce_top,route,,,,,0,
 lce_top_route,lce_top,eco_shift,,,,,0,
 lce_slice_route,lce_slice,finish,18.0,0.0,4.4,,0,4425
 lce_slice_signoff,lce_slice,signoff,18.0,,4.4,,0,4425
+lce_top_route_22,lce_top,route_gate_SS,33.5,,7.4,0,,
+lce_top_route_22,lce_top,route,,,,,0,
+lce_top_route_22,lce_top,eco_shift,,,,,241,
+lce_top_route_22,lce_top,eco_func,,,,,314,
+lce_top_route_22,lce_top,eco_func_ff,,,,,0,
+lce_slice_route,lce_slice,eco,,,,,0,
+lce_slice_route,lce_slice,eco2,8.4,0.0,8.0,,721,

@@ -220,3 +220,57 @@ SLICE_FINISH_FROM=route``, with its extraction):
    PASS slvt_share lce_slice: 5.52% of 27971 cells (LVT 9691, RVT 16737, SLVT 1543), at most 32%
    PASS slice_utilization: 59.2% (10123 of 17087 um2), aim 54% within 6 points
    PASS slice_aspect: 1.30 to 1 (core 149.26 x 114.48 um), aim 1.30 within 0.05
+
+Run 22: flat timing and the top's targets
+-----------------------------------------
+
+``make flat-timing`` and ``make targets-top`` on run 22's final database (commit 3c2b426, the top
+built on the slice finished from its detailed route, commit 02968df), with each level's extraction:
+
+.. code-block:: text
+
+   FAIL flat_timing func SS: setup WNS -28.4 ps
+   FAIL flat_timing func SS: hold WNS -23.6 ps
+   PASS flat_timing func FF: setup WNS 168.9 ps
+   FAIL flat_timing func FF: hold WNS -9.8 ps
+   PASS flat_timing shift SS: setup WNS 804.5 ps
+   FAIL flat_timing shift SS: hold WNS -21.5 ps
+   PASS flat_timing shift FF: setup WNS 871.7 ps
+   FAIL flat_timing shift FF: hold WNS -4.8 ps
+
+Worst slack on the slices' ports (ps):
+
+====================  =======  =======  =======  =======
+figure                slice 0  slice 1  slice 2  slice 3
+====================  =======  =======  =======  =======
+input setup, SS       +22.0    +44.6    -13.9    +15.4
+output hold, SS       +52.6    +43.5    +54.0    +61.5
+output hold, FF       +14.8    +9.9     +13.4    +20.4
+input hold, FF        +39.2    +65.7    +36.9    +43.8
+====================  =======  =======  =======  =======
+
+The rebudgeted output holds do what they were derived for: on run 18 the slices' outputs missed hold
+by up to 55.6 ps at SS and 46.2 ps at FF, and now every slice output holds with at least 9.9 ps at
+FF, both modes alike. Slice 2's inputs miss setup by 13.9 ps at SS in flat timing, where the top's
+own timing on the slice's view does not show it. The worst paths overall are the top's own, the same
+that the top's sign-off reports: setup from the line buffer's bank 0 SRAM into lane 3's feeder
+(-28.4 ps, 6 endpoints), output hold on the AXI4-Lite outputs (-23.6 ps at SS on s_axil_bresp[1]),
+and in shift at SS s_axil_bready into u_ctrl.s_axil_bvalid, whose input delay flat timing takes
+from a clock arrival inside slice 1 (-21.5 ps, against -8.1 ps in the top's own sign-off).
+
+.. code-block:: text
+
+   PASS tap_spread_ps: 10.2 ps, at most 20 ps (u_slice0 183.2, u_slice1 182.2, u_slice2 192.4, u_slice3 192.0)
+   FAIL core_skew_ps: 405.5 ps over 36698 registers (12494 top, 6051 in each slice), at most 100 ps, earliest 120.4 at u_clock_reset.divider$_SDFF_PP0_/CLK, latest 525.8 at a register of u_slice2
+   PASS insertion_delay_ps clk: latest 525.8 ps, mean 459.8 ps, at most 595 ps
+   PASS insertion_delay_ps clk_axi: latest 126.1 ps from u_clock_reset.u_clock_mux.u_mux/Y over 97 registers (481.2 ps from clk), at most 420 ps
+   PASS hold_buffer_share lce_top: 7.05% of 9714.7 um2 of cells (6708 buffers, 684.6 um2, HB4xp67_ASAP7_75t_R BUFx4_ASAP7_75t_SL), under 10%
+   PASS slvt_share lce_top: 6.88% of 62479 cells (LVT 19044, RVT 39139, SLVT 4296), at most 32%
+   PASS channel_width_um spine, south row: 12.00 um, at most 12 um
+   PASS channel_width_um spine, north row: 12.00 um, at most 12 um
+   PASS channel_width_um between rows, west: 4.01 um, at most 12 um
+   PASS channel_width_um between rows, east: 4.01 um, at most 12 um
+
+Insertion delay now passes (run 18: 609.6 ps in the congested spine). Core skew still counts the
+divider register, clocked early by design, at 120.4 ps; without it the spread would start at the core
+tree's earliest register, which the script does not report.

@@ -24,24 +24,29 @@ levels were built again.
   that pin's net from the start, and its second run routed clean in nine iterations. Finished from
   it, the slice passes clock slew and 25 checks in a sign-off run of its own folder, and misses port
   skew (62.5 ps against 47.2 ps), slew on 15 pins and hold by 1.7 ps at FF, which the second ECO
-  stage is written for; that stage was routing when this page was written (runs/lce_slice_route.rst).
+  stage is written for. That stage made its edits, but its route, started again after a stop on a pin
+  without an access point, ended at 721 violations, and the third stage stopped on them as written
+  (runs/lce_slice_route.rst).
 - The top's run 22 (commit 3c2b426) is built on the finished slice's views: the views written from
   the slice's route are byte for byte those of its finish. It passed its route gate at +33.5 ps of
   setup and +7.4 ps of hold at SS (+5.1 ps hold at FF), with the slice taps 12.4 ps apart, and its
   detailed route ended **without a violation** after seven iterations (runs/lce_top_route.rst). Its
   scan shift ECO left 241 violations after two restarts on pins without an access point, and the
-  func ECO, which routed the nets at those markers again, left 314 after one such restart. The FF
-  hold ECO, the finish and the sign-off run had not ended when this page was written. Run 21 before it (probe views) routed clean through all
-  three ECO stages.
-- The last complete sign-off of the top is run 18's (SIGNOFF OPEN, 22 items passing), on the slice's
-  second ECO of the layout before the machine's replacement; the top figures below from run 18 are the
-  latest measured, and the changes made since for its misses are listed under Open.
+  func ECO, which routed the nets at those markers again, left 314 after one such restart; the FF
+  hold ECO then routed them to **0**. Its finish merged the slice finished from its route into the
+  GDS, and its complete sign-off run passes 22 checks, with routing, LVS and clocks failing only on
+  pending rows that no longer held a miss (now removed). It misses setup by 28.4 ps at SS on six
+  line buffer read paths, output hold on the AXI4-Lite outputs by up to 23.6 ps, shift hold by 8.1 ps
+  on two endpoints, slew on 16 to 20 pins (worst 0.351 ns), and the DRC deck's M6 width and V6
+  spacing rules at one place in the spine; levels stays open on the slice's own run
+  (runs/lce_top_signoff.rst). Flat timing shows every slice output holding with the rebudgeted
+  constraints (runs/targets.rst).
 
 This page says which results exist, and which are open.
 
 ![Routed top, run 21, before its ECO stages, on probe views of the slice](runs/lce_top_route.png)
 
-![Routed top, run 18, after its ECO stages](runs/lce_top_final.png)
+![Finished top, run 22, after its ECO stages, with the slices merged](runs/lce_top_final.png)
 
 ![Finished slice, rebuilt, from its detailed route without the ECO stages](runs/lce_slice_final.png)
 
@@ -52,8 +57,8 @@ commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826
 commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in
 runs/ (the run table there gives each run's stage and figures). The slice's routed figures come from
 its rebuild, finished from its detailed route on commit 02968df and signed off there. The slice's
-routed figures and the top's routed ones (run 18, on commits e9af20a to 6c3b9de, whose routes left 1,051 violations)
-come from extracted parasitics; the top's other figures are estimates from placement or global-route
+routed figures and the top's routed ones (run 22, on commit 3c2b426 with the slice of commit
+02968df, signed off from commit 1734f91) come from extracted parasitics; the top's other figures are estimates from placement or global-route
 parasitics. Every timing, power and IR figure rests on the typical-only SRAM views, so they are
 estimates too.
 
@@ -73,18 +78,18 @@ estimates too.
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
 | setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
-| setup and hold, routed, both modes, SS and FF | met | slice: +18.0 ps setup, +4.4 ps hold over all modes and corners; top (1,051 route violations left): -111.3 ps setup at SS on 13 endpoints, -43.3 ps output hold at SS on s_axil_rdata, -10.7 ps hold at FF, -25.2 ps hold at SS in shift | slice sign-off on commit 02968df, finished from its route (runs/lce_slice_signoff.rst); runs/lce_top_signoff.rst, run 18 |
-| flat timing over both levels, SS and FF, both modes | met | setup -111.3 ps (func SS); hold -55.6 ps at SS and -46.2 ps at FF in both modes, on the slices' outputs (slice 0 -55.6 ps, slice 1 -50.9 ps at SS) | `make flat-timing` on run 18 |
+| setup and hold, routed, both modes, SS and FF | met | slice: +18.0 ps setup, +4.4 ps hold over all modes and corners; top: -28.4 ps setup at SS on 6 endpoints (line buffer read into lane 3), output hold -23.6 ps at SS, -9.8 ps at FF on the AXI4-Lite outputs, shift hold -8.1 ps at SS on 2 endpoints | slice sign-off on commit 02968df, finished from its route (runs/lce_slice_signoff.rst); top sign-off on run 22 (runs/lce_top_signoff.rst) |
+| flat timing over both levels, SS and FF, both modes | met | setup -28.4 ps (func SS); hold -23.6 ps (func SS), -9.8 ps (func FF), -21.5 ps (shift SS), -4.8 ps (shift FF), all on the top's own ports and paths; every slice output holds (at least +43.5 ps at SS, +9.9 ps at FF); slice 2's inputs -13.9 ps setup at SS | `make flat-timing` on run 22, runs/targets.rst |
 | hold buffers, slice | under 10% of cell area | 8.98% routed, with the rebudgeted output holds | `make targets-slice` on commit 02968df's finish, runs/targets.rst |
-| hold buffers, top | under 10% of cell area | 7.84% routed | `make targets-top` on run 18 |
-| SLVT share | at most 32% of cells | slice 5.52% routed (commit 02968df), top 7.71% routed (run 18) | `make targets-slice`, `make targets-top` |
+| hold buffers, top | under 10% of cell area | 7.05% routed | `make targets-top` on run 22 |
+| SLVT share | at most 32% of cells | slice 5.52% routed (commit 02968df), top 6.88% routed (run 22) | `make targets-slice`, `make targets-top` |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% routed, 1.30 | `make targets-slice` on commit 02968df's finish, runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 6.3 ps on extracted parasitics (188.2 to 194.5 ps at SS) | `make targets-top` on run 18 |
-| core skew over both levels | 100 ps | 491.9 ps over 36,660 registers: the divider register, clocked early by design, at 117.7 ps, the latest at 609.6 ps in the result arbiter (open) | `make targets-top` on run 18 |
-| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 609.6 ps at u_result_arb.job_bound[33] (mean 470.4 ps, open); clk_axi 125.9 ps from its mux | `make targets-top` on run 18 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.32% at worst; top 1.37% (estimates) | slice sign-off on commit 02968df; runs/lce_top_signoff.rst, run 18 |
-| DRC, LVS, antennas | clean | slice: routing, LVS and the DRC deck pass, no antenna violation in the flow's check; top: no antenna violation, 1,051 route violations, 92 shorts (LVS) and 19 of 22 deck rules failing at them | slice sign-off on commit 02968df (runs/lce_slice_signoff.rst); runs/lce_top_signoff.rst, run 18 |
+| tap spread at the four slices | 20 ps | 10.2 ps on extracted parasitics (182.2 to 192.4 ps at SS) | `make targets-top` on run 22 |
+| core skew over both levels | 100 ps | 405.5 ps over 36,698 registers: the divider register, clocked early by design, at 120.4 ps, the latest at 525.8 ps in u_slice2 (open) | `make targets-top` on run 22 |
+| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 525.8 ps (mean 459.8 ps); clk_axi 126.1 ps from its mux | `make targets-top` on run 22 |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.32% at worst; top: passes (estimates) | slice sign-off on commit 02968df; top sign-off on run 22 |
+| DRC, LVS, antennas | clean | slice: routing, LVS and the DRC deck pass, no antenna violation in the flow's check; top: routing and LVS pass, no antenna violation in the flow's check, the deck fails M6.W.2 (564) and V6.S.1-2-3 (33,908) at one place in the spine | slice sign-off on commit 02968df; top sign-off on run 22 (runs/lce_top_signoff.rst) |
 
 ## What is closed and what is open
 
@@ -177,55 +182,47 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   finished without its ECO stages. The first ECO stage adds a buffer for each register group across
   an SRAM and repairs slew and hold on the extraction; its second run (commit 02968df) routed clean
   and took clock slew within its limit, leaving port skew, 15 slew pins and 1.7 ps of FF hold. The
-  second and third ECO stages are rewritten to act on any layout; the second was routing when this
-  page was written. The top's run 22 merges the
+  second and third ECO stages are rewritten to act on any layout; the second's route ended at 721
+  violations after a DRT-1231 restart, so no database after it is finished. The top's run 22 merges the
   slice finished without its ECO stages, so a slice after its ECOs means another top run on its views.
 - A detailed route that stops with DRT-1231 at a pin of an untouched net is started again, in the
   ECO stages of both levels, from the stopped route's wires, and then converges worse: the slice's
   first ECO doubled its M1 spacing markers and stood at about 1,800, and run 22's scan shift and func
-  ECOs ended at 241 and 314 after such restarts, where run 21's, without one, routed clean. The slice's first ECO now routes its two known nets from the start;
+  ECOs ended at 241 and 314 after such restarts, where run 21's, without one, routed clean, and the
+  slice's second ECO ended at 721. The slice's first ECO now routes its two known nets from the start;
   the general cure (starting again from the stage's input) is not written.
-- The top's sign-off on run 18 misses timing, routing, DRC and LVS (signoff/pending). Run 18's
-  route left 1,051 violations, in the spine among the result arbiter's registers and at the field map
-  SRAM's channel; runs 19 and 20 set the arbiter's registers out along the spine and routed to 4,643
-  violations after two iterations (run 19) and 85 after six (run 20), and run 20's 85 lay all on the
-  trunk's double-width wires. With the trunk at the default width, run 21's route ended without a
-  violation, on probe views of the slice, and so did run 22's on the finished slice's views. No run
-  since run 18 has reached GDS. Without
-  `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 and 21 used 6).
-- Run 18's clock slew miss at TT (74.4 ps against 60 ps on 40 pins of the field range) came from leaf
-  buffers that the tree builder had set across an SRAM from their registers. The H-tree stage now
-  moves them beside their registers and splits leaves whose registers lie in two groups (commits
-  63f4a16 and a399c8f); on the placement estimate one clock pin stays over 50 ps at TT, at 57.4 ps.
-  Run 21 has the first change only; run 22 has both, and no extracted figure exists yet.
-- Run 18's hold misses at FF (-10.7 ps) and in scan shift (-25.2 ps at SS): the func ECO's setup
-  repair now leaves hold buffers alone, and a last ECO session with FF alone repairs func hold
-  (commit 6014857). Run 21's func ECO kept its 6,581 hold buffers through the setup repair, and its
-  FF session repaired 17 endpoints; no sign-off run has judged either change.
-- u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk) misses setup by 111.3 ps on run
-  18's extraction, where the func ECO's extraction before its route read +6.5 ps. The path runs from
-  the band up the spine to the north slices' read data and back down. The top's functional
-  constraints now take it as a multicycle path of two clk cycles (commit c5d575c), with the reason
-  beside the exception and an assertion in lce_ctrl. Runs 20 and 21 have it and pass their route
-  gates (+48.0 and +36.9 ps of setup at SS on global-route parasitics); no extracted figure exists
-  yet.
+- The top's sign-off on run 22 misses slack, electrical, the DRC deck and levels (signoff/pending).
+  The deck's M6.W.2 and V6 spacing markers stand at x = 167.04 um in the spine, where run 18's stood;
+  they had been taken for the trunk's double-width wires, which run 22 no longer has, so their cause
+  is not traced yet. Without `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs
+  20 to 22 used 6). Run 18's clock slew miss at TT passes on run 22, with the leaf buffers moved
+  beside their registers and two-group leaves split (commits 63f4a16 and a399c8f).
+- Output hold on the AXI4-Lite outputs (run 22: -23.6 ps at SS, -9.8 ps at FF on 15 to 18 of 199
+  outputs) and two shift hold endpoints (-8.1 ps at SS): no ECO stage repairs output hold against
+  s_axil_aclk. Run 22's FF hold ECO repaired func hold inside the top, which now passes at FF.
+- u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on
+  run 18, is a multicycle path of two clk cycles (commit c5d575c), with the reason beside the
+  exception and an assertion in lce_ctrl; run 22's worst setup path is now the line buffer's bank 0
+  read into lane 3's feeder (-28.4 ps at SS, 6 endpoints), which has not been read yet.
 - Run 18's route gate excused u_slice2/cfg_write (`TOP_ROUTE_GATE_EXCUSED`). Synthesis had merged 38
   of the field map's access registers into lane 2's spine copies, which then drove slice 2's table
   port and the field map SRAM together over 200 um nets (564 ps of slew on cfg_write). Commit 943e315
-  keeps them apart, and the next top run starts from synthesis.
+  keeps them apart; run 22 started from synthesis of the RTL with it and passed its route gate with
+  no endpoint excused.
 - The global route's repair runs with SS and FF in one session. Run 18 tried rounds at SS, SS and FF
   alone, and a spine buffer on slice pin nets with slew repair on placement trees, and both came out
   worse (-59.1 and -41.4 ps at the gate), so neither was kept. repair_design's rebuffering on the
   global route's trees fails (RSZ-0075) and leaves about 14 nets over the slew limit.
 - The H-tree stage does not yet balance the test clock mux's leg; the scan shift ECO does it on the
   routed database.
-- `make signoff` has not yet run from a clean checkout in one go: run 18's figures come from its steps
-  run one by one (`make top-final TOP_ROUTE_ITERATIONS=4 TOP_ROUTE_GATE_EXCUSED=u_slice2/cfg_write`,
-  the top's `signoff run`, `make flat-timing` and `make targets-top`).
-- Flat timing (run 18): the slices' outputs missed hold by up to 55.6 ps at SS and 46.2 ps at FF
-  (slice 0 and 1 the most), which the top's own timing on the slice's views did not show. The slice's
-  constraints now hold each output 70 ps after the mean clock arrival (result_valid 25 ps), as derived
-  in runs/targets.rst (commit 0242f3c); flat timing has not run on a layout with them.
+- `make signoff` has not yet run from a clean checkout in one go: the figures above come from steps
+  run one by one (the slice's `make SLICE_FINISH_FROM=route slice-final slice-final-views` and its
+  `signoff run`; run 22's `make top-eco TOP_ROUTE_ITERATIONS=6` and `make top-final` in a build
+  folder holding the slice's views and GDS, the top's `signoff run`, `make flat-timing` and `make
+  targets-top`). `make signoff` finishes the slice from its third ECO, which on this layout stops
+  (see above).
+- Flat timing (run 22): the rebudgeted slice outputs (commit 0242f3c) all hold, but slice 2's inputs
+  miss setup by 13.9 ps at SS, which the top's timing on the slice's view does not show.
 - The divider register is clocked early by design (117.7 ps at SS on run 18, against a latest core
   register at 609.6 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
   script counts it among the core registers, and its skew target then misses.

@@ -220,3 +220,8 @@ M6.W.2 markers had been taken for the trunk's double-width wires, but run 22's t
 width and the markers stand at the same x, so that cause was wrong, and the real one is not yet
 traced. Levels stays open on the slice's own sign-off run. Power reads 166.6 mW (estimate, typical-only
 SRAM views). runs/signoff.csv holds this run's figures.
+
+With the rows updated, ``signoff run --only routing,lvs,clocks,slack,electrical,levels`` on the same
+database, with its own output folder, read routing, LVS and clocks PASS and slack, electrical and
+levels OPEN under their rows. The levels item reads the slice's recorded run, which said FAIL
+because of the slice's stale routing row at the time; that run was not repeated.

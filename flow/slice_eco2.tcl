@@ -4,6 +4,7 @@ set design_input eco.odb
 set ::clock_tree_built 1
 set ::env(CORNERS) {SS TT FF}
 source flow/corners.tcl
+source flow/eco_route.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -336,27 +337,16 @@ proc destroy_wires {nets} {
     }
   }
 }
+# Nets on which an earlier run of this stage stopped with DRT-1231 (see eco_route.tcl)
+set rerouted [dict merge $rerouted [eco_access_nets $block eco2]]
 puts "nets with their wires removed: [dict size $rerouted]"
 destroy_wires [dict values $rerouted]
 
 global_route -end_incremental -congestion_report_file $run_dir/reports/eco2_congestion.rpt
 
 # Detailed route of the nets without wires
-# A stop with DRT-1231 at a pin of an untouched net is handled as in the first ECO. The first ECO's
-# route stood at 3 violations from its sixth iteration on, so ten are enough.
-set route_log $run_dir/reports/eco2_route.log
-set route [list detailed_route -output_drc $run_dir/reports/eco2_drc.rpt -droute_end_iter 10 -verbose 1]
-while {[catch {tee -file $route_log $route} message]} {
-  set log [open $route_log]
-  set stops [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$message ne "DRT-1231" || ![llength $stops]} {
-    error $message
-  }
-  set nets [lmap {-> pin_name} $stops {[$block findITerm $pin_name] getNet}]
-  puts "routing again without the wires of [join [lmap net $nets {$net getName}] {, }]"
-  destroy_wires $nets
-}
+# The first ECO's route stood at 3 violations from its sixth iteration on, so ten are enough.
+eco_detailed_route $block eco2 -output_drc $run_dir/reports/eco2_drc.rpt -droute_end_iter 10 -verbose 1
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }

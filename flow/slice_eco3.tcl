@@ -14,6 +14,7 @@ set design_input eco2.odb
 set ::clock_tree_built 1
 set ::env(CORNERS) SS
 source flow/corners.tcl
+source flow/eco_route.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,12 +89,18 @@ if {[llength $others]} {
 puts "M5 blockage at [$blocked xMin] [$blocked yMin] [$blocked xMax] [$blocked yMax] (dbu); the clock net's M5 before: [layer_boxes $net M5]"
 
 # The net loses its wire and gets new guides from an incremental global route that sees the blockage.
+# Nets on which an earlier run of this stage stopped with DRT-1231 lose their wires too (see
+# eco_route.tcl).
 global_route -start_incremental
 odb::dbWire_destroy [$net getWire]
+foreach other [dict values [eco_access_nets $block eco3]] {
+  if {$other ne $net && [$other getWire] ne "NULL"} {
+    odb::dbWire_destroy [$other getWire]
+  }
+}
 global_route -end_incremental
 
-set route_log $run_dir/reports/eco3_route.log
-tee -file $route_log [list detailed_route -output_drc $run_dir/reports/eco3_drc.rpt -droute_end_iter 10 -verbose 1]
+eco_detailed_route $block eco3 -output_drc $run_dir/reports/eco3_drc.rpt -droute_end_iter 10 -verbose 1
 odb::dbObstruction_destroy $blockage
 puts "the clock net's M5 after: [layer_boxes $net M5]"
 

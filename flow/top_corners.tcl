@@ -90,11 +90,22 @@ puts "Kept from repair, m_axis_tready's nets: $ready_nets"
 # +173 ps on the inputs and +176 ps on the outputs. Their hold is left out of the flow as well.
 # Paths from ports timed against clk stay in: the AXI chain's scan input reaches the AXI domain's first
 # flop directly, and run 14's sign-off read -79.3 ps of hold there at SS.
+# A stage with one corner loaded may set ::time_axi_port_hold to time the AXI ports' hold (the func
+# ECO sessions do, see top_eco.tcl).
+set axi_port_hold [expr {[info exists ::time_axi_port_hold] && $::time_axi_port_hold && [llength $corners] == 1}]
+# all_registers -clock clk counts the AXI domain's registers as well, since clk reaches them through
+# the clock mux, so the first line's s_axil_aclk goes too when the ports' hold is timed.
 if {[llength [get_clocks -quiet clk_axi]]} {
-  set_false_path -hold -from [all_registers -clock clk] -to [get_clocks {clk_axi s_axil_aclk}]
+  if {$axi_port_hold} {
+    set_false_path -hold -from [all_registers -clock clk] -to [get_clocks clk_axi]
+  } else {
+    set_false_path -hold -from [all_registers -clock clk] -to [get_clocks {clk_axi s_axil_aclk}]
+  }
   set_false_path -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks s_axil_aclk] -to [get_clocks clk_axi]
-  set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks s_axil_aclk]
+  if {!$axi_port_hold} {
+    set_false_path -hold -from [get_clocks s_axil_aclk] -to [get_clocks clk_axi]
+    set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks s_axil_aclk]
+  }
 }
 
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's list bars along

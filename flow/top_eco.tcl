@@ -7,8 +7,15 @@
 # top_route_gate.tcl), and the SS session left func hold 10.7 ps short at FF (run 18, 17 endpoints).
 
 set design_input $::env(ECO_INPUT)
+# A func session with one corner loaded times hold between clk_axi and the forwarded s_axil_aclk at the
+# AXI4-Lite ports, which the flow's other stages leave out (see top_corners.tcl): run 22's sign-off
+# read -23.6 ps of output hold at SS and -9.8 ps at FF there, after the shift ECO's delay cells on
+# s_axil_aclk's pin, and no stage had repaired it.
+set ::time_axi_port_hold [expr {$::env(MODE) eq "func" && [info exists ::env(CORNERS)] &&
+  [llength $::env(CORNERS)] == 1}]
 source flow/top_corners.tcl
 source flow/finish.tcl
+source flow/eco_route.tcl
 set block [ord::get_db_block]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco_$mode"}]
 set hold_only [expr {$mode eq "func" && "SS" ni $corners}]
@@ -152,10 +159,52 @@ if {$mode eq "shift" && [llength [get_ports -quiet s_axil_aclk]]} {
 # further in 2,000 (94 s). The flow's full sequence, with new buffers and clones, reached -49.0 ps in
 # 400. These moves make no new net, so the global route knows every net that they change, and each is
 # handed to it afterwards.
+# Loads at the far end of a long net
+# repair_design judges a net by the slew at its driver, so loads at the far end of a long wire can stay
+# over the limit: run 22's sign-off read up to 0.351 ns at FF on 20 of the 56 loads of one BUFx16f net
+# that runs 43 um down the spine (net5084), and up to 0.332 ns at SS on 16. On each net with loads
+# still over the limit, those loads get one buffer of their own at their centre, so that the long wire
+# carries one pin's load to them.
+proc repair_far_loads {} {
+  global run_dir eco_name
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  report_check_types -max_slew -violators -digits 3 > $run_dir/reports/${eco_name}_far_loads.rpt
+  set report [open $run_dir/reports/${eco_name}_far_loads.rpt]
+  set violators [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} [read $report]]
+  close $report
+  set loads [dict create]
+  foreach {-> pin_name} $violators {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -buffer_name far_load \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]]
+    puts "[get_full_name $buffer] drives $count loads of $net over the slew limit"
+  }
+}
+
 set eco_setup_iterations 1000
+# The nets that repair_design makes or changes carry the placement's estimate here, which is short of
+# their route: on run 22 its slew buffers on the read path from u_line_buffer.u_bank0 to lane 3's feeder
+# read +20.4 ps after this repair and -25.7 ps on the stage's own extraction (-28.4 ps at sign-off).
+# The repair therefore aims 30 ps above the flow's margin.
+set eco_setup_margin [expr {$setup_repair_margin + 30}]
 if {$mode eq "func" && !$hold_only} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
+  repair_far_loads
   set_case_analysis 0 [get_ports scan_en]
   global_route -end_incremental
   set setup_pins_before [dict create]
@@ -177,7 +226,7 @@ if {$mode eq "func" && !$hold_only} {
   if {[llength $hold_cells]} {
     set_dont_touch $hold_cells
   }
-  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 \
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -sequence unbuffer,sizeup,swap,vt_swap -max_iterations $eco_setup_iterations
   if {[llength $hold_cells]} {
     unset_dont_touch $hold_cells
@@ -209,7 +258,11 @@ if {$mode eq "func" && !$hold_only} {
   puts "ECO: $touched nets that the setup repair changed handed to the global route"
 }
 
-# Hold repair, with every cell that was there and kept its size kept in place
+# Hold repair, with every cell that was there and kept its size kept in place. The FF session first
+# buffers the far loads that it finds over the slew limit.
+if {$hold_only} {
+  repair_far_loads
+}
 repair_hold $hold_repair_margin
 report_worst_slack -min
 foreach inst [$block getInsts] {
@@ -271,6 +324,8 @@ proc destroy_wires {nets} {
     }
   }
 }
+# Nets on which an earlier run of this stage stopped with DRT-1231 (see eco_route.tcl)
+set changed_nets [dict merge $changed_nets [eco_access_nets $block $eco_name]]
 destroy_wires [dict values $changed_nets]
 check_placement -verbose
 
@@ -285,23 +340,10 @@ if {$unguided} {
   error "$unguided changed nets have no global route after the incremental global route"
 }
 
-# Detailed route of the nets without wires. A net whose pin the router finds no access point for
-# (DRT-1231) loses its wires too and the route runs again, as in the slice's ECO.
-set route_log $run_dir/reports/${eco_name}_route.log
+# Detailed route of the nets without wires; a stop with DRT-1231 is answered as eco_route.tcl says.
 # Run 17's detailed route spent 7 to 8 minutes an iteration once under a hundred violations were left,
 # so the ECO's route stops after eight.
-set route [list detailed_route -output_drc $run_dir/reports/${eco_name}_drc.rpt -droute_end_iter 8 -verbose 1]
-while {[catch {tee -file $route_log $route} message]} {
-  set log [open $route_log]
-  set stops [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$message ne "DRT-1231" || ![llength $stops]} {
-    error $message
-  }
-  set nets [lmap {-> pin_name} $stops {[$block findITerm $pin_name] getNet}]
-  puts "routing again without the wires of [join [lmap net $nets {$net getName}] {, }]"
-  destroy_wires $nets
-}
+eco_detailed_route $block $eco_name -output_drc $run_dir/reports/${eco_name}_drc.rpt -droute_end_iter 8 -verbose 1
 check_antennas -report_file $run_dir/reports/${eco_name}_antenna.rpt
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"

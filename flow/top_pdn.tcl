@@ -34,8 +34,13 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Slices
 # Over a slice only M8 and M9 run, and M8 drops to the slice's M5 straps, so that M6 and M7 stay free
 # for the buses between the band and the spine.
+# The stack's default arrays, 24 by 2 cuts at a 66 nm pitch over the 1.6 um M8 strap, broke the deck's
+# V6 spacing (45 nm; 33,908 markers on run 22's GDS) and left an M6 landing 1.57 um tall against
+# M6's 640 nm limit (M6.W.2, 564 markers). A 78 nm pitch and at most seven rows give 7 by 1 cuts and an
+# M6 landing 0.52 um tall. Where the strap crosses a slice's north or south edge the shorter array does
+# not fit the overlap, and pdngen drops those 111 of the 5,907 stacks (PDN-0195).
 define_pdn_grid -name slice -macro -cells lce_slice -halo [lrepeat 4 0] -obstructions {M6 M7}
-add_pdn_connect -grid slice -layers {M5 M8}
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 pdngen
 check_power_grid -net VDD

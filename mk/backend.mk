@@ -73,19 +73,20 @@ $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.md5
 
 $(SLICE_DIR)/eco2.md5: $(SLICE_DIR)/eco.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/eco_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc \
-	  flow/top_route_extract.tcl flow/slice_eco2.tcl)
+	  flow/top_route_extract.tcl flow/eco_route.tcl flow/slice_eco2.tcl)
 $(SLICE_DIR)/eco2.odb: $(SLICE_DIR)/eco2.md5
 	$(call openroad_stage,lce_slice,flow/top_route_extract.tcl,eco_extract,EXTRACT_INPUT=eco.odb)
-	$(call openroad_stage,lce_slice,flow/slice_eco2.tcl,eco2)
+	$(call openroad_eco_stage,lce_slice,flow/slice_eco2.tcl,eco2,,eco2)
 
 # Third ECO: where the second ECO's route left its short on the clock root net at bank 0's pin edge,
 # where the net's via reached into the SRAM, the net is routed again under an M5 blockage there; a
 # route without a marker passes the database on unchanged. No cell changes.
 
 $(SLICE_DIR)/eco3.md5: $(SLICE_DIR)/eco2.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/eco2_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/slice_eco3.tcl)
+	$(call content_stamp,$@,$< $(SLICE_DIR)/reports/eco2_drc.rpt $(SLICE_STAGES) sdc/lce_slice_func.sdc \
+	  flow/eco_route.tcl flow/slice_eco3.tcl)
 $(SLICE_DIR)/eco3.odb: $(SLICE_DIR)/eco3.md5
-	$(call openroad_stage,lce_slice,flow/slice_eco3.tcl,eco3)
+	$(call openroad_eco_stage,lce_slice,flow/slice_eco3.tcl,eco3,,eco3)
 
 # Finish: fill, final database, parasitics and GDS
 # The finish reads the third ECO's database. SLICE_FINISH_FROM=route finishes the detailed route's

@@ -49,6 +49,30 @@ LEVEL=$(1) RUN_DIR=$(BUILD_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) $(4) \
   -log $(BUILD_DIR)/$(1)/logs/$(3).log $(2)
 endef
 
+# $(call openroad_eco_stage,LEVEL,SCRIPT,LOG,ENVIRONMENT,ECO_NAME): an ECO stage whose detailed route
+# can stop with DRT-1231 (see flow/eco_route.tcl). The nets that it stopped on are collected in
+# reports/ECO_NAME_access.txt, and the stage runs again from its input, at most four times; a stop on
+# nets that it had already routed from the start ends the recipe.
+define openroad_eco_stage
+@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
+@rm -f $(BUILD_DIR)/$(1)/reports/$(5)_access.txt $(BUILD_DIR)/$(1)/reports/$(5)_access.new
+@access=$(BUILD_DIR)/$(1)/reports/$(5)_access; \
+for run in 1 2 3 4; do \
+  echo "$(3): run $$run"; \
+  if LEVEL=$(1) RUN_DIR=$(BUILD_DIR)/$(1) FLOW_HOME=$(FLOW_HOME) $(4) \
+      $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+      -log $(BUILD_DIR)/$(1)/logs/$(3).log $(2); then exit 0; fi; \
+  if [ ! -s $$access.new ]; then exit 1; fi; \
+  touch $$access.txt; \
+  if ! grep -qvxFf $$access.txt $$access.new; then \
+    echo "$(3): stopped with DRT-1231 again on nets already routed from the start"; exit 1; fi; \
+  cp $(BUILD_DIR)/$(1)/logs/$(3).log $(BUILD_DIR)/$(1)/logs/$(3)_run$$run.log; \
+  cat $$access.new >> $$access.txt; rm $$access.new; \
+  echo "$(3): run $$run stopped with DRT-1231 on $$(tr '\n' ' ' < $$access.txt)"; \
+done; \
+echo "$(3): still stopped with DRT-1231 after four runs"; exit 1
+endef
+
 .PHONY: FORCE
 FORCE:
 

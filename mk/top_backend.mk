@@ -98,28 +98,28 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
 # of their own first. The func ECO loads SS alone, where it repairs setup: with FF loaded as well, the
 # timer mixes the corners on clk_axi's source latency (see top_route_gate.tcl). Scan shift has no
 # generated clock, and its ECO repairs hold at both corners.
-TOP_ECO_INPUTS = $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_route_extract.tcl flow/top_eco.tcl
+TOP_ECO_INPUTS = $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_route_extract.tcl flow/eco_route.tcl flow/top_eco.tcl
 $(TOP_DIR)/eco_shift.md5: $(TOP_DIR)/route.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(TOP_DIR)/reports/route_drc.rpt $(TOP_ECO_INPUTS) sdc/lce_top_shift.sdc)
 $(TOP_DIR)/eco_shift.odb: $(TOP_DIR)/eco_shift.md5
 	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,route_extract,EXTRACT_INPUT=route.odb)
-	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_shift,$(TOP_ENVIRONMENT) MODE=shift \
-	  ECO_INPUT=route.odb ECO_MARKERS=route_drc.rpt ECO_OUTPUT=eco_shift.odb)
+	$(call openroad_eco_stage,lce_top,flow/top_eco.tcl,eco_shift,$(TOP_ENVIRONMENT) MODE=shift \
+	  ECO_INPUT=route.odb ECO_MARKERS=route_drc.rpt ECO_OUTPUT=eco_shift.odb,eco_shift)
 
 $(TOP_DIR)/eco.md5: $(TOP_DIR)/eco_shift.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_shift_drc.rpt $(TOP_ECO_INPUTS),func at SS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.md5
 	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,eco_shift_extract,EXTRACT_INPUT=eco_shift.odb)
-	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func CORNERS=SS \
-	  ECO_INPUT=eco_shift.odb ECO_MARKERS=eco_shift_drc.rpt ECO_OUTPUT=eco.odb)
+	$(call openroad_eco_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func CORNERS=SS \
+	  ECO_INPUT=eco_shift.odb ECO_MARKERS=eco_shift_drc.rpt ECO_OUTPUT=eco.odb,eco_func)
 
 # Hold in func at FF, in a session with FF alone, after the SS session above (see top_eco.tcl)
 $(TOP_DIR)/eco_ff.md5: $(TOP_DIR)/eco.odb FORCE | top-slice-views
 	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_func_drc.rpt $(TOP_ECO_INPUTS),func hold at FF)
 $(TOP_DIR)/eco_ff.odb: $(TOP_DIR)/eco_ff.md5
 	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,eco_extract,EXTRACT_INPUT=eco.odb)
-	$(call openroad_stage,lce_top,flow/top_eco.tcl,eco_func_ff,$(TOP_ENVIRONMENT) MODE=func CORNERS=FF \
-	  ECO_INPUT=eco.odb ECO_MARKERS=eco_func_drc.rpt ECO_OUTPUT=eco_ff.odb ECO_NAME=eco_func_ff)
+	$(call openroad_eco_stage,lce_top,flow/top_eco.tcl,eco_func_ff,$(TOP_ENVIRONMENT) MODE=func CORNERS=FF \
+	  ECO_INPUT=eco.odb ECO_MARKERS=eco_func_drc.rpt ECO_OUTPUT=eco_ff.odb ECO_NAME=eco_func_ff,eco_func_ff)
 
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in
 

@@ -10,6 +10,16 @@ foreach corner $corners {
   read_liberty -corner $corner ${block_views}_$corner.lib
 }
 set ::clock_tree_built 1
+# A stage on extracted parasitics names its SPEF in ::stage_spef. It is read ahead of the SDC, whose
+# port budgets take the mean clock arrival when it is read, over a placement estimate that stands in
+# for the nets that the stage makes or changes (without it the resizer fell back on wire load models,
+# run 17).
+if {[info exists ::stage_spef]} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $::stage_spef
+  }
+}
 read_sdc sdc/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 

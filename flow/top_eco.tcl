@@ -13,6 +13,10 @@ set design_input $::env(ECO_INPUT)
 # s_axil_aclk's pin, and no stage had repaired it.
 set ::time_axi_port_hold [expr {$::env(MODE) eq "func" && [info exists ::env(CORNERS)] &&
   [llength $::env(CORNERS)] == 1}]
+# The SDC's port budgets take the mean clock arrival when it is read, so the extracted parasitics are
+# read first: read after it, they left the budgets on run 22's ECOs about 19 ps off the extraction's
+# mean, and the shift ECO saw +27.9 ps of hold at s_axil_bready where sign-off read -8.1 ps.
+set ::stage_spef $::env(RUN_DIR)/[file rootname $design_input].spef
 source flow/top_corners.tcl
 source flow/finish.tcl
 source flow/eco_route.tcl
@@ -26,13 +30,8 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# Parasitics from top_route_extract.tcl, which extracts the input database in a session of its own.
-# The placement estimate is made first and stands in for the nets that the repair makes or changes.
-# Without it the resizer fell back on wire load models (run 17).
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/[file rootname $design_input].spef
-}
+# Parasitics from top_route_extract.tcl, which extracts the input database in a session of its own,
+# are read by top_corners.tcl ahead of the SDC (see stage_spef below).
 stage_summary ${eco_name}_before
 
 # Cells, their places and each net's pins before the edits

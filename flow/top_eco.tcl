@@ -247,10 +247,15 @@ if {$mode eq "func" && !$hold_only} {
         break
       }
     }
+    # A net kept from repair (m_axis_tready's, see top_corners.tcl) refuses the reconnection while it
+    # is marked (ODB-0372 on run 23, where a cell on it was resized), so the mark is lifted meanwhile.
     if {$changed && [llength [$net getITerms]]} {
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
       set iterm [lindex [$net getITerms] 0]
       $iterm disconnect
       $iterm connect $net
+      $net setDoNotTouch $kept
       incr touched
     }
   }

@@ -88,12 +88,22 @@ $(SLICE_DIR)/eco3.md5: $(SLICE_DIR)/eco2.odb FORCE
 $(SLICE_DIR)/eco3.odb: $(SLICE_DIR)/eco3.md5
 	$(call openroad_eco_stage,lce_slice,flow/slice_eco3.tcl,eco3,,eco3)
 
+# Fourth ECO: loads that the extraction of the third ECO's database finds over 95% of the slew limit
+# get a buffer beside their driver.
+
+$(SLICE_DIR)/eco4.md5: $(SLICE_DIR)/eco3.odb FORCE
+	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/top_route_extract.tcl \
+	  flow/eco_route.tcl flow/slice_eco4.tcl)
+$(SLICE_DIR)/eco4.odb: $(SLICE_DIR)/eco4.md5
+	$(call openroad_stage,lce_slice,flow/top_route_extract.tcl,eco3_extract,EXTRACT_INPUT=eco3.odb)
+	$(call openroad_eco_stage,lce_slice,flow/slice_eco4.tcl,eco4,,eco4)
+
 # Finish: fill, final database, parasitics and GDS
-# The finish reads the third ECO's database. SLICE_FINISH_FROM=route finishes the detailed route's
+# The finish reads the fourth ECO's database. SLICE_FINISH_FROM=route finishes the detailed route's
 # database without the ECO stages, for a layout whose ECO route does not end; its sign-off then judges
 # the route as the clock tree and global route stages left it.
 
-SLICE_FINISH_FROM ?= eco3
+SLICE_FINISH_FROM ?= eco4
 $(SLICE_DIR)/finish.md5: $(SLICE_DIR)/$(SLICE_FINISH_FROM).odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_STAGES) sdc/lce_slice_func.sdc flow/finish.tcl flow/slice_finish.tcl,$(SLICE_FINISH_FROM))
 SLICE_FINAL = $(addprefix $(SLICE_DIR)/,final.odb final.def final.gds final.v final.spef \
@@ -119,7 +129,7 @@ $(SLICE_DIR)/views/lce_slice_FF.lib: $(SLICE_VIEW_INPUTS)
 slice-signoff: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 	signoff run signoff/lce_slice.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff/lce_slice
 
-.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-eco2 slice-eco3 slice-final slice-final-image slice-final-views
+.PHONY: slice-stitch slice-cts slice-grt slice-route slice-eco slice-eco2 slice-eco3 slice-eco4 slice-final slice-final-image slice-final-views
 slice-stitch: $(SLICE_DIR)/stitch.odb
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-grt: $(SLICE_DIR)/grt.odb
@@ -127,6 +137,7 @@ slice-route: $(SLICE_DIR)/route.odb
 slice-eco: $(SLICE_DIR)/eco.odb
 slice-eco2: $(SLICE_DIR)/eco2.odb
 slice-eco3: $(SLICE_DIR)/eco3.odb
+slice-eco4: $(SLICE_DIR)/eco4.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 slice-final-image: $(SLICE_DIR)/final.png
 slice-final-views: $(SLICE_DIR)/views/lce_slice.lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/lce_slice_$(corner).lib)

@@ -69,3 +69,31 @@ row, which no longer held a miss and is removed. Slack passes at every mode and 
 0.398 ns) fail in both modes, and stand in signoff/pending. The tool's lines and the cause are in the
 routed slice's record (runs/lce_slice_route.rst, "Sign-off of the route without its ECO stages").
 runs/signoff.csv holds this run's figures.
+
+Slice after its fourth ECO: signed off
+--------------------------------------
+
+``signoff run signoff/lce_slice.toml -j 8 --record --out build/signoff/lce_slice`` on the slice
+finished from its fourth ECO (commit of this record; the ECO chain in runs/lce_slice_route.rst), with
+the pending rows ``lce_slice:clocks`` and ``lce_slice:electrical`` removed first, since the third
+ECO's finish had cleared clock slew and port skew and left one pin's slew:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 78 s
+   PASS  slack        36 of 36 items passed, 81 s
+   PASS  lvs          7 of 7 items passed, 114 s
+   PASS  clocks       10 of 10 items passed, 313 s
+   PASS  routing      6 of 6 items passed, 346 s
+   PASS  gatesim      8 of 8 items passed, 418 s
+   figures: ... cell_area_um2=4435.4 wire_length_um=2.4191e+05 power_mw=31.727 period_ns=0.9434
+     setup_slack_ns=0.015681 hold_slack_ns=0.008283 timed_endpoints=32659 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS lce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The DRC deck ran on 39 of the die's 192 windows (the tool's draw) and passed; IR drop, power and the
+mutants passed as before. Every timing and power figure rests on the SRAM's typical-only view and is
+an estimate. The slice's own targets on this finish (``make targets-slice``): 9.04% hold buffers,
+5.51% SLVT, 59.3% utilization, aspect 1.30, register arrivals 241.7 to 331.2 ps at SS.
+
+The top's run 23 still merges the slice finished from its route (the GDS of commit 02968df), so the
+top's levels check does not yet see this passing run; the next top run reads this slice's views.

@@ -81,3 +81,12 @@ lce_top_route_22,lce_top,eco_func,,,,,314,
 lce_top_route_22,lce_top,eco_func_ff,,,,,0,
 lce_slice_route,lce_slice,eco,,,,,0,
 lce_slice_route,lce_slice,eco2,8.4,0.0,8.0,,721,
+lce_slice_route,lce_slice,eco2,8.4,0.0,8.0,,1,4433.7
+lce_slice_route,lce_slice,eco3,,,,,0,
+lce_slice_route,lce_slice,eco4,,,,,0,
+lce_slice_signoff,lce_slice,final,15.7,,8.3,,0,4435.4
+lce_top_route_23,lce_top,route_gate,44.7,0.0,5.6,0,,9665.18
+lce_top_route_23,lce_top,route,,,,,0,
+lce_top_route_23,lce_top,eco_shift,,,10.0,,0,
+lce_top_route_23,lce_top,eco_func,-43.6,,12.3,,0,
+lce_top_route_23,lce_top,eco_func_ff,,,10.0,,0,

@@ -74,7 +74,7 @@ Slice after its fourth ECO: signed off
 --------------------------------------
 
 ``signoff run signoff/lce_slice.toml -j 8 --record --out build/signoff/lce_slice`` on the slice
-finished from its fourth ECO (commit of this record; the ECO chain in runs/lce_slice_route.rst), with
+finished from its fourth ECO (the checkout committed as c6fd9b2; the ECO chain in runs/lce_slice_route.rst), with
 the pending rows ``lce_slice:clocks`` and ``lce_slice:electrical`` removed first, since the third
 ECO's finish had cleared clock slew and port skew and left one pin's slew:
 

@@ -225,3 +225,54 @@ With the rows updated, ``signoff run --only routing,lvs,clocks,slack,electrical,
 database, with its own output folder, read routing, LVS and clocks PASS and slack, electrical and
 levels OPEN under their rows. The levels item reads the slice's recorded run, which said FAIL
 because of the slice's stale routing row at the time; that run was not repeated.
+
+Run 23
+------
+
+``signoff run signoff/lce_top.toml -j 6 --record --out build/signoff/lce_top`` on run 23's final
+database and GDS (checkout at commit a526d03, in the build folder that holds the slice finished from
+its route, commit 02968df, as for run 22), with run 22's pending rows:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 350 s
+         fail pending/*: nothing fails under the pending row lce_top:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 353 s
+         fail setup/func/SS: -0.11747 ns (at least 0), m_axis_tready to u_record_out.m_axis_tdata[22]$_DFFE_PP_/D; 118 of 26388 endpoints miss, by 5.156 ns in all
+   PASS  lvs          7 of 7 items passed, 582 s
+   FAIL  clocks       11 of 13 items passed, 643 s
+         fail slew/func/TT: 90.639 ps (at most 60), u_extract.u_field_range.held_bound[20]$_DFF_P_/CLK; 2 of 12499 pins over
+         fail slew/shift/TT: 90.639 ps (at most 60), u_extract.u_field_range.held_bound[20]$_DFF_P_/CLK; 2 of 12499 pins over
+   PASS  routing      6 of 6 items passed, 648 s
+   PASS  gatesim      16 of 16 items passed, 673 s
+   PASS  ir           2 of 2 items passed, 1026 s
+   FAIL  drc          3 of 4 items passed, 2627 s
+         fail pending/*: nothing fails under the pending row lce_top:drc: remove the row
+         note: the deck ran on 256 of the die's 1280 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail lce_slice: build/signoff/lce_slice/report.json says FAIL
+   figures: ... synth_cells=51201 cell_area_um2=9773.5 wire_length_um=5.9987e+05 power_mw=166.94
+   period_ns=0.9434 setup_slack_ns=-0.11747 hold_slack_ns=0.00376 timed_endpoints=65898
+   exceptions=9 excepted_endpoints=84 max_delays_ns=0.9434 multicycles=3
+   SIGNOFF FAIL lce_top (not signed off): 24 passed; failed: drc, clocks, electrical; open: slack,
+   levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC deck passes on the windows drawn: the slice power stacks at a 78 nm cut pitch and seven rows
+removed the 33,908 V6 spacing and 564 M6 width markers of run 22, whose cause had been read wrongly as
+the spine's wires (they stood over slices 0 and 1; see runs/lce_top_route.rst). Electrical passes:
+the far-load buffers took the spine net's slew within the limit at every corner. Hold passes in both
+modes at SS, TT and FF (+3.8 ps at worst), with the AXI4-Lite outputs that missed by 23.6 ps and the
+shift inputs that missed by 8.1 ps now repaired in the ECO sessions. The ``lce_top:drc`` and
+``lce_top:electrical`` rows are removed.
+
+What is open: setup at SS on 118 endpoints from ``m_axis_tready`` into the record output (-117.5 ps;
+the path and the gap to the func ECO's own -43.6 ps are described in runs/lce_top_route.rst and
+signoff/pending), clock slew at TT on two pins (new; run 22 met it), and levels, since the GDS merged
+here is the slice's before its ECO stages. The levels item read this build folder's slice run, the
+one recorded for commit 02968df. Power reads 166.9 mW (estimate, typical-only SRAM views).
+runs/signoff.csv holds this run's figures.
+
+With the rows updated (``lce_top:drc`` and ``lce_top:electrical`` removed, ``lce_top:clocks`` added,
+``lce_top:slack`` and ``lce_top:levels`` rewritten), ``signoff run --only
+clocks,electrical,slack,levels`` on the same database, with its own output folder, read electrical
+PASS and slack, clocks and levels OPEN under their rows. The DRC deck was not run again.

@@ -90,3 +90,4 @@ lce_top_route_23,lce_top,route,,,,,0,
 lce_top_route_23,lce_top,eco_shift,,,10.0,,0,
 lce_top_route_23,lce_top,eco_func,-43.6,,12.3,,0,
 lce_top_route_23,lce_top,eco_func_ff,,,10.0,,0,
+lce_top_signoff_23,lce_top,final,-117.5,,3.8,,0,9773.5

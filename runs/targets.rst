@@ -274,3 +274,19 @@ from a clock arrival inside slice 1 (-21.5 ps, against -8.1 ps in the top's own 
 Insertion delay now passes (run 18: 609.6 ps in the congested spine). Core skew still counts the
 divider register, clocked early by design, at 120.4 ps; without it the spread would start at the core
 tree's earliest register, which the script does not report.
+
+The signed-off slice
+--------------------
+
+``make targets-slice`` on the slice finished from its fourth ECO (checkout committed as c6fd9b2):
+
+.. code-block:: text
+
+   note slice arrivals: 6051 registers, min 241.7 mean 271.7 max 331.2 ps, spread 89.4 ps, in build/targets/slice_arrivals.txt
+   PASS hold_buffer_share lce_slice: 9.04% of 4435.4 um2 of cells (5498 buffers, 400.8 um2, BUFx2_ASAP7_75t_R), under 10%
+   PASS slvt_share lce_slice: 5.51% of 28067 cells (LVT 9731, RVT 16790, SLVT 1546), at most 32%
+   PASS slice_utilization: 59.3% (10133 of 17087 um2), aim 54% within 6 points
+   PASS slice_aspect: 1.30 to 1 (core 149.26 x 114.48 um), aim 1.30 within 0.05
+
+Flat timing and ``make targets-top`` were not run on the top's run 23, which still merges the slice
+finished from its route; the top's figures above are run 22's.

@@ -10,45 +10,38 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 ![Placed top level, with the four slices as macros](runs/lce_top_place.png)
 
-The design is **not signed off**. The machine was replaced and every database was lost, so both
-levels were built again.
+The design is **not signed off** as a whole: the slice is, the top is not yet. The machine was
+replaced and every database was lost, so both levels were built again.
 
-- The slice, rebuilt from synthesis with the output hold budgets derived from flat timing (commit
-  0242f3c) and a global route at a layer adjustment of 0.16 (commit 992d0ea), routed without a
-  violation. Finished from that route without its ECO stages (`make SLICE_FINISH_FROM=route`, commit
-  02968df), its complete sign-off run passes 24 checks, routing, LVS, DRC, slack (+18.0 ps setup,
-  +4.4 ps hold over both modes and all corners) and gatesim among them, and fails two: clock slew at
-  TT (171.1 ps against 60 ps on 57 clock pins) and data slew (59 pins over 0.32 ns at SS). Both are
-  what its first ECO stage repairs. That stage's route stopped on a pin without an access point and,
-  routed again from the stopped route's wires, stood at about 1,800 violations; commit 02968df routes
-  that pin's net from the start, and its second run routed clean in nine iterations. Finished from
-  it, the slice passes clock slew and 25 checks in a sign-off run of its own folder, and misses port
-  skew (62.5 ps against 47.2 ps), slew on 15 pins and hold by 1.7 ps at FF, which the second ECO
-  stage is written for. That stage made its edits, but its route, started again after a stop on a pin
-  without an access point, ended at 721 violations, and the third stage stopped on them as written
-  (runs/lce_slice_route.rst).
-- The top's run 22 (commit 3c2b426) is built on the finished slice's views: the views written from
-  the slice's route are byte for byte those of its finish. It passed its route gate at +33.5 ps of
-  setup and +7.4 ps of hold at SS (+5.1 ps hold at FF), with the slice taps 12.4 ps apart, and its
-  detailed route ended **without a violation** after seven iterations (runs/lce_top_route.rst). Its
-  scan shift ECO left 241 violations after two restarts on pins without an access point, and the
-  func ECO, which routed the nets at those markers again, left 314 after one such restart; the FF
-  hold ECO then routed them to **0**. Its finish merged the slice finished from its route into the
-  GDS, and its complete sign-off run passes 22 checks, with routing, LVS and clocks failing only on
-  pending rows that no longer held a miss (now removed). It misses setup by 28.4 ps at SS on six
-  line buffer read paths, output hold on the AXI4-Lite outputs by up to 23.6 ps, shift hold by 8.1 ps
-  on two endpoints, slew on 16 to 20 pins (worst 0.351 ns), and the DRC deck's M6 width and V6
-  spacing rules at one place in the spine; levels stays open on the slice's own run
-  (runs/lce_top_signoff.rst). Flat timing shows every slice output holding with the rebudgeted
-  constraints (runs/targets.rst).
+- **The slice is signed off.** Rebuilt from synthesis with the output hold budgets derived from flat
+  timing (commit 0242f3c), routed without a violation (commit 992d0ea), and taken through four ECO
+  stages on its routed database: clock buffers across the SRAMs, slew and hold (first), the clock
+  buffers re-hung one level higher with slew and hold again (second), a clock net shorted against
+  bank 0 at its pin edge routed again under an M5 blockage (third), and one load over the slew limit
+  buffered (fourth). Each ECO route that stopped on a pin without an access point (DRT-1231) ran again
+  from its input with that net routed from the start (commit 37c7358). Finished from the fourth ECO,
+  its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed, +15.7 ps setup and +8.3 ps hold
+  over both modes and SS, TT and FF (checkout committed as c6fd9b2; runs/lce_slice_signoff.rst).
+- The top's run 23 (commits 37c7358 to a526d03) is still built on the slice finished from its route
+  (views and GDS of commit 02968df; the abstract is the same file as the signed-off slice's). It
+  fixes what run 22's sign-off found: the slice power stacks' via arrays (the deck's V6 spacing and
+  M6 width markers, over slices 0 and 1, not the spine), output hold at the AXI4-Lite ports, shift
+  hold at the inputs (the ECOs now read their parasitics ahead of the SDC's port budgets), slew at
+  far loads, and ECO routes that restarted badly. Its detailed route and all three ECO routes ended
+  **without a violation**, none stopping on DRT-1231 (runs/lce_top_route.rst). Its sign-off run
+  passes the DRC deck, electrical, hold in every mode and corner, routing, LVS, IR drop and gatesim
+  (24 checks); it misses
+  setup by 117.5 ps at SS on 118 endpoints from m_axis_tready into the record output, clock slew at
+  TT on two pins, and levels, since it merges the slice finished without its ECOs
+  (runs/lce_top_signoff.rst). The next top run reads the signed-off slice's views.
 
 This page says which results exist, and which are open.
 
 ![Routed top, run 21, before its ECO stages, on probe views of the slice](runs/lce_top_route.png)
 
-![Finished top, run 22, after its ECO stages, with the slices merged](runs/lce_top_final.png)
+![Finished top, run 23, after its ECO stages, with the slices merged](runs/lce_top_final.png)
 
-![Finished slice, rebuilt, from its detailed route without the ECO stages](runs/lce_slice_final.png)
+![Finished slice, rebuilt, after its four ECO stages, signed off](runs/lce_slice_final.png)
 
 ## Targets and results
 
@@ -56,9 +49,11 @@ Each figure names the run that made it. The bench figures, coverage and the muta
 commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826ce and the top's from
 commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in
 runs/ (the run table there gives each run's stage and figures). The slice's routed figures come from
-its rebuild, finished from its detailed route on commit 02968df and signed off there. The slice's
-routed figures and the top's routed ones (run 22, on commit 3c2b426 with the slice of commit
-02968df, signed off from commit 1734f91) come from extracted parasitics; the top's other figures are estimates from placement or global-route
+its rebuild, finished from its fourth ECO and signed off on the checkout committed as c6fd9b2. The
+top's routed figures come from run 23 (commits 37c7358 to a526d03, on the slice finished from its
+route, commit 02968df) where the row says so, and from run 22 (commit 3c2b426, signed off from commit
+1734f91) where flat timing and the top's target scripts have not been run again. Routed figures come
+from extracted parasitics; the top's other figures are estimates from placement or global-route
 parasitics. Every timing, power and IR figure rests on the typical-only SRAM views, so they are
 estimates too.
 
@@ -78,18 +73,18 @@ estimates too.
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
 | setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
-| setup and hold, routed, both modes, SS and FF | met | slice: +18.0 ps setup, +4.4 ps hold over all modes and corners; top: -28.4 ps setup at SS on 6 endpoints (line buffer read into lane 3), output hold -23.6 ps at SS, -9.8 ps at FF on the AXI4-Lite outputs, shift hold -8.1 ps at SS on 2 endpoints | slice sign-off on commit 02968df, finished from its route (runs/lce_slice_signoff.rst); top sign-off on run 22 (runs/lce_top_signoff.rst) |
+| setup and hold, routed, both modes, SS and FF | met | slice: +15.7 ps setup, +8.3 ps hold over all modes and corners (signed off); top: hold met in both modes at SS, TT and FF; setup -117.5 ps at SS on 118 endpoints, m_axis_tready into the record output | slice sign-off on the checkout of c6fd9b2 (runs/lce_slice_signoff.rst); top sign-off on run 23 (runs/lce_top_signoff.rst) |
 | flat timing over both levels, SS and FF, both modes | met | setup -28.4 ps (func SS); hold -23.6 ps (func SS), -9.8 ps (func FF), -21.5 ps (shift SS), -4.8 ps (shift FF), all on the top's own ports and paths; every slice output holds (at least +43.5 ps at SS, +9.9 ps at FF); slice 2's inputs -13.9 ps setup at SS | `make flat-timing` on run 22, runs/targets.rst |
-| hold buffers, slice | under 10% of cell area | 8.98% routed, with the rebudgeted output holds | `make targets-slice` on commit 02968df's finish, runs/targets.rst |
+| hold buffers, slice | under 10% of cell area | 9.04% routed, after the four ECO stages | `make targets-slice` on the signed-off slice (c6fd9b2), runs/targets.rst |
 | hold buffers, top | under 10% of cell area | 7.05% routed | `make targets-top` on run 22 |
-| SLVT share | at most 32% of cells | slice 5.52% routed (commit 02968df), top 6.88% routed (run 22) | `make targets-slice`, `make targets-top` |
-| slice utilization and aspect | near 54%, 1.3 to 1 | 59.2% routed, 1.30 | `make targets-slice` on commit 02968df's finish, runs/targets.rst |
+| SLVT share | at most 32% of cells | slice 5.51% routed (c6fd9b2), top 6.88% routed (run 22) | `make targets-slice`, `make targets-top` |
+| slice utilization and aspect | near 54%, 1.3 to 1 | 59.3% routed, 1.30 | `make targets-slice` on the signed-off slice (c6fd9b2), runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
 | tap spread at the four slices | 20 ps | 10.2 ps on extracted parasitics (182.2 to 192.4 ps at SS) | `make targets-top` on run 22 |
 | core skew over both levels | 100 ps | 405.5 ps over 36,698 registers: the divider register, clocked early by design, at 120.4 ps, the latest at 525.8 ps in u_slice2 (open) | `make targets-top` on run 22 |
 | insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 525.8 ps (mean 459.8 ps); clk_axi 126.1 ps from its mux | `make targets-top` on run 22 |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.32% at worst; top: passes (estimates) | slice sign-off on commit 02968df; top sign-off on run 22 |
-| DRC, LVS, antennas | clean | slice: routing, LVS and the DRC deck pass, no antenna violation in the flow's check; top: routing and LVS pass, no antenna violation in the flow's check, the deck fails M6.W.2 (564) and V6.S.1-2-3 (33,908) at one place in the spine | slice sign-off on commit 02968df; top sign-off on run 22 (runs/lce_top_signoff.rst) |
+| static IR drop | 1.0% slice, 2.0% top | slice and top pass (estimates) | slice sign-off on c6fd9b2; top sign-off on run 23, with 111 of the slice grid's 5,907 power stacks dropped at the slices' edges |
+| DRC, LVS, antennas | clean | slice and top: routing, LVS and the DRC deck (on the windows that the tool draws) pass, no antenna violation in the flow's check | slice sign-off on c6fd9b2; top sign-off on run 23 (runs/lce_top_signoff.rst) |
 
 ## What is closed and what is open
 
@@ -122,8 +117,17 @@ replacement are lost):
   views for the top written one corner a run, and a complete sign-off run (commit 02968df, finished
   from the route): 24 checks pass, among them routing, LVS, the DRC deck, slack in both modes at SS,
   TT and FF on extracted parasitics, gate-level simulation, equivalence, power and IR drop; clocks
-  and electrical fail (see Open; runs/lce_slice_route.rst, runs/lce_slice_signoff.rst). The first
-  layout's sign-off runs are recorded there too (commit 3ab4c60).
+  and electrical failed there, and the ECO stages below took both (runs/lce_slice_route.rst,
+  runs/lce_slice_signoff.rst). The first layout's sign-off runs are recorded there too (commit
+  3ab4c60).
+- The slice's sign-off: the rebuilt slice after four ECO stages on its routed database passes every
+  check of its complete sign-off run (SIGNOFF PASS, 27 checks, checkout of c6fd9b2;
+  runs/lce_slice_signoff.rst).
+- ECO routes that stop with DRT-1231 at a pin of an untouched net: the stage fails, names the nets,
+  and make runs it again from its input with those nets routed from the start (commit 37c7358). The
+  slice's second and third ECOs and all of run 23's routed clean that way or without a stop.
+- The deck's V6 spacing and M6 width markers of run 22 (33,908 and 564): the slice grid's M5 to M8
+  stacks, now at a 78 nm cut pitch and at most seven rows; run 23's deck passes on the windows drawn.
 - The top's floorplan for the loads of the spine: the north strip's rows in a window on the spine, the
   record output's register stages set out, and the result arbiter's registers set out at first at the
   spine's foot (commits ab93a31, 3feeca0, 523cb1c) and now in the spine below the record pipeline's
@@ -176,34 +180,19 @@ replacement are lost):
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The rebuilt slice's sign-off fails clocks (clock slew at TT 171.1 ps against 60 ps on 57 pins, in
-  leaf nets of u_cfg's gated clocks whose buffers sit across bank 0 or bank 2 from some of their
-  registers) and electrical (59 pins over the slew limit at SS, worst 0.398 ns), on the route
-  finished without its ECO stages. The first ECO stage adds a buffer for each register group across
-  an SRAM and repairs slew and hold on the extraction; its second run (commit 02968df) routed clean
-  and took clock slew within its limit, leaving port skew, 15 slew pins and 1.7 ps of FF hold. The
-  second and third ECO stages are rewritten to act on any layout; the second's route ended at 721
-  violations after a DRT-1231 restart, so no database after it is finished. The top's run 22 merges the
-  slice finished without its ECO stages, so a slice after its ECOs means another top run on its views.
-- A detailed route that stops with DRT-1231 at a pin of an untouched net is started again, in the
-  ECO stages of both levels, from the stopped route's wires, and then converges worse: the slice's
-  first ECO doubled its M1 spacing markers and stood at about 1,800, and run 22's scan shift and func
-  ECOs ended at 241 and 314 after such restarts, where run 21's, without one, routed clean, and the
-  slice's second ECO ended at 721. The slice's first ECO now routes its two known nets from the start;
-  the general cure (starting again from the stage's input) is not written.
-- The top's sign-off on run 22 misses slack, electrical, the DRC deck and levels (signoff/pending).
-  The deck's M6.W.2 and V6 spacing markers stand at x = 167.04 um in the spine, where run 18's stood;
-  they had been taken for the trunk's double-width wires, which run 22 no longer has, so their cause
-  is not traced yet. Without `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs
-  20 to 22 used 6). Run 18's clock slew miss at TT passes on run 22, with the leaf buffers moved
-  beside their registers and two-group leaves split (commits 63f4a16 and a399c8f).
-- Output hold on the AXI4-Lite outputs (run 22: -23.6 ps at SS, -9.8 ps at FF on 15 to 18 of 199
-  outputs) and two shift hold endpoints (-8.1 ps at SS): no ECO stage repairs output hold against
-  s_axil_aclk. Run 22's FF hold ECO repaired func hold inside the top, which now passes at FF.
+- The top's sign-off on run 23 misses slack, clocks and levels (signoff/pending). Setup misses by
+  117.5 ps at SS on 118 endpoints from m_axis_tready, whose 520 ps input budget leaves about 420 ps,
+  through a HB4 hold buffer (124 ps) into the record output's registers, which the north branch clocks
+  about 60 ps before the mean arrival; the func ECO's own session read -43.6 ps on the same path, and
+  the gap to sign-off is not traced. Clock slew at TT misses on two pins (90.6 ps at
+  u_extract.u_field_range's held_bound registers). Levels needs a top run on the signed-off slice's
+  views and GDS. Without `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to
+  23 used 6).
 - u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on
   run 18, is a multicycle path of two clk cycles (commit c5d575c), with the reason beside the
-  exception and an assertion in lce_ctrl; run 22's worst setup path is now the line buffer's bank 0
-  read into lane 3's feeder (-28.4 ps at SS, 6 endpoints), which has not been read yet.
+  exception and an assertion in lce_ctrl. Run 22's worst setup path, the line buffer's bank 0 read
+  into lane 3's feeder (-28.4 ps at SS), came from the func ECO's slew buffers, which its setup repair
+  judged on placement estimates; run 23's repair aims 30 ps higher, and the path no longer misses.
 - Run 18's route gate excused u_slice2/cfg_write (`TOP_ROUTE_GATE_EXCUSED`). Synthesis had merged 38
   of the field map's access registers into lane 2's spine copies, which then drove slice 2's table
   port and the field map SRAM together over 200 um nets (564 ps of slew on cfg_write). Commit 943e315
@@ -216,11 +205,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The H-tree stage does not yet balance the test clock mux's leg; the scan shift ECO does it on the
   routed database.
 - `make signoff` has not yet run from a clean checkout in one go: the figures above come from steps
-  run one by one (the slice's `make SLICE_FINISH_FROM=route slice-final slice-final-views` and its
-  `signoff run`; run 22's `make top-eco TOP_ROUTE_ITERATIONS=6` and `make top-final` in a build
-  folder holding the slice's views and GDS, the top's `signoff run`, `make flat-timing` and `make
-  targets-top`). `make signoff` finishes the slice from its third ECO, which on this layout stops
-  (see above).
+  run one by one (the slice's `make slice-final slice-final-views`, its `signoff run` and `make
+  targets-slice`; run 23's `make top-final` in a build folder holding the route-finished slice's
+  views and GDS, the top's `signoff run`; run 22's `make flat-timing` and `make targets-top`).
+- Flat timing and the top's target scripts were not run again on run 23.
 - Flat timing (run 22): the rebudgeted slice outputs (commit 0242f3c) all hold, but slice 2's inputs
   miss setup by 13.9 ps at SS, which the top's timing on the slice's view does not show.
 - The divider register is clocked early by design (117.7 ps at SS on run 18, against a latest core
@@ -232,8 +220,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   still run with both corners, where the figures of clk_axi's paths and of the ports are pessimistic
   (scan_in[10]'s hold read -155.4 ps at FF with both corners and +53.4 ps with FF alone); the tree
   and the route's gate now run one corner a session.
-  Sign-off times those crossings one corner at a time; on run 18 shift mode holds at s_axil_aclk,
-  but func misses output hold on s_axil_rdata by 43.3 ps at SS.
+  Sign-off times those crossings one corner at a time. Run 23's func ECO sessions, one corner each,
+  time the AXI ports' hold and repair it, and its sign-off holds at every port.
 - The placement stage's incremental global placement after repair_design does nothing ("all instances
   placed"), so repair's buffers are legalized where repair put them.
 - At the top, the second timing-driven pass of global placement stops in OpenSTA's required-time search
@@ -245,9 +233,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   global route stage, the top's global route repair stage and the slice's ECO is repeated too, and the
   top's repair sequence stands in both its global route stage and its second round's stage (lines 23
   to 38 and 41 to 57); folding them into the shared corner setup reruns both levels from their clock
-  trees. The three ECO scripts (the slice's two and the top's) repeat the removal of the changed nets'
-  wires and the detailed route that routes again past a pin without an access point (DRT-1231);
-  folding them into one procedure reruns both levels from their ECO stages.
+  trees. The ECO scripts of both levels repeat the bookkeeping of placements and net pins before
+  their edits and the removal of the changed nets' wires; the DRT-1231 handling is shared
+  (flow/eco_route.tcl), but the slice's first ECO keeps its own loop, since changing it reruns the
+  slice from that stage.
 - Four mutants drawn over the slice's modules (two in its end-of-line arbiter, a lost credit and a
   result register's reload) and two at the top (the page pool's link write enable and a slice's credit
   reset) survive the bench. They are judged unobservable at the ports, with the reasoning in

@@ -266,7 +266,7 @@ shift inputs that missed by 8.1 ps now repaired in the ECO sessions. The ``lce_t
 ``lce_top:electrical`` rows are removed.
 
 What is open: setup at SS on 118 endpoints from ``m_axis_tready`` into the record output (-117.5 ps;
-the path and the gap to the func ECO's own -43.6 ps are described in runs/lce_top_route.rst and
+the path, and why the func ECO read -43.6 ps on it, are described in runs/lce_top_route.rst and
 signoff/pending), clock slew at TT on two pins (new; run 22 met it), and levels, since the GDS merged
 here is the slice's before its ECO stages. The levels item read this build folder's slice run, the
 one recorded for commit 02968df. Power reads 166.9 mW (estimate, typical-only SRAM views).

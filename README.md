@@ -183,8 +183,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The top's sign-off on run 23 misses slack, clocks and levels (signoff/pending). Setup misses by
   117.5 ps at SS on 118 endpoints from m_axis_tready, whose 520 ps input budget leaves about 420 ps,
   through a HB4 hold buffer (124 ps) into the record output's registers, which the north branch clocks
-  about 60 ps before the mean arrival; the func ECO's own session read -43.6 ps on the same path, and
-  the gap to sign-off is not traced. Clock slew at TT misses on two pins (90.6 ps at
+  about 60 ps before the mean arrival. The func ECO's session read -43.6 ps there, but the database
+  that it wrote reads -118.0 ps on its own extraction: repair_design's buffer `wire12555` drives 63
+  loads over a net that the session timed on a placement estimate, as on run 22's line buffer path.
+  The ECO's setup repair needs the global route's parasitics for the nets that repair_design changes. Clock slew at TT misses on two pins (90.6 ps at
   u_extract.u_field_range's held_bound registers). Levels needs a top run on the signed-off slice's
   views and GDS. Without `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to
   23 used 6).

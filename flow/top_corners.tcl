@@ -103,13 +103,13 @@ puts "Kept from repair, m_axis_tready's nets: $ready_nets"
 # A stage with one corner loaded may set ::time_axi_port_hold to time the AXI ports' hold (the func
 # ECO sessions do, see top_eco.tcl).
 set axi_port_hold [expr {[info exists ::time_axi_port_hold] && $::time_axi_port_hold && [llength $corners] == 1}]
-# all_registers -clock clk counts the AXI domain's registers as well, since clk reaches them through
-# the clock mux, so the first line's s_axil_aclk goes too when the ports' hold is timed.
+# Each line names the clocks at both ends, so that hold inside the AXI domain (clk_axi to clk_axi) is
+# timed and repaired here.
 if {[llength [get_clocks -quiet clk_axi]]} {
   if {$axi_port_hold} {
-    set_false_path -hold -from [all_registers -clock clk] -to [get_clocks clk_axi]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_axi]
   } else {
-    set_false_path -hold -from [all_registers -clock clk] -to [get_clocks {clk_axi s_axil_aclk}]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks {clk_axi s_axil_aclk}]
   }
   set_false_path -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
   if {!$axi_port_hold} {

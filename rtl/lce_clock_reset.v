@@ -3,12 +3,16 @@
 // register ahead of the core logic, so the top and the slices' spine stages each add one register and
 // the whole core domain enters and leaves reset on the same edge. The divider runs unless both resets
 // are asserted, and the control reset is held until four clk_axi edges have passed without it.
+// Every register here that clk_axi's registers read changes only on clk edges at which clk_axi does not
+// rise (axi_launch), so that they take its value on the same edge in simulation and in the timed
+// hardware, where clk_axi's tree is balanced to clk's.
 module lce_clock_reset (
     input  wire clk,
     input  wire test_mode,
     input  wire rst_n,
     input  wire s_axil_aresetn,
     output wire clk_axi,
+    output wire axi_launch,
     output wire core_reset_next,
     output reg  core_reset,
     output reg  axi_reset_next,
@@ -21,6 +25,7 @@ module lce_clock_reset (
     reg  [1:0] core_stretch;
     reg        divider;
     reg  [1:0] axi_edges;
+    reg        axi_seen;
 
     // Synchronizers
     lce_sync u_core_sync (
@@ -65,17 +70,27 @@ module lce_clock_reset (
         .mux_clk     (clk_axi)
     );
 
-    // Control reset, counted in clk_axi rising edges. clk_axi rises on the clk edges where the divider
-    // leaves 0. The divider is held only while the synchronized control reset is asserted as well, so
-    // that reset alone restarts the count.
+    // clk edges at which clk_axi does not rise: the divider is 1, so clk_axi falls, or it is held
+    assign axi_launch = divider | divider_hold;
+
+    // Control reset, counted in clk_axi rising edges. It is set and counted on launch edges only, each of
+    // which follows a clk_axi rising edge unless the divider is held. A synchronized reset seen on a clk
+    // edge at which clk_axi rises is kept in axi_seen and passed on at the next launch edge, so that a
+    // reset of one clk cycle is not lost. The divider is held only while the synchronized control reset is
+    // asserted as well, so that reset alone restarts the count.
     always @(posedge clk) begin
-        if (!axi_sync_n) begin
-            axi_edges <= 2'd0;
-            axi_reset_next <= 1'b1;
-        end else if (!divider) begin
-            if (axi_edges != 2'd3)
-                axi_edges <= axi_edges + 2'd1;
-            axi_reset_next <= axi_edges != 2'd3;
+        if (axi_launch) begin
+            if (!axi_sync_n || axi_seen) begin
+                axi_edges <= 2'd0;
+                axi_reset_next <= 1'b1;
+            end else begin
+                if (axi_edges != 2'd3)
+                    axi_edges <= axi_edges + 2'd1;
+                axi_reset_next <= axi_edges != 2'd3;
+            end
+            axi_seen <= 1'b0;
+        end else if (!axi_sync_n) begin
+            axi_seen <= 1'b1;
         end
     end
 
@@ -83,5 +98,19 @@ module lce_clock_reset (
     // restarts.
     always @(posedge clk_axi)
         axi_reset <= axi_reset_next;
+
+`ifndef SYNTHESIS
+    // The top's constraints take axi_reset_next to the control port's outputs over two clk cycles, since
+    // it changes only on launch edges.
+    reg next_before;
+    reg launch_before = 1'b1;
+
+    always @(posedge clk) begin
+        next_before <= axi_reset_next;
+        launch_before <= axi_launch;
+        if (!launch_before)
+            assert (axi_reset_next === next_before) else $error("axi_reset_next changed on a clk edge at which clk_axi rose");
+    end
+`endif
 
 endmodule

@@ -2,32 +2,37 @@
 // One access is handled at a time. Local registers answer at once; an access to the core domain is
 // passed to the core side by a request toggle, issued there as one table access or counter read, and
 // answered back by a response toggle. clk_axi is clk divided by two and its edges fall on clk edges,
-// so both directions are timed paths and need no synchronizer. The core side answers SLVERR for an
-// access that meets a core reset, and it takes the control reset too, so no response outlives it.
+// so both directions are timed paths and need no synchronizer. The core side changes what the port side
+// reads only on clk edges at which clk_axi does not rise (axi_launch), so that the port side takes each
+// value on the same edge in simulation and in the timed hardware. The core side answers SLVERR for an
+// access that meets a core reset, and it takes the control reset too, so no response outlives it. The
+// port's ready and valid outputs are held at 0 while the clk-side control reset register is set, which
+// covers the first s_axil_aclk edges after the divider restarts, before the port's flops are cleared.
 module lce_ctrl (
     input  wire         clk,
     input  wire         clk_axi,
     input  wire         core_reset,
     input  wire         axi_reset,
     input  wire         axi_reset_next,
+    input  wire         axi_launch,
 
     // AXI4-Lite slave
     input  wire [15:0]  s_axil_awaddr,
     input  wire         s_axil_awvalid,
-    output reg          s_axil_awready,
+    output wire         s_axil_awready,
     input  wire [31:0]  s_axil_wdata,
     input  wire [3:0]   s_axil_wstrb,
     input  wire         s_axil_wvalid,
-    output reg          s_axil_wready,
+    output wire         s_axil_wready,
     output reg  [1:0]   s_axil_bresp,
-    output reg          s_axil_bvalid,
+    output wire         s_axil_bvalid,
     input  wire         s_axil_bready,
     input  wire [15:0]  s_axil_araddr,
     input  wire         s_axil_arvalid,
-    output reg          s_axil_arready,
+    output wire         s_axil_arready,
     output reg  [31:0]  s_axil_rdata,
     output reg  [1:0]   s_axil_rresp,
-    output reg          s_axil_rvalid,
+    output wire         s_axil_rvalid,
     input  wire         s_axil_rready,
 
     // Slice tables, writes to all four, reads from one
@@ -73,6 +78,12 @@ module lce_ctrl (
     localparam WRITE_CYCLES = 4'd10;
 
     wire        control_reset;
+    reg         port_awready;
+    reg         port_wready;
+    reg         port_bvalid;
+    reg         port_arready;
+    reg         port_rvalid;
+    reg         core_reset_status;
     reg  [2:0]  phase;
     reg         access_write;
     reg  [15:0] access_address;
@@ -105,6 +116,8 @@ module lce_ctrl (
     reg         busy_read;
     reg  [3:0]  wait_count;
     reg         response_toggle;
+    reg         response_pending;
+    wire        response_done;
     reg         response_error;
     reg  [31:0] response_data;
     wire        new_request;
@@ -121,6 +134,13 @@ module lce_ctrl (
 
     // The ports close on the edge that the control reset is first taken
     assign control_reset = axi_reset | axi_reset_next;
+
+    // Port outputs, held at 0 while the clk-side control reset register is set
+    assign s_axil_awready = port_awready & ~axi_reset_next;
+    assign s_axil_wready = port_wready & ~axi_reset_next;
+    assign s_axil_bvalid = port_bvalid & ~axi_reset_next;
+    assign s_axil_arready = port_arready & ~axi_reset_next;
+    assign s_axil_rvalid = port_rvalid & ~axi_reset_next;
 
     // Address decode
     assign is_table = access_address[15:14] == 2'b00;
@@ -148,7 +168,7 @@ module lce_ctrl (
         else if (is_select)
             local_data = {30'd0, slice_select};
         else
-            local_data = {31'd0, core_reset};
+            local_data = {31'd0, core_reset_status};
     end
 
     // Accesses answered without the core domain
@@ -162,9 +182,9 @@ module lce_ctrl (
     always @(posedge clk_axi) begin
         if (control_reset) begin
             phase <= IDLE;
-            s_axil_awready <= 1'b0;
-            s_axil_wready <= 1'b0;
-            s_axil_arready <= 1'b0;
+            port_awready <= 1'b0;
+            port_wready <= 1'b0;
+            port_arready <= 1'b0;
             request_toggle <= 1'b0;
             response_seen <= 1'b0;
             slice_select <= 2'd0;
@@ -172,18 +192,18 @@ module lce_ctrl (
             case (phase)
                 IDLE: begin
                     if (s_axil_awvalid && s_axil_wvalid) begin
-                        s_axil_awready <= 1'b1;
-                        s_axil_wready <= 1'b1;
+                        port_awready <= 1'b1;
+                        port_wready <= 1'b1;
                         phase <= ACCEPT;
                     end else if (s_axil_arvalid) begin
-                        s_axil_arready <= 1'b1;
+                        port_arready <= 1'b1;
                         phase <= ACCEPT;
                     end
                 end
                 ACCEPT: begin
-                    s_axil_awready <= 1'b0;
-                    s_axil_wready <= 1'b0;
-                    s_axil_arready <= 1'b0;
+                    port_awready <= 1'b0;
+                    port_wready <= 1'b0;
+                    port_arready <= 1'b0;
                     phase <= DECODE;
                 end
                 DECODE: begin
@@ -203,7 +223,7 @@ module lce_ctrl (
                     end
                 end
                 default: begin
-                    if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready))
+                    if ((port_bvalid && s_axil_bready) || (port_rvalid && s_axil_rready))
                         phase <= IDLE;
                 end
             endcase
@@ -212,8 +232,8 @@ module lce_ctrl (
 
     always @(posedge clk_axi) begin
         if (phase == ACCEPT) begin
-            access_write <= s_axil_awready;
-            access_address <= s_axil_awready ? s_axil_awaddr : s_axil_araddr;
+            access_write <= port_awready;
+            access_address <= port_awready ? s_axil_awaddr : s_axil_araddr;
             access_data <= s_axil_wdata;
             access_strobe <= s_axil_wstrb;
         end
@@ -222,17 +242,17 @@ module lce_ctrl (
     // Responses
     always @(posedge clk_axi) begin
         if (control_reset) begin
-            s_axil_bvalid <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+            port_bvalid <= 1'b0;
+            port_rvalid <= 1'b0;
         end else begin
             if (respond && access_write)
-                s_axil_bvalid <= 1'b1;
+                port_bvalid <= 1'b1;
             else if (s_axil_bready)
-                s_axil_bvalid <= 1'b0;
+                port_bvalid <= 1'b0;
             if (respond && !access_write)
-                s_axil_rvalid <= 1'b1;
+                port_rvalid <= 1'b1;
             else if (s_axil_rready)
-                s_axil_rvalid <= 1'b0;
+                port_rvalid <= 1'b0;
         end
     end
 
@@ -261,11 +281,18 @@ module lce_ctrl (
         endcase
     end
 
+    // A response is ready on the core side when a counter read or an access in a core reset is taken, or
+    // when the access in flight ends. The toggle passes it to the port side on the same edge if that is a
+    // launch edge, or else on the next one.
+    assign response_done = (new_request && !busy && (core_reset || is_counter))
+        || (busy && (core_reset || (busy_read && read_returned) || (!busy_read && wait_count == 4'd0)));
+
     always @(posedge clk) begin
         if (control_reset) begin
             request_seen <= 1'b0;
             busy <= 1'b0;
             response_toggle <= 1'b0;
+            response_pending <= 1'b0;
             cfg_valid <= 4'd0;
             fm_cfg_valid <= 1'b0;
         end else begin
@@ -273,9 +300,7 @@ module lce_ctrl (
             fm_cfg_valid <= 1'b0;
             if (new_request && !busy) begin
                 request_seen <= request_toggle;
-                if (core_reset || is_counter) begin
-                    response_toggle <= ~response_toggle;
-                end else begin
+                if (!core_reset && !is_counter) begin
                     busy <= 1'b1;
                     if (is_field)
                         fm_cfg_valid <= 1'b1;
@@ -284,14 +309,22 @@ module lce_ctrl (
                     else
                         cfg_valid <= 4'd1 << slice_select;
                 end
-            end else if (busy) begin
-                if (core_reset || (busy_read && read_returned) || (!busy_read && wait_count == 4'd0)) begin
-                    busy <= 1'b0;
-                    response_toggle <= ~response_toggle;
-                end
+            end else if (response_done) begin
+                busy <= 1'b0;
+            end
+            if ((response_done || response_pending) && axi_launch) begin
+                response_toggle <= ~response_toggle;
+                response_pending <= 1'b0;
+            end else if (response_done) begin
+                response_pending <= 1'b1;
             end
         end
     end
+
+    // The core reset as the status register shows it, taken on launch edges
+    always @(posedge clk)
+        if (axi_launch)
+            core_reset_status <= core_reset;
 
     always @(posedge clk) begin
         if (new_request && !busy) begin
@@ -352,6 +385,32 @@ module lce_ctrl (
         select_before <= slice_select;
         if (reset_seen && !control_reset && (new_request || busy))
             assert (slice_select == select_before) else $error("slice_select read on the core side one clk cycle after it changed");
+    end
+
+    // The top's constraints take axi_reset_next to the port's ready and valid outputs over two clk cycles:
+    // when it falls, the flops behind them are already 0, so no output changes with it.
+    reg next_before = 1'b0;
+
+    always @(posedge clk) begin
+        next_before <= axi_reset_next;
+        if (next_before === 1'b1 && axi_reset_next === 1'b0)
+            assert ({port_awready, port_wready, port_bvalid, port_arready, port_rvalid} === 5'd0)
+                else $error("the control port opened with a ready or valid flop at 1");
+    end
+
+    // What the port side reads from the core side changes only on launch edges, or on an edge at which
+    // the control reset clears both sides
+    reg [1:0] crossing_before;
+    reg launch_before = 1'b1;
+    reg control_reset_before = 1'b1;
+
+    always @(posedge clk) begin
+        crossing_before <= {response_toggle, core_reset_status};
+        launch_before <= axi_launch;
+        control_reset_before <= control_reset;
+        if (reset_seen && !launch_before && !control_reset_before)
+            assert ({response_toggle, core_reset_status} === crossing_before)
+                else $error("the response toggle or the core reset status changed on a clk edge at which clk_axi rose");
     end
 `endif
 

@@ -55,6 +55,7 @@ module lce_top (
     wire         core_reset;
     wire         axi_reset_next;
     wire         axi_reset;
+    wire         axi_launch;
 
     // Control
     wire [3:0]   cfg_valid;
@@ -182,6 +183,7 @@ module lce_top (
         .rst_n           (rst_n),
         .s_axil_aresetn  (s_axil_aresetn),
         .clk_axi         (clk_axi),
+        .axi_launch      (axi_launch),
         .core_reset_next (core_reset_next),
         .core_reset      (core_reset),
         .axi_reset_next  (axi_reset_next),
@@ -196,6 +198,7 @@ module lce_top (
         .core_reset       (core_reset),
         .axi_reset        (axi_reset),
         .axi_reset_next   (axi_reset_next),
+        .axi_launch       (axi_launch),
         .s_axil_awaddr    (s_axil_awaddr),
         .s_axil_awvalid   (s_axil_awvalid),
         .s_axil_awready   (s_axil_awready),

@@ -63,6 +63,17 @@ set_input_delay -clock s_axil_aclk -min 0 $s_axil_inputs
 set_output_delay -clock s_axil_aclk -max 940 $s_axil_outputs
 set_output_delay -clock s_axil_aclk -min 0 $s_axil_outputs
 
+# Control port closed in a control reset
+# u_clock_reset's axi_reset_next (clk) holds the port's ready and valid outputs at 0 while it is set. It
+# changes only on clk edges at which clk_axi does not rise (an assertion in lce_clock_reset). It rises
+# only while s_axil_aresetn is asserted, when the master is in reset, and it falls only when the flops
+# behind those outputs are already 0 (an assertion in lce_ctrl), so no output that the master samples
+# changes with it. Its paths to those ports are given two clk cycles, one s_axil_aclk period as for
+# the port's own flops, and keep their hold check at the launch edge.
+set closing_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+set_multicycle_path -setup 2 -start -from [get_cells {u_clock_reset.axi_reset_next*}] -to $closing_outputs
+set_multicycle_path -hold 1 -start -from [get_cells {u_clock_reset.axi_reset_next*}] -to $closing_outputs
+
 # Test, 30% of the period each way
 set test_budget [expr {0.3 * $clk_period}]
 set_input_delay {*}$core_outside -max $test_budget [get_ports {scan_en test_mode scan_in*}]

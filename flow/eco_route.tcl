@@ -56,3 +56,84 @@ proc eco_detailed_route {block eco_name args} {
   close $out
   error "$eco_name: DRT-1231 on [join $names {, }]; the stage runs again from its input with these nets routed from the start"
 }
+
+# Extracted parasitics with some nets' estimates in their place
+# A second read_spef replaces the first, so the extraction (EXTRACTED) and the estimates (ESTIMATED, as
+# estimate_parasitics writes them) go into one file (TO) in the extraction's units. ONLY names the
+# nets to take from the estimate, every net in it when empty. Returns the nets taken.
+proc merge_spef {extracted estimated to {only {}}} {
+  set wanted [dict create]
+  foreach name $only {
+    dict set wanted $name 1
+  }
+  set in [open $estimated]
+  set lines {}
+  set nets {}
+  set units {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*(C|R)_UNIT (.*)$} $line -> kind unit]} {
+      dict set units $kind $unit
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
+      set keep [expr {![dict size $wanted] || [dict exists $wanted [string map {\\ {}} $name]]}]
+      if {$keep} {
+        dict set nets $name 1
+      }
+    }
+    if {[dict size $nets] && $keep} {
+      lappend lines $line
+    }
+  }
+  close $in
+  if {$units ne {C {1 FF} R {1 KOHM}}} {
+    error "unexpected units in $estimated: $units"
+  }
+
+  set in [open $extracted]
+  set out [open $to w]
+  set map {}
+  set dropped {}
+  set drop 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      set name [string map {\\ {}} $name]
+      dict set map $name $index
+      if {[dict exists $nets $name]} {
+        dict set dropped $index 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+      set drop [dict exists $dropped $index]
+    }
+    if {!$drop} {
+      puts $out $line
+    } elseif {[string match {\*END*} $line]} {
+      set drop 0
+    }
+  }
+  close $in
+
+  # The estimate names objects in full, and the extraction by its name map.
+  set part {}
+  foreach line $lines {
+    set words [lmap word [split $line " "] {
+      if {[regexp {^(.*):([^:]*)$} $word -> object suffix] && [dict exists $map $object]} {
+        string cat [dict get $map $object] : $suffix
+      } elseif {[dict exists $map $word]} {
+        dict get $map $word
+      } else {
+        set word
+      }
+    }]
+    if {[regexp {^\*(D_NET|CONN|CAP|RES|END)} $line -> part]} {
+      if {$part eq "D_NET"} {
+        lset words 2 [expr {[lindex $words 2] * 1e-3}]
+      }
+    } elseif {$part eq "CAP"} {
+      lset words end [expr {[lindex $words end] * 1e-3}]
+    } elseif {$part eq "RES"} {
+      lset words end [expr {[lindex $words end] * 1e3}]
+    }
+    puts $out [join $words " "]
+  }
+  close $out
+  return [dict keys $nets]
+}

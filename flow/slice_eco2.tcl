@@ -164,77 +164,8 @@ global_route -end_incremental
 # Parasitics of the changed nets
 # A placement estimate draws a net that crosses an SRAM straight over it, where no horizontal layer
 # passes, at half its routed length. The global route's estimate goes round the SRAM's end, so the nets
-# that it routed again take theirs from it, and every other net keeps its extracted parasitics. A
-# second read_spef replaces the first, so both go into one file in the extraction's units.
-proc merge_spef {extracted estimated to} {
-  set in [open $estimated]
-  set lines {}
-  set nets {}
-  set units {}
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*(C|R)_UNIT (.*)$} $line -> kind unit]} {
-      dict set units $kind $unit
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> name]} {
-      dict set nets $name 1
-    }
-    if {[dict size $nets]} {
-      lappend lines $line
-    }
-  }
-  close $in
-  if {$units ne {C {1 FF} R {1 KOHM}}} {
-    error "unexpected units in $estimated: $units"
-  }
-
-  set in [open $extracted]
-  set out [open $to w]
-  set map {}
-  set dropped {}
-  set drop 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-      set name [string map {\\ {}} $name]
-      dict set map $name $index
-      if {[dict exists $nets $name]} {
-        dict set dropped $index 1
-      }
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
-      set drop [dict exists $dropped $index]
-    }
-    if {!$drop} {
-      puts $out $line
-    } elseif {[string match {\*END*} $line]} {
-      set drop 0
-    }
-  }
-  close $in
-
-  # The estimate names objects in full, and the extraction by its name map.
-  set part {}
-  foreach line $lines {
-    set words [lmap word [split $line " "] {
-      if {[regexp {^(.*):([^:]*)$} $word -> object suffix] && [dict exists $map $object]} {
-        string cat [dict get $map $object] : $suffix
-      } elseif {[dict exists $map $word]} {
-        dict get $map $word
-      } else {
-        set word
-      }
-    }]
-    if {[regexp {^\*(D_NET|CONN|CAP|RES|END)} $line -> part]} {
-      if {$part eq "D_NET"} {
-        lset words 2 [expr {[lindex $words 2] * 1e-3}]
-      }
-    } elseif {$part eq "CAP"} {
-      lset words end [expr {[lindex $words end] * 1e-3}]
-    } elseif {$part eq "RES"} {
-      lset words end [expr {[lindex $words end] * 1e3}]
-    }
-    puts $out [join $words " "]
-  }
-  close $out
-  return [dict keys $nets]
-}
+# that it routed again take theirs from it, and every other net keeps its extracted parasitics
+# (merge_spef in eco_route.tcl).
 estimate_parasitics -global_routing -spef_file $run_dir/eco2_estimate.spef
 foreach corner $corners {
   set estimated [merge_spef $run_dir/eco.spef $run_dir/eco2_estimate_$corner.spef $run_dir/eco2_$corner.spef]

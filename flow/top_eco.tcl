@@ -39,6 +39,32 @@ proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
+
+# Nets made or changed since PINS and MASTERS were taken: new nets, and nets with other pins or with a
+# new or resized cell, or a moved one where LOCATIONS is given
+proc changed_nets_since {pins masters {locations {}}} {
+  set changed [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      dict set changed $name $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+          ([dict size $locations] && [dict get $locations $inst_name] ne [$inst getLocation])} {
+        dict set changed $name $net
+        break
+      }
+    }
+  }
+  return $changed
+}
 set masters_before [dict create]
 set locations_before [dict create]
 foreach inst [$block getInsts] {
@@ -206,6 +232,27 @@ if {$mode eq "func" && !$hold_only} {
   repair_far_loads
   set_case_analysis 0 [get_ports scan_en]
   global_route -end_incremental
+
+  # Parasitics of the repaired nets
+  # The nets that repair_design made or changed carried the placement's estimate on run 23, and the
+  # setup repair saw wire12555's path (63 loads, 56.7 fF) about 75 ps short of its route, which read
+  # -118.0 ps on the stage's own extraction. They take the global route's estimate instead, and every
+  # other net keeps its extraction. The placement estimate stays the source for what the setup repair
+  # changes next.
+  set repaired_nets [dict keys [changed_nets_since $pins_before $masters_before]]
+  estimate_parasitics -global_routing -spef_file $run_dir/${eco_name}_estimate.spef
+  estimate_parasitics -placement
+  foreach corner $corners {
+    set estimate $run_dir/${eco_name}_estimate_$corner.spef
+    if {![file exists $estimate]} {
+      set estimate $run_dir/${eco_name}_estimate.spef
+    }
+    set estimated [merge_spef $::stage_spef $estimate $run_dir/${eco_name}_$corner.spef $repaired_nets]
+    read_spef -corner $corner $run_dir/${eco_name}_$corner.spef
+  }
+  puts "ECO: [llength $estimated] of [llength $repaired_nets] repaired nets on the global route's parasitics"
+  report_worst_slack -max
+
   set setup_pins_before [dict create]
   set setup_masters_before [dict create]
   foreach net [$block getNets] {
@@ -233,23 +280,10 @@ if {$mode eq "func" && !$hold_only} {
   report_worst_slack -max
   global_route -start_incremental
   set touched 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $setup_pins_before $name] || [dict get $setup_pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$changed || ![dict exists $setup_masters_before [$inst getName]] ||
-          [dict get $setup_masters_before [$inst getName]] ne [[$inst getMaster] getName]} {
-        set changed 1
-        break
-      }
-    }
+  foreach net [dict values [changed_nets_since $setup_pins_before $setup_masters_before]] {
     # A net kept from repair (m_axis_tready's, see top_corners.tcl) refuses the reconnection while it
     # is marked (ODB-0372 on run 23, where a cell on it was resized), so the mark is lifted meanwhile.
-    if {$changed && [llength [$net getITerms]]} {
+    if {[llength [$net getITerms]]} {
       set kept [$net isDoNotTouch]
       $net setDoNotTouch 0
       set iterm [lindex [$net getITerms] 0]
@@ -285,26 +319,7 @@ foreach inst [$block getInsts] {
 
 # Changed nets, which are new nets and nets with new, resized or moved cells, swapped pins or a
 # removed buffer
-set changed_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed_nets $name $net
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $masters_before [$inst getName]] ||
-        [dict get $masters_before [$inst getName]] ne [[$inst getMaster] getName] ||
-        [dict get $locations_before [$inst getName]] ne [$inst getLocation]} {
-      dict set changed_nets $name $net
-      break
-    }
-  }
-}
+set changed_nets [changed_nets_since $pins_before $masters_before $locations_before]
 puts "ECO: [dict size $changed_nets] nets of new, resized or moved cells routed again"
 
 # Nets at the last detailed route's markers, whose names the report spells as the database does

@@ -99,8 +99,9 @@ Clocks and resets
 
 ``clk`` enters at the foot of the spine. ``clk_axi`` is made inside the block and leaves as
 ``s_axil_aclk`` on the west edge beside the ``s_axil_`` signals, and the chip's AXI4-Lite master must be
-clocked by it. ``rst_n`` and ``s_axil_aresetn`` are asynchronous and are synchronized inside. The port
-delays are given in the interface description.
+clocked by it. ``rst_n`` and ``s_axil_aresetn`` are asynchronous and are synchronized inside. ``rst_n``
+must stay low for at least four ``clk`` cycles and ``s_axil_aresetn`` for at least eight, or the reset may
+be missed. The port delays are given in the interface description.
 
 Scan chains
 -----------

@@ -71,27 +71,38 @@ Clocks and resets
 -----------------
 
 Both resets are synchronized by two flops on ``clk``, because the control reset must take effect while
-``clk_axi`` is stopped. The core reset is stretched to at least four ``clk`` cycles, and the control reset
-lasts until at least four ``s_axil_aclk`` edges have passed with its cause removed. A domain enters reset
-no later than the fourth rising edge of its clock after its reset input falls. While a domain is in reset, its
-ports accept nothing and offer nothing: ``s_axis_tready`` and ``m_axis_tvalid`` are 0 during a core reset,
-and ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0
-during a control reset. ``m_axis_tlast`` and ``m_axis_tuser`` are also 0 in a core reset.
+``clk_axi`` is stopped. A reset input must stay low for at least four ``clk`` cycles (``rst_n``) or eight
+``clk`` cycles, four ``s_axil_aclk`` periods (``s_axil_aresetn``), so that its domain is in reset before the
+input rises. A shorter pulse may be missed. The core reset is stretched to at least four ``clk`` cycles, and
+the control reset lasts until at least four ``s_axil_aclk`` rising edges have passed with its cause
+removed. A domain enters reset no later than the fourth rising edge of ``clk`` after its reset input falls.
+
+While a domain is in reset, its ports accept nothing and offer nothing. ``s_axis_tready``,
+``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 during a core reset. ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the control reset's
+entry until it ends, including the first ``s_axil_aclk`` edges after the divider restarts, so a response
+that was waiting at the reset is dropped and never offered again.
 
 ==========================  ================================================================
 event                       effect
 ==========================  ================================================================
 rst_n low, control running  Lines in flight, the line buffer, contexts, counters and the
                             sequence number are cleared. Tables keep their contents. A control
-                            access to the core domain in flight ends with SLVERR, and accesses
-                            to the core domain during the reset end with SLVERR without effect.
-                            Control registers and ``s_axil_aclk`` run on.
+                            access is judged when it reaches the core domain. One whose work
+                            there is done before the core reset asserts is answered normally.
+                            One in flight when it asserts ends with SLVERR, and a write that ends
+                            so may or may not have been performed. Accesses that reach the core
+                            domain during the reset end with SLVERR without effect, and one
+                            accepted after ``s_axis_tready`` has risen again is answered
+                            normally. Control registers and ``s_axil_aclk`` run on.
 s_axil_aresetn low          The control port and the core-side registers of the control unit
                             are cleared, and any response not yet given is dropped. A table
-                            write that had reached the core domain may or may not be performed.
-                            Line traffic and the counters are not affected.
+                            write that had reached the core domain may or may not be performed,
+                            and is performed in all four slices alike or in none. Line traffic
+                            and the counters are not affected.
 both low                    Both of the above. The clock divider stops, with ``s_axil_aclk``
-                            low, and restarts when either reset is released. The control
+                            low, on the third ``clk`` edge after the later of the two inputs
+                            falls, and restarts when either reset is released. The control
                             domain stays in reset until four ``s_axil_aclk`` edges after the
                             divider restarts, so it is always reset, whatever the order of
                             release.
@@ -124,8 +135,11 @@ are those from lane 0 up to the first lane whose ``tkeep`` bit is 0.
 A line longer than 1,024 bytes is cut at 1,024 bytes: the rest of its beats are accepted and dropped,
 the line is classified on its first 1,024 bytes and marked ``truncated``.
 
-``s_axis_tready`` is 0 during a core reset and while the line buffer has no free page for the next
-word. A line is dealt to a slice only after its ``tlast`` beat has been taken.
+``s_axis_tready`` is 0 during a core reset, while the line buffer has no free page for the next word, and
+while a line's last beat waits for room in the dealer's queue of eight lines. The queue fills only when
+every context of the four slices holds a line, so with the output stopped the block takes at least 58
+complete lines before this applies (48 in contexts, eight queued, one waiting to be queued and the one
+whose last beat waits). A line is dealt to a slice only after its ``tlast`` beat has been taken.
 
 Record output
 -------------
@@ -156,7 +170,8 @@ its low n bits set for the n bytes it carries. If the fields hold no bytes, the 
 ``tlast``. Lanes whose ``tkeep`` bit is 0 carry 0.
 
 ``m_axis_tready`` may change in any cycle. A beat is taken on an edge where ``tvalid`` and ``tready`` are
-both 1, and the next beat, if any, is presented in the same cycle.
+both 1, and the next beat, if any, is presented in the same cycle. ``m_axis_tvalid`` may fall between the
+beats of a record.
 
 Fields
 ~~~~~~
@@ -233,7 +248,7 @@ address          target              clock  access
 0x4000 - 0x407F  class map           core   write to all four slices, read from selected
 0x5000 - 0x5FFF  field map           core   read and write
 0x6000           ID                  axi    read only, 0x4C43_4501
-0x6004           SLICE_SELECT        axi    bits [1:0], read and write, reset 0
+0x6004           SLICE_SELECT        axi    bits [1:0], read and write, reset 0; bits [31:2] read 0
 0x6008           STATUS              axi    bit [0]: core domain in reset, read only
 0x6010           LINES               core   lines received, read only
 0x6014           RECORDS             core   records sent, read only
@@ -247,6 +262,18 @@ address          target              clock  access
 The counters are 32 bits, wrap, and are cleared by a core reset. A write to a read-only register is
 ignored and answered OKAY.
 
+LINES, TRUNCATED and KEEP_ERRORS count a line when its last beat leaves the line input's two-beat buffer,
+two ``clk`` cycles after the port takes that beat while the input runs. While ``s_axis_tready`` is 0 they can
+trail the lines taken at the port by up to two. RECORDS, UNMATCHED and RANGE_ERRORS count a record two
+``clk`` cycles after its first beat enters the record pipeline, which holds five beats, and one cycle
+before that beat can be offered at ``m_axis``. While ``m_axis_tready`` is 0 they can lead the records taken
+there by up to three.
+
+FREE_PAGES counts a page free once the extractor has read its last word. The extractor reads every word of
+a line, also those after the last field, about one word every three ``clk`` cycles, and a write to the same
+bank delays a read by a cycle. A line's pages are therefore all free within 120 ``clk`` cycles of its
+record's last beat, the longest case being a 1,024-byte line whose only field is byte 0.
+
 Table words
 ~~~~~~~~~~~
 
@@ -258,8 +285,10 @@ entry number n is state × 16 + class. Class map word k (0x4000 + 4k) holds the 
 The transition table and the field map are stored in rows of four words. A write of word 0, 1 or 2 of a row
 is held in a staging register for that word position, and a write of word 3 writes the whole row, from
 the three staged words and itself, to the row that word 3 addresses. Software must therefore write words 0
-to 2 of a row before word 3. A read returns the stored row's word and never a staged word. Class map writes
-take effect at once.
+to 2 of a row before word 3. The transition table and the field map have staging registers of their own.
+A staged word stays until the next write of its word position, through either reset, and is undefined
+after power-up. A read returns the stored row's word and never a staged word. Class map writes take effect
+at once.
 
 Responses
 ~~~~~~~~~
@@ -272,6 +301,9 @@ SLVERR (2)   ``s_axil_wstrb`` is not 0xF (nothing is written); an access to a co
              while the core domain is in reset, or in flight when the core reset asserts
 DECERR (3)   the address is in none of the ranges above (nothing is written; a read gives 0)
 ===========  ================================================================================
+
+DECERR comes before SLVERR: a write with ``s_axil_wstrb`` other than 0xF to an address in no range gets
+DECERR, and one to a read-only register gets SLVERR.
 
 Handshakes
 ~~~~~~~~~~
@@ -301,7 +333,9 @@ field map write during traffic                    a record whose header has been
                                                   old row, a later one the new row
 results of several slices in one cycle            taken at most one per cycle, round-robin in slice order
                                                   from the slice after the last one taken; within
-                                                  a slice, finished contexts leave round-robin
+                                                  a slice the order in which finished contexts
+                                                  leave is free, but no context leaves twice while
+                                                  another finished context waits
 write and read presented together                 the write first
 access to the core domain at a core reset         SLVERR, as above
 access in flight at a control reset               no response; the next access after the reset
@@ -314,7 +348,7 @@ line input at a core reset                        ``s_axis_tready`` falls; a par
 Match slice ports
 -----------------
 
-``lce_slice`` has the parameter ``CONTEXTS`` (6 to 12, default 8). Every signal is timed on ``clk``.
+``lce_slice`` has the parameter ``CONTEXTS`` (6 to 12, default 12). Every signal is timed on ``clk``.
 ``rst`` is synchronous and active high.
 
 ===============  =====  ========================================================================
@@ -328,7 +362,8 @@ feed_valid       in     a beat for one context
 feed_context     in     4 bits, context number below CONTEXTS
 feed_first       in     first beat of a line: the context starts the line
 feed_last        in     last beat of a line
-feed_count       in     4 bits, bytes in the beat, 0 to 8, in lanes 0 to count - 1
+feed_count       in     4 bits, bytes in the beat, 0 to 8, in lanes 0 to count - 1; 8 on every
+                               beat without feed_last
 feed_data        in     64 bits, byte lane i on bits [8i+7:8i]
 credit_valid     out    one credit returned for credit_context
 credit_context   out    4 bits
@@ -356,4 +391,5 @@ length 0.
 
 The slice accepts one table access per cycle. A transition table word is staged or written as described
 under Table words. A class map write takes effect on the next cycle. A transition table access takes the
-SRAM bank ahead of any lookup in the same cycle.
+SRAM bank ahead of any lookup in the same cycle. A read presented after a table write returns the new
+word, and steps issued two or more cycles after a write use the new entry.

@@ -290,8 +290,8 @@ read the line's descriptor.
 ``lce_extract`` takes the line's descriptor from the dealer's table and reads the template's row of the
 field map. An unmatched line gets a single field, the whole line. The extractor works out each field's
 range by the rule given under Fields below, builds the two header beats and then reads the line's words
-once, in order, cutting the fields out as the words pass. The line passes the crossbar at 16 bytes a
-cycle, half a word, which is four times the average input. When a field map access from the control port
+once, in order, cutting the fields out as the words pass. The extractor reads about one word every three
+cycles, about 10.5 bytes a cycle, which is more than twice the average input. When a field map access from the control port
 meets an extractor read, the access goes first and the extractor waits one cycle.
 
 The record's bit positions are given in the interface description (Record output). The fields are packed
@@ -424,10 +424,12 @@ synchronous to ``clk``, so paths between the two domains are timed like any othe
 as ``s_axil_aclk``, so the AXI4-Lite master outside runs on the same phase as the control registers. A
 test clock mux after the divider selects ``clk`` when ``test_mode`` is 1.
 
-Each reset input is synchronized by a two-flop ``lce_sync`` on ``clk`` and then stretched, so that even a
-short pulse keeps its domain in reset for at least four cycles of that domain's clock. Resets are applied
-synchronously, because the kit's scan flop has no asynchronous reset. While a domain is in reset its port
-registers hold ready and valid low.
+Each reset input is synchronized by a two-flop ``lce_sync`` on ``clk`` and then stretched, so that a pulse
+that the synchronizer sees keeps its domain in reset for at least four cycles of that domain's clock. A
+pulse that spans no rising edge of ``clk`` is never seen, so each input has a minimum low time, long enough
+for its domain to be in reset before the input rises: four ``clk`` cycles for ``rst_n`` and eight for
+``s_axil_aresetn``. Resets are applied synchronously, because the kit's scan flop has no asynchronous
+reset. While a domain is in reset its ports hold ready and valid low.
 
 Core reset
 ~~~~~~~~~~
@@ -445,21 +447,41 @@ Control reset
 The control reset is formed on ``clk``, not on ``clk_axi``, because ``clk_axi`` stops while both resets
 are asserted. A reset held only in the control domain would get no edge then, and a power-up could leave
 the control domain unreset. A ``clk`` register is set from the synchronized ``s_axil_aresetn`` and is
-cleared only after four ``clk_axi`` rising edges have passed without it, counted on the ``clk`` edges on
-which ``clk_axi`` rises. A flop on ``clk_axi`` follows that register, and the control logic is in reset
-while either of the two is set. The ``clk`` register is set even while the divider is held, so the
-control logic is reset on the first ``clk_axi`` edges after the divider restarts.
+cleared only after four ``clk_axi`` rising edges have passed without it. A flop on ``clk_axi`` follows that
+register, and the control logic is in reset while either of the two is set. The ``clk`` register is set
+even while the divider is held, so the control logic is reset on the first ``clk_axi`` edges after the
+divider restarts.
+
+The port's flops can only be cleared by ``clk_axi``, and with both resets low the divider stops before it
+gives them an edge. A response that was waiting at the reset, or a flop's value from power-up, would then
+still be offered on the first ``s_axil_aclk`` edge after the restart, which is the edge at which the master
+samples it. The port's ready and valid outputs are therefore the flops' values ANDed with the inverse of
+the ``clk`` register, so they are 0 from the register's first edge, within four ``clk`` edges of
+``s_axil_aresetn`` falling, until it clears. By then the flops have been cleared on at least three
+``clk_axi`` edges, so no output changes when it clears, and the constraints give that path two ``clk``
+cycles.
+
+In the hardware ``clk_axi``'s tree is balanced to ``clk``'s, so on a ``clk`` edge at which ``clk_axi`` rises,
+a ``clk_axi`` flop takes a ``clk`` register's value from before the edge. RTL simulation gives it the value
+from after the edge, because the divider's register changes first. Every ``clk`` register that the control
+domain reads therefore changes only on ``clk`` edges at which ``clk_axi`` does not rise (the divider is 1,
+or it is held), so that simulation and hardware agree. These are the control reset register, which is set
+and counted on those edges, the response toggle of the control unit's core side, which waits a cycle
+when a response is ready on any other edge, and the STATUS register's copy of the core reset. A
+synchronized control reset that lasts one cycle and falls on a ``clk_axi`` edge is kept in a flag until
+the next such edge, so that it is not lost.
 
 Divider
 ~~~~~~~
 
-The divider is held, with ``clk_axi`` low, only while both synchronized resets are asserted. When either
-is released, ``clk_axi`` rises on the next ``clk`` edge and then on every second edge. A reset of one
+The divider is held, with ``clk_axi`` low, only while both synchronized resets are asserted, so it stops
+on the third ``clk`` edge after the later of the two inputs falls. When either synchronized reset is
+released, ``clk_axi`` rises on the next ``clk`` edge and then on every second edge. A reset of one
 domain alone therefore never stops ``clk_axi``, and the control domain keeps its clock through a core
 reset.
 
 At power-up both resets are low. The divider is held, and the control reset register is set on the first
-``clk`` edges even though ``clk_axi`` is still. Say ``rst_n`` is released first. ``clk_axi`` starts as
+``clk`` edges even though ``clk_axi`` is still, which closes the control port. Say ``rst_n`` is released first. ``clk_axi`` starts as
 soon as the synchronized ``rst_n`` is released, and the core leaves reset a few cycles later after its
 stretch and pipeline. The control domain now gets clock edges with its reset asserted, and leaves reset
 four ``clk_axi`` edges after ``s_axil_aresetn`` has been released and synchronized. If ``s_axil_aresetn``

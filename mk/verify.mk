@@ -18,7 +18,7 @@ RESET_SIM_SRAMS = sim/fakeram_256x128.v sim/fakeram7_256x256.v
 RESET_SIM_BAD_FLOP ?= u_record_out.m_axis_tvalid
 RESET_SIM_BAD_PORT ?= m_axis_tvalid
 
-.PHONY: reset-sim reset-sim-bad
+.PHONY: reset-sim reset-sim-bad reset-sim-rtl
 
 # The kit ships RVT models only. The L and SL cells behave the same, so they are renamed copies made here,
 # without the shared primitives.
@@ -35,17 +35,30 @@ define reset_sim_compile
 		|| { grep -v 'sorry: ifnone' $(2).log | head -n 5; exit 1; }
 endef
 
-reset-sim: $(RESET_SIM_DIR)/cells.v $(RESET_SIM_NETLIST) $(RESET_SIM_SLICE_NETLIST) tb/lce_reset_sim_tb.v
-	$(call reset_sim_compile,$(RESET_SIM_NETLIST),$(RESET_SIM_DIR)/netlist.vvp)
-	@failed=0; \
+# Every release order on an Icarus build (1), with the logs in (2)
+define reset_sim_orders
+@failed=0; \
 	for order in $(RESET_SIM_ORDERS); do \
-		vvp -n $(RESET_SIM_DIR)/netlist.vvp +order=$$order > $(RESET_SIM_DIR)/$$order.log 2>&1; \
-		verdict=$$(grep -E '^RESET SIM (PASS|FAIL)' $(RESET_SIM_DIR)/$$order.log | tail -n 1); \
+		vvp -n $(1) +order=$$order > $(2)/$$order.log 2>&1; \
+		verdict=$$(grep -E '^RESET SIM (PASS|FAIL)' $(2)/$$order.log | tail -n 1); \
 		echo "$${verdict:-RESET SIM FAIL ($$order): no verdict}"; \
-		grep -m5 '^ERROR' $(RESET_SIM_DIR)/$$order.log | sed 's/^/    /'; \
+		grep -m5 '^ERROR' $(2)/$$order.log | sed 's/^/    /'; \
 		case "$$verdict" in "RESET SIM PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
 	exit $$failed
+endef
+
+reset-sim: $(RESET_SIM_DIR)/cells.v $(RESET_SIM_NETLIST) $(RESET_SIM_SLICE_NETLIST) tb/lce_reset_sim_tb.v
+	$(call reset_sim_compile,$(RESET_SIM_NETLIST),$(RESET_SIM_DIR)/netlist.vvp)
+	$(call reset_sim_orders,$(RESET_SIM_DIR)/netlist.vvp,$(RESET_SIM_DIR))
+
+# The same runs on the RTL, with the kit cells that it instantiates and the SRAM models
+RESET_SIM_RTL = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v))
+
+reset-sim-rtl: $(RESET_SIM_RTL) tb/lce_reset_sim_tb.v
+	mkdir -p $(RESET_SIM_DIR)/rtl
+	iverilog -g2012 -s lce_reset_sim_tb -o $(RESET_SIM_DIR)/rtl/rtl.vvp tb/lce_reset_sim_tb.v $(RESET_SIM_RTL)
+	$(call reset_sim_orders,$(RESET_SIM_DIR)/rtl/rtl.vvp,$(RESET_SIM_DIR)/rtl)
 
 # Perl over the whole netlist: the instance named in RESET_SIM_FLOP gets its QN net on its D pin
 reset_sim_unreset = $$n += s{(\\\Q$$ENV{RESET_SIM_FLOP}\E\S*\s*\()(.*?)(\);)}{my ($$head, $$pins, $$tail) = ($$1, $$2, $$3); my ($$output) = $$pins =~ /\.QN\(([^)]*)\)/; $$pins =~ s/\.D\([^)]*\)/.D($$output)/; "$$head$$pins$$tail"}se; END { exit($$n == 1 ? 0 : 1) }

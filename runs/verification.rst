@@ -160,21 +160,42 @@ Reset simulation
 ``make reset-sim`` builds the top's and the slice's synthesized netlists with the kit's cell models
 (renamed copies for the L and SL cells, made under ``build/``) and the project's SRAM models. It powers
 the block up three times, with both resets released together, ``rst_n`` first and ``s_axil_aresetn``
-first, and reads the ID register at the end. ``s_axil_aclk`` must be 0 or 1 from the sixth cycle of
-reset, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` from the eighth, and the
-control port's ready and valid outputs from eight cycles after the first reset is released. Inputs are
-held at 0 and ``m_axis_tready`` at 1. The three runs end with::
+first. ``s_axil_aclk`` and the control port's five ready and valid outputs must be 0 or 1 from the third
+``clk`` edge, and the five must be 0 from there until four ``s_axil_aclk`` edges have passed after
+``s_axil_aresetn`` rose. ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` must be
+0 or 1 from the eighth edge. A read of the ID register is presented from the first ``s_axil_aclk`` edge
+after ``s_axil_aresetn`` rises and must be answered exactly once, with OKAY and the ID. Inputs are
+otherwise held at 0 and ``m_axis_tready`` at 1. A wrong value is reported once for each run of cycles
+in which it lasts. On the netlist of commit 0dd3f0b the three runs end with::
 
     RESET SIM PASS (together)
     RESET SIM PASS (core)
     RESET SIM PASS (control)
 
-``make reset-sim-bad`` makes a copy of the top's netlist in which the flop behind ``m_axis_tvalid`` takes
-its own output as its next value, so it never leaves X, and must see the check fail::
+The same check on a netlist synthesized from commit 80bd89b's RTL, before the control port was held
+closed by the clk-side reset register, fails in every order on the edges between the release (cycle
+24) and the first ``s_axil_aclk`` edge (cycle 27); the check as it stood before, from eight cycles after
+the release, passed that netlist::
+
+    RESET SIM FAIL (together): 120 errors
+        ERROR cycles 3 to 26: s_axil_awready is x
+        ERROR cycles 3 to 26: s_axil_wready is x
+        ERROR cycles 3 to 26: s_axil_bvalid is x
+        ERROR cycles 3 to 26: s_axil_arready is x
+        ERROR cycles 3 to 26: s_axil_rvalid is x
+
+``make reset-sim-rtl`` runs the same on the RTL in Icarus (pass in the three orders on 0dd3f0b, and the
+same five failures on 80bd89b's RTL). ``make reset-sim-bad`` makes a copy of the top's netlist in which
+the flop behind ``m_axis_tvalid`` takes its own output as its next value, so it never leaves X, and must
+see the check fail::
 
     RESET SIM FAIL (together): 192 errors
-        ERROR cycle 8: m_axis_tvalid is x
+        ERROR cycles 8 to 199: m_axis_tvalid is x
     reset-sim-bad: the unreset flop was caught, as expected
+
+The reset simulation powers up only. A reset of both domains while a response waits is the bench's
+case (``make bench``), and the core-side outputs are checked for known values only, from the eighth
+edge, where the interface allows the fourth.
 
 The netlists are variables (``RESET_SIM_NETLIST``, ``RESET_SIM_SLICE_NETLIST``), so the same target
 runs on the final netlists once they exist.

@@ -3,8 +3,8 @@ Amagasaki-LCE integration notes
 
 ``lce_top`` is handed to chip integration as one hardened block with its four match slices inside, and
 the ingest chip places it four times. These notes say what is handed over and how the block is put
-together. The slice's views are built from its routed database. The top is not routed yet, so its
-GDS and views do not exist.
+together. The slice's views are built from its signed-off database. The top has not yet been routed
+on the current RTL and the signed-off slice, so its GDS and views are not handed over.
 
 Hand-off
 --------
@@ -18,15 +18,14 @@ Hand-off
      - state
    * - top GDS
      - ``lce_top`` with the four slices merged in
-     - not built, since the top is not routed
+     - built by ``make top-final``, but not yet on the current RTL and the signed-off slice
    * - top views
      - LEF abstract, Liberty, netlist, SPEF and SDC of ``lce_top``
      - not built, except the SDC of each mode (``sdc/lce_top_func.sdc`` and ``sdc/lce_top_shift.sdc``)
    * - slice GDS
      - ``lce_slice``, one layout for all four instances
-     - built by ``make slice-final`` from the routed database, with two M4 shorts left at bank 1's
-       ``read_data[29]`` pin (Match slice: global and detailed routing, Routed slice). The SRAMs have
-       no layout in the kit and stay empty cells.
+     - built by ``make slice-final`` from the database of the fourth ECO stage, which is signed off.
+       The SRAMs have no layout in the kit and stay empty cells.
    * - slice abstract
      - LEF of ``lce_slice`` with its pins on the spine edge on M4, its M5 supply pins and its blockage up
        to M5
@@ -42,18 +41,17 @@ Hand-off
    * - slice port budgets
      - input and output delays of every slice port, derived once from flat timing and held in all four
        placements
-     - not derived, since flat timing has not run on routed data
+     - output hold budgets derived from flat timing on routed data of both levels, and held in all
+       four placements
    * - H-tree script
      - the clock tree stage that builds the trunk, the four taps, the band and north strip branches and
        the divider branch, with the leaf trees and their balance
-     - built (``make top-htree``), and run on the top's placement with the routed slice's views
-       (Top: first routing trials, Loads of the spine, run 8)
+     - built (``make top-htree``), and run on every routed top
    * - flat timing results
      - setup and hold across the hierarchy in both modes, with the tap spread and hold for each slice
        placement
-     - script built (``make flat-timing``), and only a dry run made, on the slice after global routing
-       and the top's first tree with placement parasitics (Targets outside sign-off: first
-       measurements, Flat timing)
+     - script built (``make flat-timing``), and run on a routed top on an earlier RTL, with setup and
+       hold misses on the top's own ports and paths
 
 A timing view is written with one corner loaded because with several corners every view would take the
 slow corner's clock-to-output. The views are timed with the slice's propagated clock, so each carries
@@ -65,15 +63,12 @@ arc that the top then times again. The kit has one set of extraction rules, so o
 every corner, and it is written once under each corner's name.
 
 The top reads the slice's views as they stand and stops when one is missing, and its finish stage
-merges the slice's GDS. The slice's own sign-off run reads OPEN, with routing, LVS, max slew and the
-clock slew at TT open (Slice: first complete sign-off run). The shorts and the slews need an ECO stage
-on the routed database, which has not been written, so the slice's views and GDS may still change.
+merges the slice's GDS. The slice's sign-off run passes every check on the database of its fourth ECO
+stage, so its views and GDS are final.
 
-The top's flow has run through placement, the scan stitch, the H-tree and the repair after it on the
-routed slice's views (Top: first routing trials, Loads of the spine, run 8). Its routing, fill and GDS
-stages are written, but its global route has not yet ended without overflow. The top's GDS and views,
-flat timing on routed data of both levels and the slice port budgets derived from it are therefore
-open.
+The top's flow runs to GDS, and the top's sign-off has been run on earlier RTL with misses in setup
+and clock slew. Its GDS and views of the current RTL, on the signed-off slice, and flat timing on them,
+are open.
 
 Slices
 ------

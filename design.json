@@ -73,7 +73,10 @@
       "+test=errors",
       "+test=tables",
       "+test=protocol",
-      "+test=contexts"
+      "+test=contexts",
+      "+test=restarts",
+      "+test=restarts_ready",
+      "+test=pulses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -121,6 +121,28 @@ module lce_top_tb;
     end
   end
 
+  // The AXI4-Lite master's clock. In the balanced build clk_axi rises with clk, before any clk register has
+  // updated, as its balanced tree makes it do in the hardware. The master stays at the delta at which
+  // s_axil_aclk rises in plain RTL simulation, so that its own steps fall on the same edges in both builds.
+  wire master_clock;
+
+`ifdef BALANCED_CLOCK
+  logic balanced_enable;
+
+  // clk_axi rises at the next clk edge
+  always_latch
+    if (!clk)
+      balanced_enable = test_mode | ~(dut.u_clock_reset.divider | dut.u_clock_reset.divider_hold);
+
+  // The force is repeated at every change, since Verilator does not follow a forced expression's later changes
+  always @(clk or balanced_enable)
+    force dut.clk_axi = clk & balanced_enable;
+
+  assign master_clock = test_mode ? clk : dut.u_clock_reset.divider;
+`else
+  assign master_clock = s_axil_aclk;
+`endif
+
   function automatic void fail(input string message);
     errors++;
     if (errors <= REPORT_LIMIT)
@@ -460,6 +482,32 @@ module lce_top_tb;
     return !core_reset_low() && core_rise_count > 48;
   endfunction
 
+  // control reset as seen on clk: edges since s_axil_aresetn was last sampled falling and rising, whether it
+  // fell on an s_axil_aclk edge, and the s_axil_aclk edges since it rose
+  int   control_fall_count = FAR;
+  int   control_rise_count = FAR;
+  logic control_reset_sampled = 1'b1;
+  bit   control_fall_on_edge = 1'b0;
+  int   control_open_edges = FAR;
+  int   axi_cycle_seen = 0;
+  bit   axi_rose = 1'b0;
+
+  function automatic bit control_reset_low();
+    return control_fall_count < control_rise_count;
+  endfunction
+
+  // The port is closed from the third clk edge after s_axil_aresetn falls on an s_axil_aclk edge, or the fourth
+  // after it falls between them, until four s_axil_aclk edges have passed after it rises. The divider may
+  // stop meanwhile.
+  function automatic bit control_closed_required();
+    return control_fall_count >= (control_fall_on_edge ? 4 : 5) && (control_reset_low() || control_open_edges < 4);
+  endfunction
+
+  // from the fall until the port may open again, a response may be dropped
+  function automatic bit control_resetting();
+    return control_fall_count < FAR && (control_reset_low() || control_open_edges < 4);
+  endfunction
+
   // line input
   int  input_line = 0;
   int  input_beat = 0;
@@ -499,6 +547,26 @@ module lce_top_tb;
     else if (core_rise_count < FAR)
       core_rise_count++;
     core_reset_sampled = rst_n;
+
+    // axi_cycle holds the master's edges up to the clk edge before this one
+    axi_rose = axi_cycle != axi_cycle_seen;
+    axi_cycle_seen = axi_cycle;
+    if (!s_axil_aresetn && control_reset_sampled) begin
+      control_fall_count = 1;
+      control_fall_on_edge = axi_rose;
+    end else if (control_fall_count < FAR) begin
+      control_fall_count++;
+    end
+    if (s_axil_aresetn && !control_reset_sampled) begin
+      control_rise_count = 1;
+      control_open_edges = 0;
+    end else begin
+      if (control_rise_count < FAR)
+        control_rise_count++;
+      if (axi_rose && control_open_edges < FAR)
+        control_open_edges++;
+    end
+    control_reset_sampled = s_axil_aresetn;
 
     // a one-edge rst_n pulse a set number of clk edges after a write is accepted
     if (write_reset_countdown == 0)
@@ -584,6 +652,17 @@ module lce_top_tb;
                        snap_m_tvalid, snap_m_tlast, snap_m_tuser));
     end
 
+    // a control reset drops what is owed once it has taken effect
+    if (control_fall_count == (control_fall_on_edge ? 4 : 5)) begin
+      owe_b = 1'b0;
+      owe_r = 1'b0;
+    end
+    if (control_checks_on && control_closed_required()) begin
+      if (snap_awready || snap_wready || snap_arready || snap_bvalid || snap_rvalid)
+        fail($sformatf("control port open during reset: ready %0b%0b%0b valid %0b%0b", snap_awready, snap_wready,
+                       snap_arready, snap_bvalid, snap_rvalid));
+    end
+
     // next input beat
     if (input_hold || input_hold_reset) begin
       s_axis_tvalid <= 1'b0;
@@ -620,9 +699,6 @@ module lce_top_tb;
 
   // AXI4-Lite master on s_axil_aclk; one access at a time, taken from the request below
   int   axi_cycle = 0;
-  int   control_fall_count = FAR;
-  int   control_rise_count = FAR;
-  logic control_reset_sampled = 1'b0;
   int   control_reset_number = 0;
   bit   control_checks_on = 1'b0;
   int   control_reset_request = 0;
@@ -632,8 +708,9 @@ module lce_top_tb;
   int   reset_on_accept_cycles = 6;
   int   reset_after_write = -1;
   int   write_reset_countdown = -1;
-  bit   restart_window = 1'b1;
-  int   restart_edges = 0;
+  bit   log_responses = 1'b0;
+  bit   bvalid_before = 1'b0;
+  bit   rvalid_before = 1'b0;
 
   localparam int RESET_NONE = 0;
   localparam int RESET_CORE = 1;
@@ -689,23 +766,8 @@ module lce_top_tb;
   logic [1:0] b_held = '0;
   logic [33:0] r_held = '0;
 
-  function automatic bit control_reset_low();
-    return control_fall_count < control_rise_count;
-  endfunction
-
-  always @(posedge s_axil_aclk) begin
+  always @(posedge master_clock) begin
     axi_cycle++;
-    if (!s_axil_aresetn && control_reset_sampled)
-      control_fall_count = 1;
-    else if (control_fall_count < FAR)
-      control_fall_count++;
-    if (s_axil_aresetn && !control_reset_sampled)
-      control_rise_count = 1;
-    else if (control_rise_count < FAR)
-      control_rise_count++;
-    control_reset_sampled = s_axil_aresetn;
-    if (restart_window)
-      restart_edges++;
 
     // s_axil_aresetn pulses of an exact number of edges, on request or one cycle after a read is accepted
     if (reset_due) begin
@@ -731,7 +793,7 @@ module lce_top_tb;
     // responses taken on this edge
     if (snap_bvalid && s_axil_bready) begin
       if (!owe_b) begin
-        if (control_checks_on && !(restart_window && restart_edges <= 1))
+        if (control_checks_on)
           fail("BVALID with no write outstanding");
       end else begin
         owe_b = 1'b0;
@@ -741,7 +803,7 @@ module lce_top_tb;
     end
     if (snap_rvalid && s_axil_rready) begin
       if (!owe_r) begin
-        if (control_checks_on && !(restart_window && restart_edges <= 1))
+        if (control_checks_on)
           fail("RVALID with no read outstanding");
       end else begin
         owe_r = 1'b0;
@@ -751,17 +813,25 @@ module lce_top_tb;
       end
     end
 
-    // responses must stay until taken
-    if (control_checks_on && control_fall_count > 4) begin
+    // responses must stay until taken, unless the control reset has fallen
+    if (control_checks_on && !control_resetting()) begin
       if (b_hold && (!snap_bvalid || snap_bresp != b_held))
         fail("BVALID or BRESP changed before the response was taken");
       if (r_hold && (!snap_rvalid || {snap_rresp, snap_rdata} != r_held))
         fail("RVALID, RRESP or RDATA changed before the response was taken");
     end
-    b_hold = control_checks_on && snap_bvalid && !s_axil_bready;
+    b_hold = control_checks_on && !control_resetting() && snap_bvalid && !s_axil_bready;
     b_held = snap_bresp;
-    r_hold = control_checks_on && snap_rvalid && !s_axil_rready;
+    r_hold = control_checks_on && !control_resetting() && snap_rvalid && !s_axil_rready;
     r_held = {snap_rresp, snap_rdata};
+
+    // one line for each response as it is first offered, to compare clock models
+    if (log_responses && snap_bvalid && !bvalid_before)
+      $display("RESPONSE edge %0d write response %0d", axi_cycle, snap_bresp);
+    if (log_responses && snap_rvalid && !rvalid_before)
+      $display("RESPONSE edge %0d read response %0d data 0x%08h", axi_cycle, snap_rresp, snap_rdata);
+    bvalid_before = snap_bvalid;
+    rvalid_before = snap_rvalid;
 
     // accesses accepted on this edge
     if (present_write && snap_awready && snap_wready) begin
@@ -803,19 +873,13 @@ module lce_top_tb;
       owe_r = 1'b0;
     end
 
-    // a control reset withdraws what is presented and drops what is owed from its third edge
+    // a control reset withdraws what is presented
     if (!s_axil_aresetn) begin
       present_write = 1'b0;
       present_read = 1'b0;
       s_axil_awvalid <= 1'b0;
       s_axil_wvalid <= 1'b0;
       s_axil_arvalid <= 1'b0;
-    end
-    if (control_fall_count == 3 || (restart_window && restart_edges == 1)) begin
-      owe_b = 1'b0;
-      owe_r = 1'b0;
-      b_hold = 1'b0;
-      r_hold = 1'b0;
     end
 
     if (axil_busy && !present_write && !present_read && !owe_b && !owe_r) begin
@@ -883,17 +947,6 @@ module lce_top_tb;
         s_axil_rready <= $urandom_range(99) < 60;
       end
     endcase
-
-    // after both resets the port is closed for the second to fifth edge of the restarted clock
-    if (restart_window && restart_edges > 5 && s_axil_aresetn)
-      restart_window = 1'b0;
-    if (control_checks_on && (restart_window ? restart_edges >= 2 && (restart_edges <= 5 || !s_axil_aresetn
-        || control_rise_count <= 2) : control_fall_count >= 4 && (control_fall_count <= 7 || control_reset_low()
-        || control_rise_count <= 2))) begin
-      if (snap_awready || snap_wready || snap_arready || snap_bvalid || snap_rvalid)
-        fail($sformatf("control port open during reset: ready %0b%0b%0b valid %0b%0b", snap_awready, snap_wready,
-                       snap_arready, snap_bvalid, snap_rvalid));
-    end
   end
 
   // access tasks
@@ -1034,7 +1087,6 @@ module lce_top_tb;
     s_axil_aresetn = 1'b0;
     repeat (24)
       @(posedge clk);
-    restart_edges = 0;
     rst_n <= 1'b1;
     s_axil_aresetn <= 1'b1;
     core_checks_on = 1'b1;
@@ -1536,11 +1588,13 @@ module lce_top_tb;
   endtask
 
   task automatic check_clock_held(input string when);
+    int edges;
     repeat (16)
       @(posedge clk);
+    edges = axi_cycle;
     for (int i = 0; i < 12; i++) begin
       @(negedge clk);
-      if (s_axil_aclk)
+      if (s_axil_aclk || axi_cycle != edges)
         fail($sformatf("s_axil_aclk runs while both resets are asserted (%s)", when));
     end
   endtask
@@ -1568,10 +1622,6 @@ module lce_top_tb;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_arvalid = 1'b0;
-    control_fall_count = FAR;
-    control_reset_sampled = 1'b0;
-    restart_window = 1'b1;
-    restart_edges = 0;
     expected_slice = 0;
   endtask
 
@@ -1615,7 +1665,6 @@ module lce_top_tb;
     control_checks_on = 1'b1;
     check_clock_held("power-up");
     @(posedge clk);
-    restart_edges = 0;
     rst_n <= 1'b1;
     s_axil_aresetn <= 1'b1;
     input_hold = 1'b0;
@@ -1660,6 +1709,185 @@ module lce_top_tb;
     send_lines(second, line_count - second);
     wait_records();
     check_counters();
+  endtask
+
+  localparam int RELEASE_CONTROL_FIRST = 0;
+  localparam int RELEASE_CORE_FIRST = 1;
+  localparam int RELEASE_TOGETHER = 2;
+
+  function automatic string release_word(input int order);
+    case (order)
+      RELEASE_CONTROL_FIRST: return "control";
+      RELEASE_CORE_FIRST: return "core";
+      default: return "together";
+    endcase
+  endfunction
+
+  function automatic string release_name(input int order);
+    case (order)
+      RELEASE_CONTROL_FIRST: return "s_axil_aresetn released first";
+      RELEASE_CORE_FIRST: return "rst_n released first";
+      default: return "released together";
+    endcase
+  endfunction
+
+  task automatic release_resets(input int order, input int gap);
+    if (order != RELEASE_CORE_FIRST)
+      s_axil_aresetn <= 1'b1;
+    if (order != RELEASE_CONTROL_FIRST)
+      rst_n <= 1'b1;
+    if (order != RELEASE_TOGETHER) begin
+      repeat (gap)
+        @(posedge clk);
+      s_axil_aresetn <= 1'b1;
+      rst_n <= 1'b1;
+    end
+  endtask
+
+  function automatic string access_name(input bit write);
+    if (write)
+      return "write of SLICE_SELECT";
+    return "read of ID";
+  endfunction
+
+  function automatic string phase_name(input bit between);
+    if (between)
+      return "between s_axil_aclk edges";
+    return "on an s_axil_aclk edge";
+  endfunction
+
+  // a write of SLICE_SELECT or a read of ID, left to the master; with the readies low its response is held
+  task automatic leave_access(input bit write);
+    if (write)
+      axil_start(ACCESS_WRITE, SLICE_SELECT, 3, 4'hF, '0);
+    else
+      axil_start(ACCESS_READ, ID_ADDRESS, '0, 4'hF, '0);
+    while (axil_request)
+      @(posedge clk);
+    if (ready_mode == AXIL_LOW)
+      while (!(write ? snap_bvalid : snap_rvalid))
+        @(posedge clk);
+    axil_lock = 1'b0;
+  endtask
+
+  // Waits for the clk edge at which a change made on return is taken just after an s_axil_aclk edge, or just
+  // after the clk edge that follows one. In Verilator the clk registers take a change that a task makes on
+  // resuming at a clk edge at that same edge, and one made after an s_axil_aclk edge at the next.
+  task automatic align_to_axi(input bit between);
+    @(posedge master_clock);
+    @(posedge clk);
+    if (between)
+      @(posedge clk);
+  endtask
+
+  // the first accesses after a control reset, taken as soon as they are offered
+  task automatic check_first_accesses(input string when);
+    ready_mode = AXIL_HIGH;
+    check_control_after_reset(when);
+    axil_expect(ID_ADDRESS, ID_VALUE);
+  endtask
+
+  // Both resets fall, rst_n lead clk cycles after s_axil_aresetn, stay low together for 40 cycles and are
+  // released in the given order.
+  task automatic skewed_resets(input int lead, input int order, input int gap);
+    int control_at;
+    int core_at;
+    control_at = lead < 0 ? -lead : 0;
+    core_at = lead < 0 ? 0 : lead;
+    core_reset_number++;
+    control_reset_number++;
+    expected_slice = 0;
+    for (int i = 0; i <= (control_at > core_at ? control_at : core_at); i++) begin
+      if (i == control_at)
+        s_axil_aresetn <= 1'b0;
+      if (i == core_at)
+        rst_n <= 1'b0;
+      @(posedge clk);
+    end
+    repeat (39)
+      @(posedge clk);
+    release_resets(order, gap);
+  endtask
+
+  // Both resets with a response held (readies low), or with the readies high and an access in flight. The
+  // resets fall on an s_axil_aclk edge or between edges, or from 0 to 9 clk cycles after the access is
+  // presented, and the second release is 2 or 9 cycles after the first.
+  task automatic run_restarts(input bit ready_high);
+    int cases = 0;
+    int steps;
+    string when;
+    steps = ready_high ? 10 : 2;
+    start_up();
+    for (int lead = -3; lead <= 2; lead++)
+      for (int order = RELEASE_CONTROL_FIRST; order <= RELEASE_TOGETHER; order++)
+        for (int write = 0; write < 2; write++)
+          for (int step = 0; step < steps; step++) begin
+            when = $sformatf("%s, rst_n falling %0d cycles after s_axil_aresetn %s, %s", access_name(write), lead,
+                             ready_high ? $sformatf("%0d cycles after the access", step) : phase_name(step),
+                             release_name(order));
+            ready_mode = ready_high ? AXIL_HIGH : AXIL_LOW;
+            leave_access(write);
+            if (ready_high)
+              repeat (step)
+                @(posedge clk);
+            else
+              align_to_axi(step);
+            skewed_resets(lead, order, step % 2 ? 9 : 2);
+            check_first_accesses(when);
+            repeat (12)
+              @(posedge clk);
+            cases++;
+          end
+    note($sformatf("%0d restarts", cases));
+  endtask
+
+  // s_axil_aresetn pulses of one and two clk cycles, on an s_axil_aclk edge or between edges, with a response held
+  task automatic run_pulses();
+    string when;
+    start_up();
+    for (int width = 1; width <= 2; width++)
+      for (int between = 0; between < 2; between++)
+        for (int write = 0; write < 2; write++) begin
+          when = $sformatf("%s held, pulse of %0d cycles %s", access_name(write), width, phase_name(between));
+          ready_mode = AXIL_LOW;
+          leave_access(write);
+          align_to_axi(between);
+          control_reset_number++;
+          expected_slice = 0;
+          s_axil_aresetn <= 1'b0;
+          repeat (width)
+            @(posedge clk);
+          s_axil_aresetn <= 1'b1;
+          check_first_accesses(when);
+          repeat (4)
+            @(posedge clk);
+        end
+  endtask
+
+  // Power-up with the control port's flops at 1, both resets low for low_cycles and then released. The flops
+  // are set by assignment, since Verilator's release would return them to their last assigned value.
+  task automatic run_forced(input int low_cycles, input int order);
+`ifdef BENCH_RTL_PROBES
+    dut.u_ctrl.port_awready = 1'b1;
+    dut.u_ctrl.port_wready = 1'b1;
+    dut.u_ctrl.port_bvalid = 1'b1;
+    dut.u_ctrl.port_arready = 1'b1;
+    dut.u_ctrl.port_rvalid = 1'b1;
+`else
+    fail("this build sets no flops; it needs BENCH_RTL_PROBES");
+`endif
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    ready_mode = AXIL_HIGH;
+    control_checks_on = 1'b1;
+    repeat (low_cycles)
+      @(posedge clk);
+    release_resets(order, 5);
+    core_checks_on = 1'b1;
+    check_first_accesses(release_name(order));
+    repeat (12)
+      @(posedge clk);
+    axil_expect(STATUS, 0, OKAY, 32'h1);
   endtask
 
   // every table row through each slice (the vectors select the slices), the registers and the unmapped addresses
@@ -1992,13 +2220,24 @@ module lce_top_tb;
 
   initial begin
     string stem;
+    int low_cycles;
+    int forced_order = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    log_responses = $test$plusargs("responses");
     if ($value$plusargs("window=%d", window_cycles))
       note($sformatf("window of %0d cycles", window_cycles));
     if ($value$plusargs("cases=%s", cases))
       note($sformatf("vectors from %s", cases));
     stem = test_name;
+
+    // forced_CYCLES_ORDER
+    low_cycles = test_name.len() > 7 ? test_name.substr(7, test_name.len() - 1).atoi() : 0;
+    for (int order = RELEASE_CONTROL_FIRST; order <= RELEASE_TOGETHER; order++)
+      if (test_name == $sformatf("forced_%0d_%s", low_cycles, release_word(order)))
+        forced_order = order;
+    if (test_name == "restarts" || test_name == "restarts_ready" || test_name == "pulses" || forced_order >= 0)
+      stem = "powerup";
     $display("[%s] period %0.4f ns", test_name, period_ns);
     read_vectors(stem);
     case (test_name)
@@ -2010,7 +2249,14 @@ module lce_top_tb;
       "tables": run_tables();
       "protocol": run_protocol();
       "contexts": run_contexts();
-      default: fail($sformatf("unknown test %s", test_name));
+      "restarts": run_restarts(1'b0);
+      "restarts_ready": run_restarts(1'b1);
+      "pulses": run_pulses();
+      default:
+        if (forced_order >= 0)
+          run_forced(low_cycles, forced_order);
+        else
+          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -79,9 +79,9 @@ removed. A domain enters reset no later than the fourth rising edge of ``clk`` a
 
 While a domain is in reset, its ports accept nothing and offer nothing. ``s_axis_tready``,
 ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 during a core reset. ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the control reset's
-entry until it ends, including the first ``s_axil_aclk`` edges after the divider restarts, so a response
-that was waiting at the reset is dropped and never offered again.
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the control
+reset's entry until it ends, including the first ``s_axil_aclk`` edges after the divider restarts, so a
+response that was waiting at the reset is dropped and never offered again.
 
 ==========================  ================================================================
 event                       effect
@@ -263,11 +263,11 @@ The counters are 32 bits, wrap, and are cleared by a core reset. A write to a re
 ignored and answered OKAY.
 
 LINES, TRUNCATED and KEEP_ERRORS count a line when its last beat leaves the line input's two-beat buffer,
-two ``clk`` cycles after the port takes that beat while the input runs. While ``s_axis_tready`` is 0 they can
-trail the lines taken at the port by up to two. RECORDS, UNMATCHED and RANGE_ERRORS count a record two
+two ``clk`` cycles after the port takes that beat while the input runs. While ``s_axis_tready`` is 0 they
+can trail the lines taken at the port by up to two. RECORDS, UNMATCHED and RANGE_ERRORS count a record two
 ``clk`` cycles after its first beat enters the record pipeline, which holds five beats, and one cycle
-before that beat can be offered at ``m_axis``. While ``m_axis_tready`` is 0 they can lead the records taken
-there by up to three.
+before that beat can be offered at ``m_axis``. While ``m_axis_tready`` is 0 they can lead the records
+taken there by up to three.
 
 FREE_PAGES counts a page free once the extractor has read its last word. The extractor reads every word of
 a line, also those after the last field, about one word every three ``clk`` cycles, and a write to the same

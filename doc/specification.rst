@@ -291,8 +291,8 @@ read the line's descriptor.
 field map. An unmatched line gets a single field, the whole line. The extractor works out each field's
 range by the rule given under Fields below, builds the two header beats and then reads the line's words
 once, in order, cutting the fields out as the words pass. The extractor reads about one word every three
-cycles, about 10.5 bytes a cycle, which is more than twice the average input. When a field map access from the control port
-meets an extractor read, the access goes first and the extractor waits one cycle.
+cycles, about 10.5 bytes a cycle, which is more than twice the average input. When a field map access from
+the control port meets an extractor read, the access goes first and the extractor waits one cycle.
 
 The record's bit positions are given in the interface description (Record output). The fields are packed
 back to back, so a field can start anywhere inside a beat. The crossbar builds each 16-byte beat from the
@@ -461,13 +461,13 @@ the ``clk`` register, so they are 0 from the register's first edge, within four 
 ``clk_axi`` edges, so no output changes when it clears, and the constraints give that path two ``clk``
 cycles.
 
-In the hardware ``clk_axi``'s tree is balanced to ``clk``'s, so on a ``clk`` edge at which ``clk_axi`` rises,
-a ``clk_axi`` flop takes a ``clk`` register's value from before the edge. RTL simulation gives it the value
-from after the edge, because the divider's register changes first. Every ``clk`` register that the control
-domain reads therefore changes only on ``clk`` edges at which ``clk_axi`` does not rise (the divider is 1,
-or it is held), so that simulation and hardware agree. These are the control reset register, which is set
-and counted on those edges, the response toggle of the control unit's core side, which waits a cycle
-when a response is ready on any other edge, and the STATUS register's copy of the core reset. A
+In the hardware ``clk_axi``'s tree is balanced to ``clk``'s, so on a ``clk`` edge at which ``clk_axi``
+rises, a ``clk_axi`` flop takes a ``clk`` register's value from before the edge. RTL simulation gives it
+the value from after the edge, because the divider's register changes first. Every ``clk`` register that
+the control domain reads therefore changes only on ``clk`` edges at which ``clk_axi`` does not rise (the
+divider is 1, or it is held), so that simulation and hardware agree. These are the control reset register,
+which is set and counted on those edges, the response toggle of the control unit's core side, which waits
+a cycle when a response is ready on any other edge, and the STATUS register's copy of the core reset. A
 synchronized control reset that lasts one cycle and falls on a ``clk_axi`` edge is kept in a flag until
 the next such edge, so that it is not lost.
 
@@ -481,12 +481,12 @@ domain alone therefore never stops ``clk_axi``, and the control domain keeps its
 reset.
 
 At power-up both resets are low. The divider is held, and the control reset register is set on the first
-``clk`` edges even though ``clk_axi`` is still, which closes the control port. Say ``rst_n`` is released first. ``clk_axi`` starts as
-soon as the synchronized ``rst_n`` is released, and the core leaves reset a few cycles later after its
-stretch and pipeline. The control domain now gets clock edges with its reset asserted, and leaves reset
-four ``clk_axi`` edges after ``s_axil_aresetn`` has been released and synchronized. If ``s_axil_aresetn``
-is released first, ``clk_axi`` starts then and the control domain still counts its four edges, so it is
-reset whatever the order.
+``clk`` edges even though ``clk_axi`` is still, which closes the control port. Say ``rst_n`` is released
+first. ``clk_axi`` starts as soon as the synchronized ``rst_n`` is released, and the core leaves reset a
+few cycles later after its stretch and pipeline. The control domain now gets clock edges with its reset
+asserted, and leaves reset four ``clk_axi`` edges after ``s_axil_aresetn`` has been released and
+synchronized. If ``s_axil_aresetn`` is released first, ``clk_axi`` starts then and the control domain
+still counts its four edges, so it is reset whatever the order.
 
 The effect of each reset at the ports is given in the interface description (Clocks and resets).
 

@@ -245,3 +245,60 @@ while a core request is in flight, and runs the resets test, which stops on the 
 The assertion covers what the bench drives; the argument that holds for every access is written
 beside the exception in the top's functional constraints. The mutants were not drawn again for this
 commit outside CI.
+
+Control port after a reset of both domains
+------------------------------------------
+
+Before commit 0dd3f0b the control port's ready and valid flops were cleared only on ``clk_axi``
+edges, and with both resets low the divider stopped before giving them one. A response that was
+waiting at the reset, or a flop's power-up value, was then offered on the first ``s_axil_aclk`` edge
+after the restart. RTL simulation also gave the ``clk_axi`` registers the new value of every ``clk``
+register that changed on a shared edge, where the balanced hardware takes the old one. The bench
+excused the first edge after a restart, and the reset simulation judged the port from eight cycles
+after the release, so neither showed it.
+
+The bench now checks the port from the control reset's entry through the first edge after the restart,
+and has new runs. Each fails on the RTL of commit 80bd89b and passes on 0dd3f0b (``make bench`` on
+commit 4ec37b2, all 20 runs pass):
+
+==================  ==================================================  ==========================
+run                 what it does                                        on 80bd89b
+==================  ==================================================  ==========================
+restarts            a response held (ID read, rready 0; SLICE_SELECT    60 of 72 cases fail
+                    write, bready 0), rst_n falling from three clk
+                    cycles before to two after s_axil_aresetn, on an
+                    s_axil_aclk edge or between, both low 40 cycles,
+                    each order of release; then one correct answer to
+                    the first access
+restarts_ready      the same with bready and rready held at 1           90 of 360 cases fail
+pulses              s_axil_aresetn low for one and two clk cycles with   4 of 8 cases fail
+                    a response held
+forced_12 to 30     power-up with the five port flops at 1, both        all 9 fail
+                    resets low 12, 21 or 30 cycles, three release
+                    orders (``make bench`` only, since they set the
+                    design's own flops)
+powerup             existing run, with the port now checked from the    fails
+                    first edge
+==================  ==================================================  ==========================
+
+The cases that pass on 80bd89b are those in which the old divider ran long enough, or a pulse fell
+between ``s_axil_aclk`` edges. The port's five outputs are 0 from the third ``clk`` edge after
+``s_axil_aresetn`` falls on an ``s_axil_aclk`` edge, and from the fourth otherwise. No ready or valid
+appears before the sixth ``s_axil_aclk`` edge after the release, and the bench requires the
+interface's four.
+
+``make bench-balanced`` builds the bench a second time with ``clk_axi`` forced to rise with ``clk``
+before any ``clk`` register updates, as its balanced tree does, and compares the ``s_axil_aclk`` edge
+on which every response is first offered in the two builds. This is the RTL with a model of the clock,
+not a netlist. On commit 80bd89b all eight runs tried differ (the first core-domain write's BVALID on
+edge 19 instead of 18, and later ones further); on 0dd3f0b all 17 runs agree. Verilator does not
+follow a forced expression, so the bench applies the force again on every change of ``clk`` or the
+enable.
+
+The three new assertions each stop a copy of the RTL that breaks them (``make bench-launch-bad``):
+``axi_reset_next`` updated on every edge, the response toggle without its launch edge, and
+``port_rvalid`` kept through the control reset. ``signoff run signoff/lce_top.toml --only
+lock,design,bench,coverage,mutants,size`` on commit 4ec37b2, with ``restarts``, ``restarts_ready``
+and ``pulses`` among the bench's eleven runs, passed all six: coverage 100% of 1,444 lines and 656
+branches, mutants 30 of 30 and 18 of 20 (survivors 104 and 107, the page pool's link write and a
+slice's credit reset, as recorded above), 51,287 cells in synthesis.

@@ -15,9 +15,11 @@ THREADS ?= 8
 
 .PHONY: ci lint-docs signoff-function signoff-early
 
-# Checks run on every landing: documents, the bench with mutants, the slice through placement with its
-# floorplan check, and the constraints of both levels
-CI_STEPS = lint-docs signoff-function slice-place check-floorplan check-floorplan-bad signoff-early
+# Checks run on every landing: documents, the bench with mutants, the bench against the balanced clock
+# model and on the assertions' bad cases, the reset simulation on the RTL, the slice through placement
+# with its floorplan check, and the constraints of both levels
+CI_STEPS = lint-docs signoff-function bench-balanced bench-launch-bad bench-select-bad reset-sim-rtl \
+	slice-place check-floorplan check-floorplan-bad signoff-early
 
 ci:
 	@passed=0; failed=0; \

@@ -301,7 +301,17 @@ if {$mode eq "func" && !$hold_only} {
 if {$hold_only} {
   repair_far_loads
 }
-repair_hold $hold_repair_margin
+
+# The scan shift session repairs with buffers alone. On run 24 an HB4 cell took 45 ps at FF and 136 ps
+# at SS, three times as long, where buffers and gates take about twice as long, and this session can't
+# see func setup. It answered shift hold at FF on m_axis_tready's cone, where the north strip's
+# registers are clocked 82 ps after the mean arrival that the input's budget takes, with three HB4
+# cells, 338 ps at SS, and func setup there then missed by 123.6 ps.
+if {$mode eq "shift"} {
+  repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
+} else {
+  repair_hold $hold_repair_margin
+}
 report_worst_slack -min
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -91,3 +91,10 @@ lce_top_route_23,lce_top,eco_shift,,,10.0,,0,
 lce_top_route_23,lce_top,eco_func,-43.6,,12.3,,0,
 lce_top_route_23,lce_top,eco_func_ff,,,10.0,,0,
 lce_top_signoff_23,lce_top,final,-117.5,,3.8,,0,9773.5
+lce_top_route_24,lce_top,synth,,,,,,14054.0
+lce_top_route_24,lce_top,cts,-50.1,-326.1,2.4,,,9522.94
+lce_top_route_24,lce_top,route_gate,37.0,0.0,5.3,0,,9619.52
+lce_top_route_24,lce_top,route,,,,,0,
+lce_top_route_24,lce_top,eco_shift,,,10.0,,0,
+lce_top_route_24,lce_top,eco_func,-121.1,,10.7,,0,
+lce_top_route_24,lce_top,eco_func_extracted,-123.6,,,,,

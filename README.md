@@ -10,30 +10,43 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 ![Placed top level, with the four slices as macros](runs/lce_top_place.png)
 
-The design is **not signed off** as a whole: the slice is, the top is not yet. The machine was
-replaced and every database was lost, so both levels were built again.
+The design is **not signed off** as a whole: the slice is, the top is not yet. The RTL of the top's
+control port changed after the top's last sign-off (run 23), so the top needs a new run on the
+signed-off slice's views and GDS, and its sign-off again.
 
-- **The slice is signed off.** Rebuilt from synthesis with the output hold budgets derived from flat
-  timing (commit 0242f3c), routed without a violation (commit 992d0ea), and taken through four ECO
-  stages on its routed database: clock buffers across the SRAMs, slew and hold (first), the clock
-  buffers re-hung one level higher with slew and hold again (second), a clock net shorted against
-  bank 0 at its pin edge routed again under an M5 blockage (third), and one load over the slew limit
-  buffered (fourth). Each ECO route that stopped on a pin without an access point (DRT-1231) ran again
-  from its input with that net routed from the start (commit 37c7358). Finished from the fourth ECO,
-  its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed, +15.7 ps setup and +8.3 ps hold
-  over both modes and SS, TT and FF (checkout committed as c6fd9b2; runs/lce_slice_signoff.rst).
-- The top's run 23 (commits 37c7358 to a526d03) is still built on the slice finished from its route
-  (views and GDS of commit 02968df; the abstract is the same file as the signed-off slice's). It
-  fixes what run 22's sign-off found: the slice power stacks' via arrays (the deck's V6 spacing and
-  M6 width markers, over slices 0 and 1, not the spine), output hold at the AXI4-Lite ports, shift
-  hold at the inputs (the ECOs now read their parasitics ahead of the SDC's port budgets), slew at
-  far loads, and ECO routes that restarted badly. Its detailed route and all three ECO routes ended
-  **without a violation**, none stopping on DRT-1231 (runs/lce_top_route.rst). Its sign-off run
-  passes the DRC deck, electrical, hold in every mode and corner, routing, LVS, IR drop and gatesim
-  (24 checks); it misses
-  setup by 117.5 ps at SS on 118 endpoints from m_axis_tready into the record output, clock slew at
-  TT on two pins, and levels, since it merges the slice finished without its ECOs
-  (runs/lce_top_signoff.rst). The next top run reads the signed-off slice's views.
+- **The slice is signed off**: its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed,
+  +15.7 ps setup and +8.3 ps hold over both modes and SS, TT and FF (checkout committed as c6fd9b2;
+  runs/lce_slice_signoff.rst). It was routed without a violation and taken through four ECO stages on
+  its routed database. Its RTL has not changed since. The machine has been replaced twice since then
+  and the databases were lost each time, the signed-off slice's views and GDS among them, so the top
+  needs a rebuilt slice (`make slice-final slice-final-views`) signed off again.
+- **The control port after a reset of both domains** (commit 0dd3f0b). Its ready and valid outputs are
+  now held at 0 by the clk-side control reset register, from the reset's entry until the port opens,
+  so no stale or power-up response is offered on the first s_axil_aclk edge after the divider
+  restarts. Every clk register that clk_axi's registers read (the control reset, the response toggle,
+  the core reset bit of STATUS) changes only on clk edges at which clk_axi does not rise, so RTL
+  simulation takes each value on the hardware's edge. The new bench runs (`restarts`,
+  `restarts_ready`, `pulses` and nine power-up runs with the port's flops at 1), the bench with a
+  balanced model of clk_axi (`make bench-balanced`) and the reset simulation, which now judges the
+  port from the third clk edge, all fail on the RTL before the change (commit 80bd89b) and pass on it
+  (runs/verification.rst). The flow's hold exceptions toward clk_axi now name the clocks at both ends,
+  so hold inside the AXI domain is repaired in the flow.
+- The top's run 23 (commits 37c7358 to a526d03, RTL of 80bd89b) is the last one to GDS and sign-off:
+  24 checks pass, among them the DRC deck, electrical, hold in every mode and corner, routing, LVS, IR
+  drop and gatesim; it misses setup by 117.5 ps at SS on 118 endpoints from m_axis_tready into the
+  record output, clock slew at TT on two pins, and levels, since it merges the slice finished without
+  its ECOs (runs/lce_top_signoff.rst). The func ECO now gives the nets that repair_design changes the
+  global route's parasitics before its setup repair (commit de9adab), which run 23's setup miss
+  called for, and the tree stage buffers clock sinks far from their driver (commit d65b1a6).
+- **Run 24**, a trial of the new RTL on views of a rebuilt slice's global route, went through the
+  detailed route, the scan shift ECO and the func ECO at SS without a violation; its ECO at FF was
+  still routing when the machine stopped (runs/lce_top_route.rst). Its func ECO now
+  reads setup within 2.5 ps of its own database's extraction (-121.1 against -123.6 ps at SS; run 23
+  differed by 74 ps), so the estimate no longer hides the miss from m_axis_tready into the record
+  output. The miss itself comes from three HB4 cells (338 ps at SS) that the scan shift ECO put on
+  that cone for shift hold at FF; the shift ECO now repairs hold with buffers alone (commit 907f3bb,
+  not run yet). The one register clock pin over 60 ps at TT (153.3 ps) is a register that the placer
+  put in the channel between the slice rows, which the far-sink buffers now answer (not run yet).
 
 This page says which results exist, and which are open.
 
@@ -46,9 +59,10 @@ This page says which results exist, and which are open.
 ## Targets and results
 
 Each figure names the run that made it. The bench figures, coverage and the mutants of the top are from
-commit 3ed586a (runs/verification.rst), the slice's cell count from commit 19826ce and the top's from
-commit 115776f, the last commit that changed the RTL, and the layout figures from the runs recorded in
-runs/ (the run table there gives each run's stage and figures). The slice's routed figures come from
+commit 4ec37b2, on the RTL of commit 0dd3f0b, the last commit that changed the RTL (runs/verification.rst),
+the slice's cell count from commit 19826ce and the top's from commit 0dd3f0b, and the layout figures
+from the runs recorded in runs/ (the run table there gives each run's stage and figures). The top's
+layout figures of runs 22 and 23 are of the RTL before commit 0dd3f0b. The slice's routed figures come from
 its rebuild, finished from its fourth ECO and signed off on the checkout committed as c6fd9b2. The
 top's routed figures come from run 23 (commits 37c7358 to a526d03, on the slice finished from its
 route, commit 02968df) where the row says so, and from run 22 (commit 3c2b426, signed off from commit
@@ -61,14 +75,14 @@ estimates too.
 |---|---|---|---|
 | throughput, lines of 1 to 511 bytes | at least 3,990 bytes per 1,000 cycles | 3,997 | bench `test=workload` |
 | throughput, lines of 1 to 127 bytes | at least 3,990 bytes per 1,000 cycles | 4,001 (estimate within about ±6) | bench `test=short` |
-| bench runs on RTL | all pass | 8 of 8 pass | `make bench` |
-| line and branch coverage | 90% at each level | 100% and 100% at both levels | runs/verification.rst |
-| mutants caught, top | 85% of 30 and 70% of 20 | 30 of 30 and 18 of 20 | runs/verification.rst |
+| bench runs on RTL | all pass | 20 of 20 pass (the 11 that sign-off runs among them), and 17 of 17 with the balanced model of clk_axi, on the RTL of commit 0dd3f0b | `make bench`, `make bench-balanced` on commit 4ec37b2 |
+| line and branch coverage | 90% at each level | 100% and 100% at both levels (top: 1,444 lines, 656 branches) | top: `signoff run --only coverage` on commit 4ec37b2; slice: runs/verification.rst |
+| mutants caught, top | 85% of 30 and 70% of 20 | 30 of 30 and 18 of 20 (survivors in the page pool's link write and a slice's credit reset, as before) | `signoff run --only mutants` on commit 4ec37b2 |
 | mutants caught, slice | 85% of 30 and 70% of 20 | 28 of 30 and 18 of 20 | runs/verification.rst |
-| no unknown control output after reset | none | none, in three reset orders, synthesized netlists | `make reset-sim`, runs/verification.rst; run again on commit 8320b42 |
+| no unknown control output after reset | none | none from the third clk edge, in three reset orders, and the control port's ready and valid outputs 0 until its reset ends, synthesized netlists of commit 0dd3f0b | `make reset-sim`, runs/verification.rst |
 | scan shift through every chain | all chains | 11 of 11 chains shift, with the stitched slices inside | `make top-scan-shift` on run 13's stitch with the routed slice's netlist, commit 8320b42; runs/lce_top_scan.rst |
 | cells, slice (synthesis) | 24,000 planned, size check 72,000 | 20,382 (18,996 logic cells) | runs/first_synthesis.rst |
-| cells, top (synthesis) | 16,000 planned, size check 48,000 | 51,156 (50,838 at commit 19826ce, before the stages' table write registers were kept apart), passes the size check | runs/lce_top_descriptor_read.rst, runs/lce_top_route.rst run 7 |
+| cells, top (synthesis) | 16,000 planned, size check 48,000 | 51,294 at commit 0dd3f0b (51,156 at commit 115776f), passes the size check | synthesis report of run 24; runs/lce_top_descriptor_read.rst |
 | setup and hold, slice, after global route | met | +19.3 ps setup at SS, +9.9 ps hold at FF, no overflow (estimate), with the rebudgeted output holds | runs/lce_slice_route.rst, commit 992d0ea |
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
@@ -92,21 +106,21 @@ Closed (each item names the runs that showed it; the databases made before the m
 replacement are lost):
 
 - The specification, the interface description and the design review (doc/).
-- The reference model, its vectors and the self-checking testbench, with all eight runs passing on the
-  RTL, both throughput goals met, and 100% line and branch coverage at both levels.
+- The reference model, its vectors and the self-checking testbench, with all twenty runs passing on
+  the RTL, both throughput goals met, and 100% line and branch coverage at both levels.
+- The control port after a reset of both domains (commit 0dd3f0b, tests in commits 492f915 and
+  4ec37b2): the port's ready and valid outputs are held at 0 from the control reset's entry until
+  the port opens, the first s_axil_aclk edge after a restart included, and clk values reach clk_axi
+  on the hardware's edge in simulation too (runs/verification.rst). The documents state the reset
+  inputs' minimum low times and when the divider stops.
 - The RTL of both levels, with twelve line contexts per slice. The top's cell count passes the size
-  check. Commit 59d884f is proposed for RTL freeze; the RTL has not changed since. Commit c5d575c
-  before it added, in simulation only, an assertion in lce_ctrl for the multicycle path that the top's
-  constraints now take from slice_select into the core side (runs/verification.rst), and 59d884f makes
-  that assertion wait for the control reset, since the slice's gate-level run from random starts
-  reached it at time 0. Commit 943e315 before them keeps the field map's access registers apart
-  from the spine stages' copies of the same inputs with a keep attribute, and commit 3d86282 tied the
-  record output's tkeep bit 0 in the RTL, which synthesis had tied already, and made the top's
-  synthesis keep state encodings, so that sign-off's comparison with the RTL can match the dealer's
-  and the AXI slave's state registers (3,076 registers and 3 outputs unmatched on run 14); none of the
-  three changes function. The bench and coverage pass on the RTL of commit 59d884f (`signoff run
-  --only lock,design,bench,coverage` on commit 2b06c93); the mutant figures above are from commit
-  3ed586a.
+  check (51,287 cells at commit 4ec37b2). Commit 0dd3f0b is proposed for RTL freeze; it changed only
+  lce_clock_reset, lce_ctrl and lce_top, and the bench, coverage and mutants pass on it (commit
+  4ec37b2). Before it, commit 59d884f had been proposed: its assertion for the slice_select multicycle
+  path (commit c5d575c) waits for the control reset, commit 943e315 keeps the field map's access
+  registers apart from the spine stages' copies, and commit 3d86282 tied the record output's tkeep
+  bit 0 and kept the top's state encodings for sign-off's comparison with the RTL; none of those
+  changed function.
 - Constraints of both levels in both modes, the four-state reset simulation, and the flow through
   placement of both levels on the designed floorplan, with the slices' pins and every SRAM's pin column
   on the routing tracks.
@@ -180,16 +194,24 @@ replacement are lost):
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The top's sign-off on run 23 misses slack, clocks and levels (signoff/pending). Setup misses by
-  117.5 ps at SS on 118 endpoints from m_axis_tready, whose 520 ps input budget leaves about 420 ps,
-  through a HB4 hold buffer (124 ps) into the record output's registers, which the north branch clocks
-  about 60 ps before the mean arrival. The func ECO's session read -43.6 ps there, but the database
-  that it wrote reads -118.0 ps on its own extraction: repair_design's buffer `wire12555` drives 63
-  loads over a net that the session timed on a placement estimate, as on run 22's line buffer path.
-  The ECO's setup repair needs the global route's parasitics for the nets that repair_design changes. Clock slew at TT misses on two pins (90.6 ps at
-  u_extract.u_field_range's held_bound registers). Levels needs a top run on the signed-off slice's
-  views and GDS. Without `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to
-  23 used 6).
+- The top on the current RTL: no top run has yet gone to GDS and sign-off on the RTL of commit
+  0dd3f0b and the signed-off slice's views and GDS (`make top-final`, then the top's `signoff run`,
+  about six hours). Until then the top's sign-off record is run 23's, of the RTL before it.
+  Run 24 is a trial on estimated slice views and stops after its ECO stages.
+- Run 23's sign-off misses slack, clocks and levels (signoff/pending, each row narrowed to the
+  items it names). Setup missed by 117.5 ps at SS on 118 endpoints from m_axis_tready through a HB4
+  hold buffer into the record output's registers: the func ECO's session read -43.6 ps there, but
+  its database reads -118.0 ps on its own extraction, since repair_design's buffer `wire12555` (63
+  loads) carried a placement estimate. The func ECO now takes the global route's parasitics for the
+  nets that repair_design changes (commit de9adab). Clock slew at TT missed on two pins (90.6 ps at
+  u_extract.u_field_range's held_bound registers); the tree stage now buffers clock sinks far from
+  their driver (commit d65b1a6). Levels needs the top on the signed-off slice. Without
+  `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to 24 used 6).
+- A rebuilt slice is not the signed-off build over again: the rebuild beside run 24 left 10,145,
+  2,503, 2,097, 448, 320, 245 and 202 violations after the first seven iterations of its detailed
+  route, where the signed-off build's left 13,459, 2,872, 2,291, 476, 333, 249 and 206, and it was
+  lost with its machine in its first ECO stage. A rebuilt slice's ECO stages, views and own sign-off
+  run are needed before the top can read it.
 - u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on
   run 18, is a multicycle path of two clk cycles (commit c5d575c), with the reason beside the
   exception and an assertion in lce_ctrl. Run 22's worst setup path, the line buffer's bank 0 read
@@ -209,8 +231,9 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - `make signoff` has not yet run from a clean checkout in one go: the figures above come from steps
   run one by one (the slice's `make slice-final slice-final-views`, its `signoff run` and `make
   targets-slice`; run 23's `make top-final` in a build folder holding the route-finished slice's
-  views and GDS, the top's `signoff run`; run 22's `make flat-timing` and `make targets-top`).
-- Flat timing and the top's target scripts were not run again on run 23.
+  views and GDS, the top's `signoff run`; run 22's `make flat-timing` and `make targets-top`). Runs
+  24 and the slice's rebuild ran in the main build folder, which began empty.
+- Flat timing and the top's target scripts were not run again on runs 23 and 24.
 - Flat timing (run 22): the rebudgeted slice outputs (commit 0242f3c) all hold, but slice 2's inputs
   miss setup by 13.9 ps at SS, which the top's timing on the slice's view does not show.
 - The divider register is clocked early by design (117.7 ps at SS on run 18, against a latest core
@@ -218,7 +241,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   script counts it among the core registers, and its skew target then misses.
 - Hold between clk and clk_axi, and between clk_axi and the forwarded s_axil_aclk at the AXI ports, is
   left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
-  latency carries the SS delays up to the divider (flow/top_corners.tcl). The stages' other repairs
+  latency carries the SS delays up to the divider (flow/top_corners.tcl). The exceptions name the
+  clocks at both ends, so hold inside the AXI domain is repaired (commit 0dd3f0b). The stages' other repairs
   still run with both corners, where the figures of clk_axi's paths and of the ports are pessimistic
   (scan_in[10]'s hold read -155.4 ps at FF with both corners and +53.4 ps with FF alone); the tree
   and the route's gate now run one corner a session.
@@ -256,15 +280,16 @@ OpenROAD-flow-scripts in `/opt/orfs`, Yosys, Verilator, Icarus Verilog, KLayout 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: documents, bench with mutants, the slice through placement, the floorplan check and its failing case, and early sign-off of both levels' constraints |
+| `make ci` | the test command: documents, bench with mutants, the bench against the balanced clock model and on the assertions' bad cases, the reset simulation on the RTL, the slice through placement, the floorplan check and its failing case, and early sign-off of both levels' constraints |
 | `make bench` | every bench run with Verilator, outside sign-off |
 | `make cases` | checks the model and writes the vectors in tests/cases/ |
 | `make slice-place`, `make top-place` | synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make slice-cts`, `make slice-route`, `make slice-final`, `make slice-final-views` | the slice's clock tree, routing, GDS and views for the top |
 | `make top-stitch`, `make top-htree`, `make top-cts`, `make top-grt`, `make top-grt-repair`, `make top-route`, `make top-final` | the top's scan chains, H-tree, repair, global route and its second repair, detailed route and GDS; `TOP_ROUTE_ITERATIONS=N` stops the detailed route after N iterations (run 18 used 4), and `TOP_ROUTE_GATE_EXCUSED` names endpoints that the route's timing gate excuses |
 | `make scan-shift`, `make top-scan-shift` | shift a pattern through every chain of the slice or the top, with their `-broken` cases |
-| `make reset-sim`, `make reset-sim-bad` | the four-state reset simulation in Icarus and its failing case |
-| `make bench-select-bad` | the bench on a copy of the RTL that breaks the slice select multicycle path, which must stop on its assertion |
+| `make reset-sim`, `make reset-sim-bad`, `make reset-sim-rtl` | the four-state reset simulation in Icarus on the synthesized netlists, its failing case, and the same on the RTL |
+| `make bench-balanced` | the control port's bench runs again with clk_axi given the hardware's timing, comparing the edge of every response |
+| `make bench-select-bad`, `make bench-launch-bad` | the bench on copies of the RTL that break the slice select multicycle path, and the launch-edge and port-closing premises of the control port's constraints, each of which must stop on its assertion |
 | `make targets-slice`, `make targets-top`, `make flat-timing` | the project's own target scripts and flat timing, each with a `-bad` case |
 | `make signoff` | every level to GDS, `signoff run` on each level and the checks above, with a summary (hours; outside CI) |
 

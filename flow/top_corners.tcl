@@ -14,11 +14,17 @@ set ::clock_tree_built 1
 # port budgets take the mean clock arrival when it is read, over a placement estimate that stands in
 # for the nets that the stage makes or changes (without it the resizer fell back on wire load models,
 # run 17).
+# A stage on estimated parasitics names the estimate in ::stage_parasitics (placement or
+# global_routing), made here ahead of the SDC for the same reason. Sign-off picks the reference
+# register on the layout's own parasitics; picked on none, run 25's reference for the ports read
+# 520.9 ps at SS on the global route where the mean was 430.5 ps, and 231.6 ps at FF against 266.6 ps.
 if {[info exists ::stage_spef]} {
   estimate_parasitics -placement
   foreach corner $corners {
     read_spef -corner $corner $::stage_spef
   }
+} elseif {[info exists ::stage_parasitics]} {
+  estimate_parasitics -$::stage_parasitics
 }
 read_sdc sdc/${level}_$mode.sdc
 set_propagated_clock [all_clocks]

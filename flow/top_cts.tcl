@@ -1,6 +1,7 @@
 # Repair of the top after the tree at SS and FF, with port budgets that follow the tree
 
 set design_input htree.odb
+set ::stage_parasitics placement
 source flow/top_corners.tcl
 
 # Setup is judged and repaired with scan_en at 0, as sign-off times func. Its own paths into the clock

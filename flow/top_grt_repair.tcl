@@ -12,12 +12,13 @@
 # resizer leaves a constant net alone. Here repair_design runs with scan_en free, and aims a tenth
 # inside the limits, as the slice's global route does, so this round runs whatever the timing.
 
-# The stage runs this script three times, each time in a new session on the last one's database. On
+# The stage runs this script four times, each time in a new session on the last one's database. On
 # run 17 the first round's setup repair went from -50.3 ps to -100.8 ps at SS on u_ctrl's response
 # data, whose nets its own buffers and the incremental global route had lengthened past the slew
 # limit, and with the tree balanced again two rounds left -24.7 ps.
 set design_input $::env(REPAIR_INPUT)
 set round [file rootname $::env(REPAIR_OUTPUT)]
+set ::stage_parasitics global_routing
 source flow/top_corners.tcl
 
 # Run 17's extracted route, after its scan shift ECO, read the endpoints that this stage had left
@@ -39,6 +40,31 @@ proc worst_slack {side} {
     set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
   }
   return $worst
+}
+
+# The last session loads FF alone and repairs hold only. The ports' budgets take the register
+# nearest the mean clock arrival at every loaded corner, so with SS and FF loaded the reference sits
+# off the FF mean: on run 25 the inputs' reference read 281.0 ps at FF where FF alone gives 231.6 ps,
+# and m_axis_tready into u_record_out.m_axis_tvalid, +29.9 ps with both corners, missed hold by 19.5
+# ps with FF alone, as the route gate and sign-off time it. Setup at SS, which this session can't
+# see, is read again by the route gate.
+if {$corners eq "FF"} {
+  set_case_analysis 0 [get_ports scan_en]
+  stage_summary ${round}_before
+  unset_case_analysis [get_ports scan_en]
+  global_route -start_incremental
+  repair_hold $route_hold_margin
+  report_worst_slack -min
+  legalize
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $run_dir/reports/${round}_congestion.rpt
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins} -digits 1 \
+    > $run_dir/reports/${round}_timing.rpt
+  stage_summary $round
+  write_db $run_dir/$::env(REPAIR_OUTPUT)
+  exit
 }
 
 # Setup with scan_en at 0 and hold with it free, as in the global route stage

@@ -1,6 +1,7 @@
 # Global routing of the top on M2 to M7, with repair at SS and FF on its parasitics
 
 set design_input cts.odb
+set ::stage_parasitics placement
 source flow/top_corners.tcl
 
 foreach {layer adjustment} $route_layer_adjustments {

@@ -7,6 +7,7 @@
 # does this gate.
 
 set design_input grt_repair.odb
+set ::stage_parasitics global_routing
 source flow/top_corners.tcl
 if {[llength $corners] != 1} {
   error "the route gate times one corner, not $corners"

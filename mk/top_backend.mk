@@ -69,16 +69,19 @@ $(TOP_DIR)/grt.md5: $(TOP_DIR)/cts.odb FORCE | top-slice-views
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.md5
 	$(call openroad_stage,lce_top,flow/top_route.tcl,grt,$(TOP_ENVIRONMENT))
 
-# The global route's repair runs three more rounds, each in a session of its own (see top_grt_repair.tcl).
+# The global route's repair runs three more rounds, each in a session of its own, and then hold repair
+# with FF alone (see top_grt_repair.tcl).
 $(TOP_DIR)/grt_repair.md5: $(TOP_DIR)/grt.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_grt_repair.tcl,three rounds)
+	$(call content_stamp,$@,$< $(TOP_ROUTE_INPUTS) flow/top_grt_repair.tcl,three rounds and hold at FF)
 $(TOP_DIR)/grt_repair.odb: $(TOP_DIR)/grt_repair.md5
 	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair1,$(TOP_ENVIRONMENT) \
 	  REPAIR_INPUT=grt.odb REPAIR_OUTPUT=grt_repair1.odb)
 	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair2,$(TOP_ENVIRONMENT) \
 	  REPAIR_INPUT=grt_repair1.odb REPAIR_OUTPUT=grt_repair2.odb)
-	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT) \
-	  REPAIR_INPUT=grt_repair2.odb REPAIR_OUTPUT=grt_repair.odb)
+	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair3,$(TOP_ENVIRONMENT) \
+	  REPAIR_INPUT=grt_repair2.odb REPAIR_OUTPUT=grt_repair3.odb)
+	$(call openroad_stage,lce_top,flow/top_grt_repair.tcl,grt_repair,$(TOP_ENVIRONMENT) CORNERS=FF \
+	  REPAIR_INPUT=grt_repair3.odb REPAIR_OUTPUT=grt_repair.odb)
 
 # TOP_ROUTE_GATE_EXCUSED names endpoints that a run excuses from the gate; the run's record gives
 # the reason for each.

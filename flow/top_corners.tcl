@@ -15,9 +15,9 @@ set ::clock_tree_built 1
 # for the nets that the stage makes or changes (without it the resizer fell back on wire load models,
 # run 17).
 # A stage on estimated parasitics names the estimate in ::stage_parasitics (placement or
-# global_routing), made here ahead of the SDC for the same reason. Sign-off picks the reference
-# register on the layout's own parasitics; picked on none, run 25's reference for the ports read
-# 520.9 ps at SS on the global route where the mean was 430.5 ps, and 231.6 ps at FF against 266.6 ps.
+# global_routing), made here ahead of the SDC for the same reason: the SDC picks the ports' reference
+# register on the parasitics loaded when it is read. Picked on none, run 25's reference read 520.9 ps
+# at SS on the global route where the mean was 430.5 ps, and 231.6 ps at FF against 266.6 ps.
 if {[info exists ::stage_spef]} {
   estimate_parasitics -placement
   foreach corner $corners {

@@ -98,3 +98,10 @@ lce_top_route_24,lce_top,route,,,,,0,
 lce_top_route_24,lce_top,eco_shift,,,10.0,,0,
 lce_top_route_24,lce_top,eco_func,-121.1,,10.7,,0,
 lce_top_route_24,lce_top,eco_func_extracted,-123.6,,,,,
+lce_top_route_25,lce_top,synth,,,,,,14054.0
+lce_top_route_25,lce_top,cts,-48.2,-154.5,3.3,,,9463.29
+lce_top_route_25,lce_top,grt,-1.3,-1.3,0.2,0,,9502.62
+lce_top_route_25,lce_top,route_gate,50.1,0.0,5.5,0,,9545.77
+lce_top_route_25,lce_top,route,,,,,0,
+lce_top_route_25,lce_top,eco_shift,,,10.0,,0,
+lce_top_route_25,lce_top,eco_func,50.0,,12.7,,,

@@ -46,11 +46,23 @@ signed-off slice's views and GDS, and its sign-off again.
   output. The miss itself comes from three HB4 cells (338 ps at SS) that the scan shift ECO put on
   that cone for shift hold at FF; the shift ECO now repairs hold with buffers alone (commit 907f3bb,
   not run yet). The one register clock pin over 60 ps at TT (153.3 ps) is a register that the placer
-  put in the channel between the slice rows, which the far-sink buffers now answer (not run yet).
+  put in the channel between the slice rows, which the far-sink buffers now answer.
+- **Run 25**, the next trial on views of a rebuilt slice's global route (runs/lce_top_route.rst),
+  found that the stages picked the ports' reference register before they had estimated parasitics:
+  on the global route it read 520.9 ps at SS against a mean clock arrival of 430.5 ps, so the flow
+  timed m_axis_tready's cone about 90 ps worse at SS and its inputs' hold 35 ps worse at FF than the
+  mean gives. The stages now estimate their parasitics before they read the SDC, and the global
+  route's repair ends with a hold session at FF alone, as the route gate times it (commit 19aeb20).
+  Its route gate then read +50.1 ps setup at SS and +5.5 ps hold at FF, and its detailed route ended
+  without a violation after six iterations, with no register clock pin over 33 ps of slew at TT on
+  its extraction. The scan shift ECO, now without delay cells, repaired shift hold with 765 buffers
+  and routed clean, and the func ECO's session then read -43.4 ps of setup at SS before its repair
+  (run 24: -147.1 ps) and +50.0 ps after it; its route and the ECO at FF had not finished when this
+  page was written.
 
 This page says which results exist, and which are open.
 
-![Routed top, run 21, before its ECO stages, on probe views of the slice](runs/lce_top_route.png)
+![Routed top, run 25, before its ECO stages, on views of a rebuilt slice's global route](runs/lce_top_route.png)
 
 ![Finished top, run 23, after its ECO stages, with the slices merged](runs/lce_top_final.png)
 
@@ -197,7 +209,7 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
 - The top on the current RTL: no top run has yet gone to GDS and sign-off on the RTL of commit
   0dd3f0b and the signed-off slice's views and GDS (`make top-final`, then the top's `signoff run`,
   about six hours). Until then the top's sign-off record is run 23's, of the RTL before it.
-  Run 24 is a trial on estimated slice views and stops after its ECO stages.
+  Runs 24 and 25 are trials on estimated slice views and stop after their ECO stages.
 - Run 23's sign-off misses slack, clocks and levels (signoff/pending, each row narrowed to the
   items it names). Setup missed by 117.5 ps at SS on 118 endpoints from m_axis_tready through a HB4
   hold buffer into the record output's registers: the func ECO's session read -43.6 ps there, but
@@ -206,12 +218,16 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   nets that repair_design changes (commit de9adab). Clock slew at TT missed on two pins (90.6 ps at
   u_extract.u_field_range's held_bound registers); the tree stage now buffers clock sinks far from
   their driver (commit d65b1a6). Levels needs the top on the signed-off slice. Without
-  `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to 24 used 6).
-- A rebuilt slice is not the signed-off build over again: the rebuild beside run 24 left 10,145,
-  2,503, 2,097, 448, 320, 245 and 202 violations after the first seven iterations of its detailed
-  route, where the signed-off build's left 13,459, 2,872, 2,291, 476, 333, 249 and 206, and it was
-  lost with its machine in its first ECO stage. A rebuilt slice's ECO stages, views and own sign-off
-  run are needed before the top can read it.
+  `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to 25 used 6).
+- A rebuilt slice is not always the signed-off build over again: the rebuild beside run 24 left
+  10,145, 2,503, 2,097, 448, 320, 245 and 202 violations after the first seven iterations of its
+  detailed route, where the signed-off build's left 13,459, 2,872, 2,291, 476, 333, 249 and 206, and
+  it was lost with its machine in its first ECO stage. The rebuild beside run 25 repeated the
+  signed-off build's global route figures and those seven counts, ended its route without a
+  violation after iteration 18 as that build did, and its first ECO stage made the same edits (six
+  clock buffers, 25 slew buffers, 28 hold buffers) and counted the same violations through iteration
+  6 when this page was written. A rebuilt slice's ECO stages, views and own sign-off run are needed
+  before the top can read it.
 - u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on
   run 18, is a multicycle path of two clk cycles (commit c5d575c), with the reason beside the
   exception and an assertion in lce_ctrl. Run 22's worst setup path, the line buffer's bank 0 read
@@ -232,8 +248,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   run one by one (the slice's `make slice-final slice-final-views`, its `signoff run` and `make
   targets-slice`; run 23's `make top-final` in a build folder holding the route-finished slice's
   views and GDS, the top's `signoff run`; run 22's `make flat-timing` and `make targets-top`). Runs
-  24 and the slice's rebuild ran in the main build folder, which began empty.
-- Flat timing and the top's target scripts were not run again on runs 23 and 24.
+  24 and 25 and the slice's rebuilds ran in the main build folder, which began empty.
+- Flat timing and the top's target scripts were not run again on runs 23 to 25.
 - Flat timing (run 22): the rebudgeted slice outputs (commit 0242f3c) all hold, but slice 2's inputs
   miss setup by 13.9 ps at SS, which the top's timing on the slice's view does not show.
 - The divider register is clocked early by design (117.7 ps at SS on run 18, against a latest core
@@ -243,9 +259,11 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
   latency carries the SS delays up to the divider (flow/top_corners.tcl). The exceptions name the
   clocks at both ends, so hold inside the AXI domain is repaired (commit 0dd3f0b). The stages' other repairs
-  still run with both corners, where the figures of clk_axi's paths and of the ports are pessimistic
-  (scan_in[10]'s hold read -155.4 ps at FF with both corners and +53.4 ps with FF alone); the tree
-  and the route's gate now run one corner a session.
+  still run with both corners, where the figures of clk_axi's paths and of the ports can be off
+  either way (scan_in[10]'s hold read -155.4 ps at FF with both corners and +53.4 ps with FF alone;
+  on run 25's first try m_axis_tready into m_axis_tvalid read +29.9 ps and -19.5 ps); the tree
+  and the route's gate now run one corner a session, and the global route's repair ends with a
+  hold session at FF alone (commit 19aeb20).
   Sign-off times those crossings one corner at a time. Run 23's func ECO sessions, one corner each,
   time the AXI ports' hold and repair it, and its sign-off holds at every port.
 - The placement stage's incremental global placement after repair_design does nothing ("all instances

@@ -105,3 +105,5 @@ lce_top_route_25,lce_top,route_gate,50.1,0.0,5.5,0,,9545.77
 lce_top_route_25,lce_top,route,,,,,0,
 lce_top_route_25,lce_top,eco_shift,,,10.0,,0,
 lce_top_route_25,lce_top,eco_func,50.0,,12.7,,,
+lce_top_route_25,lce_top,eco_func_route,,,,,0,
+lce_top_route_25,lce_top,eco_func_extracted,-18.7,,9.0,,,

@@ -57,8 +57,12 @@ signed-off slice's views and GDS, and its sign-off again.
   without a violation after six iterations, with no register clock pin over 33 ps of slew at TT on
   its extraction. The scan shift ECO, now without delay cells, repaired shift hold with 765 buffers
   and routed clean, and the func ECO's session then read -43.4 ps of setup at SS before its repair
-  (run 24: -147.1 ps) and +50.0 ps after it; its route and the ECO at FF had not finished when this
-  page was written.
+  (run 24: -147.1 ps) and +50.0 ps after it. Run 25's stages ran again from the tree stage at
+  commit bf7a401 and repeated every one of these figures; the func ECO then routed clean, and on its
+  own extraction reads -18.7 ps of setup at SS (five job_bound registers of u_result_arb, through the
+  session's far-load buffer and a 29.4 fF net that the session had on the global route's estimate),
+  with hold met at SS and FF. No stage after the func ECO times setup at SS on the routed database.
+  The FF ECO, the finish and a sign-off run of this trial did not run.
 
 This page says which results exist, and which are open.
 
@@ -210,6 +214,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   0dd3f0b and the signed-off slice's views and GDS (`make top-final`, then the top's `signoff run`,
   about six hours). Until then the top's sign-off record is run 23's, of the RTL before it.
   Runs 24 and 25 are trials on estimated slice views and stop after their ECO stages.
+- The func ECO's setup repair at SS works on the global route's estimate for the nets it changes, and
+  no later stage repairs setup on the routed database: on run 25 repeated, the session's +50.0 ps read
+  -18.7 ps on the ECO's own extraction (runs/lce_top_route.rst). A setup session at SS on that
+  extraction, before the FF ECO, is not written yet.
 - Run 23's sign-off misses slack, clocks and levels (signoff/pending, each row narrowed to the
   items it names). Setup missed by 117.5 ps at SS on 118 endpoints from m_axis_tready through a HB4
   hold buffer into the record output's registers: the func ECO's session read -43.6 ps there, but
@@ -224,9 +232,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   detailed route, where the signed-off build's left 13,459, 2,872, 2,291, 476, 333, 249 and 206, and
   it was lost with its machine in its first ECO stage. The rebuild beside run 25 repeated the
   signed-off build's global route figures and those seven counts, ended its route without a
-  violation after iteration 18 as that build did, and its first ECO stage made the same edits (six
-  clock buffers, 25 slew buffers, 28 hold buffers) and counted the same violations through iteration
-  6 when this page was written. A rebuilt slice's ECO stages, views and own sign-off run are needed
+  violation after iteration 18 as that build did, and its first ECO and the second's first six
+  iterations repeated that build's edits and counts (runs/lce_slice_route.rst). Its second ECO was
+  routing when this page was written; the third and fourth ECOs, the finish, the views and the
+  slice's own sign-off run remain (about six hours at 8 threads, judged from the ECO routes' times)
   before the top can read it.
 - u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on
   run 18, is a multicycle path of two clk cycles (commit c5d575c), with the reason beside the

@@ -232,9 +232,9 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   detailed route, where the signed-off build's left 13,459, 2,872, 2,291, 476, 333, 249 and 206, and
   it was lost with its machine in its first ECO stage. The rebuild beside run 25 repeated the
   signed-off build's global route figures and those seven counts, ended its route without a
-  violation after iteration 18 as that build did, and its first ECO and the second's first six
-  iterations repeated that build's edits and counts (runs/lce_slice_route.rst). Its second ECO was
-  routing when this page was written; the third and fourth ECOs, the finish, the views and the
+  violation after iteration 18 as that build did, and its first two ECOs repeated that build's edits
+  and counts, down to the second's one short at bank 0's pin edge (runs/lce_slice_route.rst). The
+  third ECO was running when this page was written; it, the fourth, the finish, the views and the
   slice's own sign-off run remain (about six hours at 8 threads, judged from the ECO routes' times)
   before the top can read it.
 - u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on

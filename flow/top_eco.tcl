@@ -2,9 +2,11 @@
 # legalized around the locked placement, and a new route of their nets and of the nets at the last
 # detailed route's markers (ECO_MARKERS). Its reports are named after ECO_NAME (eco_MODE unless set).
 #
-# In func, a session with SS loaded repairs slew, setup and hold, and a later one with FF alone repairs
-# only hold: with both corners loaded the timer mixes them on clk_axi's source latency (see
-# top_route_gate.tcl), and the SS session left func hold 10.7 ps short at FF (run 18, 17 endpoints).
+# In func, a session with SS loaded repairs slew, setup and hold; a second one with SS loaded does the
+# same on the first's routed extraction, where the nets that the first changed are no longer an
+# estimate; and a last one with FF alone repairs only hold: with both corners loaded the timer mixes
+# them on clk_axi's source latency (see top_route_gate.tcl), and the SS session left func hold 10.7 ps
+# short at FF (run 18, 17 endpoints).
 
 set design_input $::env(ECO_INPUT)
 # A func session with one corner loaded times hold between clk_axi and the forwarded s_axil_aclk at the
@@ -306,8 +308,11 @@ if {$hold_only} {
 # at SS, three times as long, where buffers and gates take about twice as long, and this session can't
 # see func setup. It answered shift hold at FF on m_axis_tready's cone, where the north strip's
 # registers are clocked 82 ps after the mean arrival that the input's budget takes, with three HB4
-# cells, 338 ps at SS, and func setup there then missed by 123.6 ps.
-if {$mode eq "shift"} {
+# cells, 338 ps at SS, and func setup there then missed by 123.6 ps. The func session with FF alone
+# repairs with buffers alone too, since it can't see setup at SS either: on run 25 with the second SS
+# session, its HB4 cell on m_axis_tready's cone (111.5 ps at SS) took setup at SS from +10.8 ps to
+# -60.3 ps on the record output's data registers (-4,371.9 ps in all), for a hold miss of 5 ps at FF.
+if {$mode eq "shift" || $hold_only} {
   repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent $hold_buffer_percent
 } else {
   repair_hold $hold_repair_margin

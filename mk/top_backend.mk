@@ -98,7 +98,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.md5
 
 # ECO: hold repair on the extracted routed database, in scan shift and then in func, and a new route
 # of the nets at the last detailed route's markers. Each ECO's parasitics are extracted in a session
-# of their own first. The func ECO loads SS alone, where it repairs setup: with FF loaded as well, the
+# of their own first. The func ECOs load SS alone, where they repair setup: with FF loaded as well, the
 # timer mixes the corners on clk_axi's source latency (see top_route_gate.tcl). Scan shift has no
 # generated clock, and its ECO repairs hold at both corners.
 TOP_ECO_INPUTS = $(TOP_ROUTE_INPUTS) flow/finish.tcl flow/top_route_extract.tcl flow/eco_route.tcl flow/top_eco.tcl
@@ -116,13 +116,24 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.md5
 	$(call openroad_eco_stage,lce_top,flow/top_eco.tcl,eco_func,$(TOP_ENVIRONMENT) MODE=func CORNERS=SS \
 	  ECO_INPUT=eco_shift.odb ECO_MARKERS=eco_shift_drc.rpt ECO_OUTPUT=eco.odb,eco_func)
 
-# Hold in func at FF, in a session with FF alone, after the SS session above (see top_eco.tcl)
-$(TOP_DIR)/eco_ff.md5: $(TOP_DIR)/eco.odb FORCE | top-slice-views
-	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_func_drc.rpt $(TOP_ECO_INPUTS),func hold at FF)
-$(TOP_DIR)/eco_ff.odb: $(TOP_DIR)/eco_ff.md5
+# Setup at SS again, in a second SS session on the func ECO's own extraction. The first session
+# times the nets that its repairs make or change on an estimate; on run 25 it ended at +50.0 ps, and
+# its database's extraction read -18.7 ps at SS on u_result_arb's job_bound registers, through a
+# far-load buffer and a 29.4 fF net that the session had timed on the global route's estimate.
+$(TOP_DIR)/eco_setup.md5: $(TOP_DIR)/eco.odb FORCE | top-slice-views
+	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_func_drc.rpt $(TOP_ECO_INPUTS),func again at SS)
+$(TOP_DIR)/eco_setup.odb: $(TOP_DIR)/eco_setup.md5
 	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,eco_extract,EXTRACT_INPUT=eco.odb)
+	$(call openroad_eco_stage,lce_top,flow/top_eco.tcl,eco_func_setup,$(TOP_ENVIRONMENT) MODE=func CORNERS=SS \
+	  ECO_INPUT=eco.odb ECO_MARKERS=eco_func_drc.rpt ECO_OUTPUT=eco_setup.odb ECO_NAME=eco_func_setup,eco_func_setup)
+
+# Hold in func at FF, in a session with FF alone, after the SS sessions above (see top_eco.tcl)
+$(TOP_DIR)/eco_ff.md5: $(TOP_DIR)/eco_setup.odb FORCE | top-slice-views
+	$(call content_stamp,$@,$< $(TOP_DIR)/reports/eco_func_setup_drc.rpt $(TOP_ECO_INPUTS),func hold at FF)
+$(TOP_DIR)/eco_ff.odb: $(TOP_DIR)/eco_ff.md5
+	$(call openroad_stage,lce_top,flow/top_route_extract.tcl,eco_setup_extract,EXTRACT_INPUT=eco_setup.odb)
 	$(call openroad_eco_stage,lce_top,flow/top_eco.tcl,eco_func_ff,$(TOP_ENVIRONMENT) MODE=func CORNERS=FF \
-	  ECO_INPUT=eco.odb ECO_MARKERS=eco_func_drc.rpt ECO_OUTPUT=eco_ff.odb ECO_NAME=eco_func_ff,eco_func_ff)
+	  ECO_INPUT=eco_setup.odb ECO_MARKERS=eco_func_setup_drc.rpt ECO_OUTPUT=eco_ff.odb ECO_NAME=eco_func_ff,eco_func_ff)
 
 # Finish: fill, final database, parasitics and GDS with the slice's GDS merged in
 

@@ -97,3 +97,25 @@ an estimate. The slice's own targets on this finish (``make targets-slice``): 9.
 
 The top's run 23 still merges the slice finished from its route (the GDS of commit 02968df), so the
 top's levels check does not yet see this passing run; the next top run reads this slice's views.
+
+Slice built again: signed off again
+-----------------------------------
+
+The slice built again from synthesis on the replaced machine (runs/lce_slice_route.rst, "Built again
+for the top's run on commit 0dd3f0b's RTL"), on the checkout of commit 993945e, went through ``signoff
+run signoff/lce_slice.toml -j 6 --record --out build/signoff/lce_slice``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 229 s
+   PASS  slack        36 of 36 items passed, 231 s
+   PASS  clocks       10 of 10 items passed, 434 s
+   PASS  routing      6 of 6 items passed, 650 s
+   PASS  drc          3 of 3 items passed, 885 s
+   figures: ... cell_area_um2=4435.4 wire_length_um=2.4191e+05 power_mw=31.675 period_ns=0.9434
+     setup_slack_ns=0.015681 hold_slack_ns=0.008283 timed_endpoints=32659 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS lce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every layout figure is the earlier build's; the power figure and the bench's window moved with the
+bench of commit 4ec37b2. The DRC deck ran on the same 39 of 192 windows. The top's next run reads this
+build's views and GDS.

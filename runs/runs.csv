@@ -107,3 +107,9 @@ lce_top_route_25,lce_top,eco_shift,,,10.0,,0,
 lce_top_route_25,lce_top,eco_func,50.0,,12.7,,,
 lce_top_route_25,lce_top,eco_func_route,,,,,0,
 lce_top_route_25,lce_top,eco_func_extracted,-18.7,,9.0,,,
+lce_top_route_25,lce_top,eco_func_setup,51.4,,12.7,,,
+lce_top_route_25,lce_top,eco_func_setup_route,,,,,0,
+lce_top_route_25,lce_top,eco_func_setup_extracted,10.8,0.0,9.0,,,
+lce_top_route_25,lce_top,eco_func_ff_delay_cells,,,10.0,,0,
+lce_top_route_25,lce_top,eco_func_ff_delay_cells_extracted,-60.3,-4371.9,10.0,,,
+lce_slice_signoff,lce_slice,final_rebuilt,15.7,,8.3,,0,4435.4

@@ -12,14 +12,16 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 The design is **not signed off** as a whole: the slice is, the top is not yet. The RTL of the top's
 control port changed after the top's last sign-off (run 23), so the top needs a new run on the
-signed-off slice's views and GDS, and its sign-off again.
+signed-off slice's views and GDS, and its sign-off again. That run (`make top-final`, about six hours)
+was started on the slice's rebuild below and had not finished when this page was written.
 
 - **The slice is signed off**: its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed,
   +15.7 ps setup and +8.3 ps hold over both modes and SS, TT and FF (checkout committed as c6fd9b2;
   runs/lce_slice_signoff.rst). It was routed without a violation and taken through four ECO stages on
-  its routed database. Its RTL has not changed since. The machine has been replaced twice since then
-  and the databases were lost each time, the signed-off slice's views and GDS among them, so the top
-  needs a rebuilt slice (`make slice-final slice-final-views`) signed off again.
+  its routed database. Its RTL has not changed since. After the machine's replacement it was built
+  again from synthesis (`make THREADS=8 slice-final slice-final-views`, checkout of commit 993945e):
+  every stage gave the same figures, and its sign-off run gave SIGNOFF PASS again with the same slack
+  (runs/lce_slice_route.rst, runs/lce_slice_signoff.rst).
 - **The control port after a reset of both domains** (commit 0dd3f0b). Its ready and valid outputs are
   now held at 0 by the clk-side control reset register, from the reset's entry until the port opens,
   so no stale or power-up response is offered on the first s_axil_aclk edge after the divider
@@ -61,8 +63,12 @@ signed-off slice's views and GDS, and its sign-off again.
   commit bf7a401 and repeated every one of these figures; the func ECO then routed clean, and on its
   own extraction reads -18.7 ps of setup at SS (five job_bound registers of u_result_arb, through the
   session's far-load buffer and a 29.4 fF net that the session had on the global route's estimate),
-  with hold met at SS and FF. No stage after the func ECO times setup at SS on the routed database.
-  The FF ECO, the finish and a sign-off run of this trial did not run.
+  with hold met at SS and FF. A second func session at SS now runs on that extraction: on run 25 it
+  took setup to +10.8 ps at SS on its own extraction, by sizing alone. The FF session after it then
+  put a delay cell (111.5 ps at SS) on m_axis_tready's cone for a 5 ps hold miss at FF, and setup at
+  SS fell to -60.3 ps; that session now repairs with buffers alone, as the scan shift session does.
+  Its run on the trial was routing when this page was written. The trial's finish and a sign-off run
+  did not run.
 
 This page says which results exist, and which are open.
 
@@ -79,7 +85,8 @@ commit 4ec37b2, on the RTL of commit 0dd3f0b, the last commit that changed the R
 the slice's cell count from commit 19826ce and the top's from commit 0dd3f0b, and the layout figures
 from the runs recorded in runs/ (the run table there gives each run's stage and figures). The top's
 layout figures of runs 22 and 23 are of the RTL before commit 0dd3f0b. The slice's routed figures come from
-its rebuild, finished from its fourth ECO and signed off on the checkout committed as c6fd9b2. The
+its rebuild, finished from its fourth ECO and signed off on the checkout committed as c6fd9b2, and
+built and signed off again with the same figures on the checkout of commit 993945e. The
 top's routed figures come from run 23 (commits 37c7358 to a526d03, on the slice finished from its
 route, commit 02968df) where the row says so, and from run 22 (commit 3c2b426, signed off from commit
 1734f91) where flat timing and the top's target scripts have not been run again. Routed figures come
@@ -103,12 +110,12 @@ estimates too.
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
 | setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
-| setup and hold, routed, both modes, SS and FF | met | slice: +15.7 ps setup, +8.3 ps hold over all modes and corners (signed off); top: hold met in both modes at SS, TT and FF; setup -117.5 ps at SS on 118 endpoints, m_axis_tready into the record output | slice sign-off on the checkout of c6fd9b2 (runs/lce_slice_signoff.rst); top sign-off on run 23 (runs/lce_top_signoff.rst) |
+| setup and hold, routed, both modes, SS and FF | met | slice: +15.7 ps setup, +8.3 ps hold over all modes and corners (signed off); top: hold met in both modes at SS, TT and FF; setup -117.5 ps at SS on 118 endpoints, m_axis_tready into the record output | slice sign-off on the checkouts of c6fd9b2 and 993945e (runs/lce_slice_signoff.rst); top sign-off on run 23 (runs/lce_top_signoff.rst) |
 | flat timing over both levels, SS and FF, both modes | met | setup -28.4 ps (func SS); hold -23.6 ps (func SS), -9.8 ps (func FF), -21.5 ps (shift SS), -4.8 ps (shift FF), all on the top's own ports and paths; every slice output holds (at least +43.5 ps at SS, +9.9 ps at FF); slice 2's inputs -13.9 ps setup at SS | `make flat-timing` on run 22, runs/targets.rst |
-| hold buffers, slice | under 10% of cell area | 9.04% routed, after the four ECO stages | `make targets-slice` on the signed-off slice (c6fd9b2), runs/targets.rst |
+| hold buffers, slice | under 10% of cell area | 9.04% routed, after the four ECO stages | `make targets-slice` on the signed-off slice (c6fd9b2, and its rebuild on 993945e), runs/targets.rst |
 | hold buffers, top | under 10% of cell area | 7.05% routed | `make targets-top` on run 22 |
 | SLVT share | at most 32% of cells | slice 5.51% routed (c6fd9b2), top 6.88% routed (run 22) | `make targets-slice`, `make targets-top` |
-| slice utilization and aspect | near 54%, 1.3 to 1 | 59.3% routed, 1.30 | `make targets-slice` on the signed-off slice (c6fd9b2), runs/targets.rst |
+| slice utilization and aspect | near 54%, 1.3 to 1 | 59.3% routed, 1.30 | `make targets-slice` on the signed-off slice (c6fd9b2, and its rebuild on 993945e), runs/targets.rst |
 | channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
 | tap spread at the four slices | 20 ps | 10.2 ps on extracted parasitics (182.2 to 192.4 ps at SS) | `make targets-top` on run 22 |
 | core skew over both levels | 100 ps | 405.5 ps over 36,698 registers: the divider register, clocked early by design, at 120.4 ps, the latest at 525.8 ps in u_slice2 (open) | `make targets-top` on run 22 |
@@ -151,7 +158,8 @@ replacement are lost):
   runs/lce_slice_signoff.rst). The first layout's sign-off runs are recorded there too (commit
   3ab4c60).
 - The slice's sign-off: the rebuilt slice after four ECO stages on its routed database passes every
-  check of its complete sign-off run (SIGNOFF PASS, 27 checks, checkout of c6fd9b2;
+  check of its complete sign-off run (SIGNOFF PASS, 27 checks, checkouts of c6fd9b2 and, built
+  again from synthesis, of 993945e;
   runs/lce_slice_signoff.rst).
 - ECO routes that stop with DRT-1231 at a pin of an untouched net: the stage fails, names the nets,
   and make runs it again from its input with those nets routed from the start (commit 37c7358). The
@@ -214,10 +222,12 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   0dd3f0b and the signed-off slice's views and GDS (`make top-final`, then the top's `signoff run`,
   about six hours). Until then the top's sign-off record is run 23's, of the RTL before it.
   Runs 24 and 25 are trials on estimated slice views and stop after their ECO stages.
-- The func ECO's setup repair at SS works on the global route's estimate for the nets it changes, and
-  no later stage repairs setup on the routed database: on run 25 repeated, the session's +50.0 ps read
-  -18.7 ps on the ECO's own extraction (runs/lce_top_route.rst). A setup session at SS on that
-  extraction, before the FF ECO, is not written yet.
+- The func ECO's sessions at SS time the nets that their repairs change on an estimate: on run 25 the
+  first session's +50.0 ps read -18.7 ps on its own extraction, and the second session's +51.4 ps read
+  +10.8 ps (runs/lce_top_route.rst). The second session is what repairs setup on the routed
+  database; nothing after it repairs setup, so the FF session's hold buffers must not cost setup at
+  SS. With delay cells that session left -60.3 ps at SS on run 25; with buffers alone (the flow now)
+  it has not yet been measured on an extraction.
 - Run 23's sign-off misses slack, clocks and levels (signoff/pending, each row narrowed to the
   items it names). Setup missed by 117.5 ps at SS on 118 endpoints from m_axis_tready through a HB4
   hold buffer into the record output's registers: the func ECO's session read -43.6 ps there, but
@@ -228,15 +238,10 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   their driver (commit d65b1a6). Levels needs the top on the signed-off slice. Without
   `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to 25 used 6).
 - A rebuilt slice is not always the signed-off build over again: the rebuild beside run 24 left
-  10,145, 2,503, 2,097, 448, 320, 245 and 202 violations after the first seven iterations of its
-  detailed route, where the signed-off build's left 13,459, 2,872, 2,291, 476, 333, 249 and 206, and
-  it was lost with its machine in its first ECO stage. The rebuild beside run 25 repeated the
-  signed-off build's global route figures and those seven counts, ended its route without a
-  violation after iteration 18 as that build did, and its first two ECOs repeated that build's edits
-  and counts, down to the second's one short at bank 0's pin edge (runs/lce_slice_route.rst). The
-  third ECO was running when this page was written; it, the fourth, the finish, the views and the
-  slice's own sign-off run remain (about six hours at 8 threads, judged from the ECO routes' times)
-  before the top can read it.
+  fewer violations in its detailed route's first iterations than the signed-off build (10,145 against
+  13,459 in the first), and was lost with its machine. The rebuild beside run 25 repeated the
+  signed-off build at every stage and in its sign-off (runs/lce_slice_route.rst); the top's final run
+  reads it.
 - u_ctrl's `slice_select` (clk_axi) into its `response_data` (clk), which missed setup by 111.3 ps on
   run 18, is a multicycle path of two clk cycles (commit c5d575c), with the reason beside the
   exception and an assertion in lce_ctrl. Run 22's worst setup path, the line buffer's bank 0 read

@@ -113,3 +113,5 @@ lce_top_route_25,lce_top,eco_func_setup_extracted,10.8,0.0,9.0,,,
 lce_top_route_25,lce_top,eco_func_ff_delay_cells,,,10.0,,0,
 lce_top_route_25,lce_top,eco_func_ff_delay_cells_extracted,-60.3,-4371.9,10.0,,,
 lce_slice_signoff,lce_slice,final_rebuilt,15.7,,8.3,,0,4435.4
+lce_top_route_25,lce_top,eco_func_ff,,,10.0,,0,
+lce_top_route_25,lce_top,eco_func_ff_extracted,10.8,0.0,10.0,,,

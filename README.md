@@ -67,8 +67,10 @@ was started on the slice's rebuild below and had not finished when this page was
   took setup to +10.8 ps at SS on its own extraction, by sizing alone. The FF session after it then
   put a delay cell (111.5 ps at SS) on m_axis_tready's cone for a 5 ps hold miss at FF, and setup at
   SS fell to -60.3 ps; that session now repairs with buffers alone, as the scan shift session does.
-  Its run on the trial was routing when this page was written. The trial's finish and a sign-off run
-  did not run.
+  So repaired and routed clean, the trial's database meets setup and hold in func and shift at SS and
+  FF on its own extraction (+10.8 ps setup at SS, +10.0 ps func hold and +8.2 ps shift hold at FF;
+  probes with one corner a session), with no pin over the slew limit. The trial's finish and a
+  sign-off run did not run.
 
 This page says which results exist, and which are open.
 
@@ -227,7 +229,8 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   +10.8 ps (runs/lce_top_route.rst). The second session is what repairs setup on the routed
   database; nothing after it repairs setup, so the FF session's hold buffers must not cost setup at
   SS. With delay cells that session left -60.3 ps at SS on run 25; with buffers alone (the flow now)
-  it has not yet been measured on an extraction.
+  setup at SS stayed at +10.8 ps. The margin that the SS sessions lose to their estimate (about 40 ps
+  on run 25's second session) is not yet closed in the sessions themselves.
 - Run 23's sign-off misses slack, clocks and levels (signoff/pending, each row narrowed to the
   items it names). Setup missed by 117.5 ps at SS on 118 endpoints from m_axis_tready through a HB4
   hold buffer into the record output's registers: the func ECO's session read -43.6 ps there, but

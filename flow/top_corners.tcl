@@ -104,10 +104,10 @@ puts "Kept from repair, m_axis_tready's nets: $ready_nets"
 # s_axil_aclk, suffer the same: at FF the forwarded clock read 281 ps as a launch and 581 ps as a
 # capture, so those ports missed hold by up to 115 ps, where a session with FF alone gives them
 # +173 ps on the inputs and +176 ps on the outputs. Their hold is left out of the flow as well.
-# Paths from ports timed against clk stay in: the AXI chain's scan input reaches the AXI domain's first
-# flop directly, and run 14's sign-off read -79.3 ps of hold there at SS.
-# A stage with one corner loaded may set ::time_axi_port_hold to time the AXI ports' hold (the func
-# ECO sessions do, see top_eco.tcl).
+# The exception from clk to clk_axi also takes in paths from ports timed against clk, such as the AXI
+# chain's scan input into the AXI domain's first flop, where run 14's sign-off read -79.3 ps of hold
+# at SS. A stage with one corner loaded may set ::time_axi_port_hold to time the AXI ports' hold; the
+# func ECO sessions do, and lift the exceptions between clk and clk_axi as well (see top_eco.tcl).
 set axi_port_hold [expr {[info exists ::time_axi_port_hold] && $::time_axi_port_hold && [llength $corners] == 1}]
 # Each line names the clocks at both ends, so that hold inside the AXI domain (clk_axi to clk_axi) is
 # timed and repaired here.

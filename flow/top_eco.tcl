@@ -22,6 +22,16 @@ set ::stage_spef $::env(RUN_DIR)/[file rootname $design_input].spef
 source flow/top_corners.tcl
 source flow/finish.tcl
 source flow/eco_route.tcl
+# The flow's hold exceptions between clk and clk_axi answer the corners mixed on clk_axi's source
+# latency, which a session with one corner loaded does not have, so the func sessions lift them and
+# time those crossings as sign-off does. The exception from clk to clk_axi takes in paths from ports
+# timed against clk as well: a sign-off run of run 25's trial read -40.0 ps of hold at SS from
+# scan_in[10] into the AXI chain's first flop, and up to -19.2 ps on 25 crossings from u_ctrl's
+# response_data into s_axil_rdata, which no stage had repaired.
+if {$::time_axi_port_hold} {
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_axi]
+  unset_path_exceptions -hold -from [get_clocks {clk_axi s_axil_aclk}] -to [get_clocks clk]
+}
 set block [ord::get_db_block]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco_$mode"}]
 set hold_only [expr {$mode eq "func" && "SS" ni $corners}]

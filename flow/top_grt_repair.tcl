@@ -73,7 +73,13 @@ set_case_analysis 0 [get_ports scan_en]
 stage_summary ${round}_before
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+# On run 26, on the finished slice's views, the third round's repair_design stopped with RSZ-0074:
+# the global route of net5192, which an earlier round's slew buffer drives, reached 54 of its 55
+# pins. A round whose slew repair stops so says so and goes on to its timing repair; the func ECO
+# repairs slew again on the routed extraction.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  puts "$round: repair_design stopped, and the round goes on without it: $message"
+}
 # Hold repair legalizes its buffers with the default reach, which fails on the slew repair's buffers
 # over a slice (run 16), so those are legalized first.
 legalize

@@ -12,8 +12,11 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 The design is **not signed off** as a whole: the slice is, the top is not yet. The RTL of the top's
 control port changed after the top's last sign-off (run 23), so the top needs a new run on the
-signed-off slice's views and GDS, and its sign-off again. That run (`make top-final`, about six hours)
-was started on the slice's rebuild below and had not finished when this page was written.
+signed-off slice's views and GDS, and its sign-off again. That run (run 26, `make top-final`, about
+six hours) started on the slice's rebuild below; its global route's third repair round stopped in
+repair_design (RSZ-0074, a net whose global route misses one pin), so such a round now goes on
+without its slew repair, and the run started again from its tree stage. It had not finished when this
+page was written.
 
 - **The slice is signed off**: its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed,
   +15.7 ps setup and +8.3 ps hold over both modes and SS, TT and FF (checkout committed as c6fd9b2;
@@ -69,8 +72,13 @@ was started on the slice's rebuild below and had not finished when this page was
   SS fell to -60.3 ps; that session now repairs with buffers alone, as the scan shift session does.
   So repaired and routed clean, the trial's database meets setup and hold in func and shift at SS and
   FF on its own extraction (+10.8 ps setup at SS, +10.0 ps func hold and +8.2 ps shift hold at FF;
-  probes with one corner a session), with no pin over the slew limit. The trial's finish and a
-  sign-off run did not run.
+  probes with one corner a session), with no pin over the slew limit. A sign-off run of the trial
+  (not recorded; runs/lce_top_route.rst) then failed only slack among the checks that had ended:
+  func hold at SS, TT and FF on crossings from clk into clk_axi (scan_in[10] into the AXI chain,
+  -40.0 ps at SS, and u_ctrl's response data into s_axil_rdata), which the flow's hold exception
+  from clk to clk_axi had kept from every repair. The func ECO's sessions, one corner each, now lift
+  that exception; on the trial's database a probe of their hold repair took those paths to +15.8 ps
+  at SS and +10.0 ps at FF. No stage has run with it yet.
 
 This page says which results exist, and which are open.
 

@@ -78,7 +78,10 @@ page was written.
   -40.0 ps at SS, and u_ctrl's response data into s_axil_rdata), which the flow's hold exception
   from clk to clk_axi had kept from every repair. The func ECO's sessions, one corner each, now lift
   that exception; on the trial's database a probe of their hold repair took those paths to +15.8 ps
-  at SS and +10.0 ps at FF. No stage has run with it yet.
+  at SS and +10.0 ps at FF. No stage has run with it yet. The same run also failed `rtl`: 3 outputs
+  (s_axil_wready, s_axil_rresp), 6,819 registers' next states and 17 SRAM inputs differ from the RTL
+  of commit 0dd3f0b, with 93 RTL registers unpaired; run 23's passed on the RTL before it. The cause
+  was not looked into, and it is open for the top's sign-off.
 
 This page says which results exist, and which are open.
 

@@ -15,8 +15,9 @@ control port changed after the top's last sign-off (run 23), so the top needs a 
 signed-off slice's views and GDS, and its sign-off again. That run (run 26, `make top-final`, about
 six hours) started on the slice's rebuild below; its global route's third repair round stopped in
 repair_design (RSZ-0074, a net whose global route misses one pin), so such a round now goes on
-without its slew repair, and the run started again from its tree stage. It had not finished when this
-page was written.
+without its slew repair, and the run started again from its tree stage. It then stopped in the
+second round's setup repair (RSZ-0074 again), after that session restored the first round's global
+route with 18 nets whose guides miss a pin (GRT-0304); that is open (runs/lce_top_route.rst).
 
 - **The slice is signed off**: its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed,
   +15.7 ps setup and +8.3 ps hold over both modes and SS, TT and FF (checkout committed as c6fd9b2;

@@ -83,6 +83,14 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
 # Hold repair legalizes its buffers with the default reach, which fails on the slew repair's buffers
 # over a slice (run 16), so those are legalized first.
 legalize
+# Legalization moves cells next to the new buffers, and their nets' global routes no longer reach the
+# moved pins. The timing repair's undo restores a net's route from the guides that it then has: on run
+# 26 that missed 18 nets' moved pins (GRT-0304), and the repair then stopped with RSZ-0074 on a net
+# whose route reached 49 of its 50 pins. The incremental route is therefore closed here, which routes
+# the moved cells' nets again, and opened again for the timing repair.
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack max] < $setup_repair_margin || $hold_worst < 0} {
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100

@@ -115,3 +115,8 @@ lce_top_route_25,lce_top,eco_func_ff_delay_cells_extracted,-60.3,-4371.9,10.0,,,
 lce_slice_signoff,lce_slice,final_rebuilt,15.7,,8.3,,0,4435.4
 lce_top_route_25,lce_top,eco_func_ff,,,10.0,,0,
 lce_top_route_25,lce_top,eco_func_ff_extracted,10.8,0.0,10.0,,,
+lce_top_route_26,lce_top,cts,-102.3,-10725.7,7.3,,,9638.5
+lce_top_route_26,lce_top,grt_repair1,48.4,,5.1,,,
+lce_top_route_26,lce_top,grt_repair2,26.1,,5.1,,,
+lce_top_route_26,lce_top,grt_repair3,48.7,,5.1,,,
+lce_top_route_26,lce_top,route_gate,50.6,,5.1,,,9710.29

@@ -120,3 +120,6 @@ lce_top_route_26,lce_top,grt_repair1,48.4,,5.1,,,
 lce_top_route_26,lce_top,grt_repair2,26.1,,5.1,,,
 lce_top_route_26,lce_top,grt_repair3,48.7,,5.1,,,
 lce_top_route_26,lce_top,route_gate,50.6,,5.1,,,9710.29
+lce_top_route_26,lce_top,route,,,,,0,
+lce_top_route_26,lce_top,eco_shift,,,,,0,
+lce_top_route_26,lce_top,eco_func,31.9,,,,0,9746.7

@@ -276,3 +276,54 @@ With the rows updated (``lce_top:drc`` and ``lce_top:electrical`` removed, ``lce
 ``lce_top:slack`` and ``lce_top:levels`` rewritten), ``signoff run --only
 clocks,electrical,slack,levels`` on the same database, with its own output folder, read electrical
 PASS and slack, clocks and levels OPEN under their rows. The DRC deck was not run again.
+
+Run 26: the top on the current RTL and the signed-off slice
+-----------------------------------------------------------
+
+``signoff run signoff/lce_top.toml -j 10 --record --out build/signoff/lce_top`` on run 26's final
+database (commit 0609ce0's flow; the RTL of commit 0dd3f0b; the slice's final database, GDS and
+views from its rebuild on the checkout of commit 993945e), in 34 minutes:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 174 s
+         fail setup/func/SS: -0.062428 ns (at least 0), u_result_arb.last_taken[0]$_SDFFE_PP1P_/QN to
+         u_result_arb.job_bound[48]$_DFFE_PP_/D; 37 of 26394 endpoints miss, by 0.9036 ns in all
+   OPEN  clocks       11 of 13 items passed, 417 s
+         fail slew/func/TT: 65.032 ps (at most 60), lanes[3].u_feeder.feed_valid$_SDFF_PP0_/CLK;
+         1 of 12502 pins over
+         fail slew/shift/TT: (the same pin)
+   PASS  rtl          7 of 7 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 1705 s
+   FAIL  levels       1 of 2 items passed, 0 s
+         fail pending/lce_slice: nothing fails under the pending row lce_top:levels:lce_slice: remove
+         the row
+   figures: ... synth_cells=51287 cell_area_um2=9788.5 wire_length_um=5.8426e+05 power_mw=167.19
+   period_ns=0.9434 setup_slack_ns=-0.062428 hold_slack_ns=0.008787 timed_endpoints=65913
+   exceptions=11 excepted_endpoints=96 max_delays_ns=0.9434 multicycles=3
+   SIGNOFF FAIL lce_top (not signed off): 26 passed; failed: levels; open: slack, clocks; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, the
+comparison with the RTL, structure, crossings, placement, macros, grid, routing, power, IR drop, LVS,
+the DRC deck on the windows drawn, corners, parasitics, electrical, sdc, constrained, exceptions and
+goals. Levels now passes: the top merges the signed-off slice's GDS, so the ``lce_top:levels`` row is
+removed. Hold passes in both modes at SS, TT and FF (+8.8 ps at worst). The comparison with the RTL,
+which the sign-off run of run 25's trial had failed, passes. Power reads 167.2 mW (estimate,
+typical-only SRAM views). runs/signoff.csv holds this run's figures.
+
+What is open: setup at SS on 37 endpoints of u_result_arb.job_bound (-62.4 ps; the path, and why
+the second SS ECO session read +34.5 ps on it, are in runs/lce_top_route.rst), and clock slew at TT
+on one register's clock pin (65.0 ps against 60 ps; the tree builder hung lanes[3].u_feeder.feed_valid
+directly on the north tree's net clknet_3_4_0_clk_north, whose BUFx12 drives six leaf buffers and the
+register over a 117 um span). The pending rows for slack and clocks are rewritten for run 26.
+
+With the ``lce_top:levels`` row removed and the slack and clocks rows rewritten, a second complete
+run on the same database (``signoff run signoff/lce_top.toml -j 12 --out build/signoff/lce_top_open``,
+without ``--record``, 29 minutes) read:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN lce_top (not signed off): 28 passed; open: slack, clocks; not applicable: frozen,
+   antenna, rebuilt, faults

@@ -123,3 +123,7 @@ lce_top_route_26,lce_top,route_gate,50.6,,5.1,,,9710.29
 lce_top_route_26,lce_top,route,,,,,0,
 lce_top_route_26,lce_top,eco_shift,,,,,0,
 lce_top_route_26,lce_top,eco_func,31.9,,,,0,9746.7
+lce_top_route_26,lce_top,eco_func_setup,34.5,,,,0,9783.35
+lce_top_route_26,lce_top,eco_func_setup_extracted,-62.4,-903.7,20.3,,,
+lce_top_route_26,lce_top,eco_func_ff,,,6.4,,0,9786.2
+lce_top_signoff,lce_top,final_run26,-62.4,-903.6,8.8,,0,9788.5

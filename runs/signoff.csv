@@ -15,22 +15,22 @@ lce_slice,synth_cells,20382
 lce_slice,timed_endpoints,32659
 lce_slice,wire_length_um,241907
 lce_top,bench_bytes_per_kcycle,3997
-lce_top,bench_bytes_per_kcycle_end_ns,106436
-lce_top,bench_bytes_per_kcycle_start_ns,68700
+lce_top,bench_bytes_per_kcycle_end_ns,112831
+lce_top,bench_bytes_per_kcycle_start_ns,75095
 lce_top,bench_short_bytes_per_kcycle,4001
-lce_top,bench_short_bytes_per_kcycle_end_ns,24398
-lce_top,bench_short_bytes_per_kcycle_start_ns,5530
-lce_top,cell_area_um2,9773.51
+lce_top,bench_short_bytes_per_kcycle_end_ns,24664
+lce_top,bench_short_bytes_per_kcycle_start_ns,5796
+lce_top,cell_area_um2,9788.46
 lce_top,core_area_um2,122887
 lce_top,die_area_um2,123656
-lce_top,excepted_endpoints,84
-lce_top,exceptions,9
-lce_top,hold_slack_ns,0.00376
+lce_top,excepted_endpoints,96
+lce_top,exceptions,11
+lce_top,hold_slack_ns,0.008787
 lce_top,max_delays_ns,0.9434
 lce_top,multicycles,3
 lce_top,period_ns,0.9434
-lce_top,power_mw,166.939
-lce_top,setup_slack_ns,-0.117472
-lce_top,synth_cells,51201
-lce_top,timed_endpoints,65898
-lce_top,wire_length_um,599867
+lce_top,power_mw,167.194
+lce_top,setup_slack_ns,-0.062428
+lce_top,synth_cells,51287
+lce_top,timed_endpoints,65913
+lce_top,wire_length_um,584257

@@ -288,5 +288,56 @@ The signed-off slice
    PASS slice_utilization: 59.3% (10133 of 17087 um2), aim 54% within 6 points
    PASS slice_aspect: 1.30 to 1 (core 149.26 x 114.48 um), aim 1.30 within 0.05
 
-Flat timing and ``make targets-top`` were not run on the top's run 23, which still merges the slice
-finished from its route; the top's figures above are run 22's.
+Flat timing and ``make targets-top`` were not run on the top's run 23, which merges the slice
+finished from its route; run 26 below is the first top since run 22 that they ran on.
+
+Run 26: flat timing and the top's targets
+-----------------------------------------
+
+``make flat-timing`` and ``make targets-top`` on run 26's final database (commit 0609ce0's flow, on
+the signed-off slice's final database, views and extraction), with each level's extraction:
+
+.. code-block:: text
+
+   FAIL flat_timing func SS: setup WNS -62.4 ps
+   PASS flat_timing func SS: hold WNS 11.6 ps
+   PASS flat_timing func FF: setup WNS 133.4 ps
+   FAIL flat_timing func FF: hold WNS -18.2 ps
+   PASS flat_timing shift SS: setup WNS 862.7 ps
+   PASS flat_timing shift SS: hold WNS 2.6 ps
+   PASS flat_timing shift FF: setup WNS 902.4 ps
+   FAIL flat_timing shift FF: hold WNS -18.2 ps
+
+Worst slack on the slices' ports in func (ps):
+
+====================  =======  =======  =======  =======
+figure                slice 0  slice 1  slice 2  slice 3
+====================  =======  =======  =======  =======
+input setup, SS       +47.2    +8.1     -3.0     +26.5
+output hold, SS       +11.6    +52.5    +32.5    +64.0
+output hold, FF       -18.2    +15.7    -5.5     +19.5
+input hold, FF        +63.8    +62.4    +55.5    +48.0
+====================  =======  =======  =======  =======
+
+Setup at SS misses on the top's own u_result_arb.job_bound registers, the same path as the top's
+sign-off run (runs/lce_top_route.rst gives its cause). Hold at FF misses on slice 0's table read data
+into lane 0's spine stage (u_slice0/u_cfg.cfg_rdata[7] into lanes[0].u_spine_stage.cfg_rdata[7],
+-18.2 ps, in both modes) and on slice 2's (-5.5 ps): the spine stage register's clock reaches it at
+320.7 ps through a leaf buffer of 54.0 ps, where the slice launches at 232.9 ps. The top's own timing
+on the slice's FF view meets hold there, so only flat timing shows it. Slice 2's inputs miss setup at
+SS by 3.0 ps in flat timing (run 22: 13.9 ps).
+
+.. code-block:: text
+
+   PASS tap_spread_ps: 8.2 ps, at most 20 ps (u_slice0 184.9, u_slice1 184.8, u_slice2 193.0, u_slice3 192.9)
+   FAIL core_skew_ps: 412.1 ps over 36701 registers (12497 top, 6051 in each slice), at most 100 ps, earliest 112.2 at u_clock_reset.divider$_SDFF_PP0_/CLK, latest 524.4 at lanes[0].u_spine_stage.slice_feed_data[36]$_DFF_P_/CLK
+   PASS insertion_delay_ps clk: latest 524.4 ps, mean 459.2 ps, at most 595 ps
+   PASS insertion_delay_ps clk_axi: latest 149.6 ps from u_clock_reset.u_clock_mux.u_mux/Y over 97 registers (485.2 ps from clk), at most 420 ps
+   PASS hold_buffer_share lce_top: 7.11% of 9788.5 um2 of cells (6970 buffers, 696.2 um2, BUFx2_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL), under 10%
+   PASS slvt_share lce_top: 6.85% of 63355 cells (LVT 19743, RVT 39271, SLVT 4341), at most 32%
+   PASS channel_width_um spine, south row: 12.00 um, at most 12 um
+   PASS channel_width_um spine, north row: 12.00 um, at most 12 um
+   PASS channel_width_um between rows, west: 4.01 um, at most 12 um
+   PASS channel_width_um between rows, east: 4.01 um, at most 12 um
+
+Core skew still counts the divider register, clocked early by design, at 112.2 ps.

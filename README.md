@@ -10,85 +10,73 @@ slices as hardened blocks around a top level, and 19 SRAMs in all.
 
 ![Placed top level, with the four slices as macros](runs/lce_top_place.png)
 
-The design is **not signed off** as a whole: the slice is, the top is not yet. The RTL of the top's
-control port changed after the top's last sign-off (run 23), so the top needs a new run on the
-signed-off slice's views and GDS, and its sign-off again. That run (run 26, `make top-final`, about
-six hours) started on the slice's rebuild below; its global route's third repair round stopped in
-repair_design (RSZ-0074, a net whose global route misses one pin), so such a round now goes on
-without its slew repair, and the run started again from its tree stage. It then stopped in the
-second round's setup repair (RSZ-0074 again), after that session restored the first round's global
-route with 18 nets whose guides miss a pin (GRT-0304); that is open (runs/lce_top_route.rst).
+The design is **not signed off** as a whole: the slice is, the top is not yet. The top's last run,
+run 26 (commit 0609ce0's flow, the RTL of commit 0dd3f0b, the signed-off slice's views and GDS), went
+to GDS and through complete `signoff run`s. The second reads **SIGNOFF OPEN lce_top**: 28 checks
+pass, among them the comparison with the RTL, gatesim, equivalence, LVS, routing, the DRC deck, IR
+drop, levels and hold in both modes at SS, TT and FF; setup misses by 62.4 ps at SS on 37 endpoints
+of the result arbiter, and one register's clock pin has 65.0 ps of slew at TT against 60 ps, both
+standing in signoff/pending. The first read SIGNOFF FAIL only on the levels row of signoff/pending,
+under which nothing failed any more, and that row is removed (runs/lce_top_signoff.rst,
+runs/lce_top_route.rst).
 
 - **The slice is signed off**: its sign-off run gives **SIGNOFF PASS lce_slice**, 27 checks passed,
   +15.7 ps setup and +8.3 ps hold over both modes and SS, TT and FF (checkout committed as c6fd9b2;
   runs/lce_slice_signoff.rst). It was routed without a violation and taken through four ECO stages on
-  its routed database. Its RTL has not changed since. After the machine's replacement it was built
-  again from synthesis (`make THREADS=8 slice-final slice-final-views`, checkout of commit 993945e):
-  every stage gave the same figures, and its sign-off run gave SIGNOFF PASS again with the same slack
-  (runs/lce_slice_route.rst, runs/lce_slice_signoff.rst).
-- **The control port after a reset of both domains** (commit 0dd3f0b). Its ready and valid outputs are
-  now held at 0 by the clk-side control reset register, from the reset's entry until the port opens,
+  its routed database. Its RTL has not changed since. Built again from synthesis on a new machine
+  (`make THREADS=8 slice-final slice-final-views`, checkout of commit 993945e), every stage gave the
+  same figures, and its sign-off run gave SIGNOFF PASS again with the same slack.
+- **The control port after a reset of both domains** (commit 0dd3f0b). Its ready and valid outputs
+  are held at 0 by the clk-side control reset register, from the reset's entry until the port opens,
   so no stale or power-up response is offered on the first s_axil_aclk edge after the divider
   restarts. Every clk register that clk_axi's registers read (the control reset, the response toggle,
   the core reset bit of STATUS) changes only on clk edges at which clk_axi does not rise, so RTL
-  simulation takes each value on the hardware's edge. The new bench runs (`restarts`,
-  `restarts_ready`, `pulses` and nine power-up runs with the port's flops at 1), the bench with a
-  balanced model of clk_axi (`make bench-balanced`) and the reset simulation, which now judges the
-  port from the third clk edge, all fail on the RTL before the change (commit 80bd89b) and pass on it
-  (runs/verification.rst). The flow's hold exceptions toward clk_axi now name the clocks at both ends,
-  so hold inside the AXI domain is repaired in the flow.
-- The top's run 23 (commits 37c7358 to a526d03, RTL of 80bd89b) is the last one to GDS and sign-off:
-  24 checks pass, among them the DRC deck, electrical, hold in every mode and corner, routing, LVS, IR
-  drop and gatesim; it misses setup by 117.5 ps at SS on 118 endpoints from m_axis_tready into the
-  record output, clock slew at TT on two pins, and levels, since it merges the slice finished without
-  its ECOs (runs/lce_top_signoff.rst). The func ECO now gives the nets that repair_design changes the
-  global route's parasitics before its setup repair (commit de9adab), which run 23's setup miss
-  called for, and the tree stage buffers clock sinks far from their driver (commit d65b1a6).
-- **Run 24**, a trial of the new RTL on views of a rebuilt slice's global route, went through the
-  detailed route, the scan shift ECO and the func ECO at SS without a violation; its ECO at FF was
-  still routing when the machine stopped (runs/lce_top_route.rst). Its func ECO now
-  reads setup within 2.5 ps of its own database's extraction (-121.1 against -123.6 ps at SS; run 23
-  differed by 74 ps), so the estimate no longer hides the miss from m_axis_tready into the record
-  output. The miss itself comes from three HB4 cells (338 ps at SS) that the scan shift ECO put on
-  that cone for shift hold at FF; the shift ECO now repairs hold with buffers alone (commit 907f3bb,
-  not run yet). The one register clock pin over 60 ps at TT (153.3 ps) is a register that the placer
-  put in the channel between the slice rows, which the far-sink buffers now answer.
-- **Run 25**, the next trial on views of a rebuilt slice's global route (runs/lce_top_route.rst),
-  found that the stages picked the ports' reference register before they had estimated parasitics:
-  on the global route it read 520.9 ps at SS against a mean clock arrival of 430.5 ps, so the flow
-  timed m_axis_tready's cone about 90 ps worse at SS and its inputs' hold 35 ps worse at FF than the
-  mean gives. The stages now estimate their parasitics before they read the SDC, and the global
-  route's repair ends with a hold session at FF alone, as the route gate times it (commit 19aeb20).
-  Its route gate then read +50.1 ps setup at SS and +5.5 ps hold at FF, and its detailed route ended
-  without a violation after six iterations, with no register clock pin over 33 ps of slew at TT on
-  its extraction. The scan shift ECO, now without delay cells, repaired shift hold with 765 buffers
-  and routed clean, and the func ECO's session then read -43.4 ps of setup at SS before its repair
-  (run 24: -147.1 ps) and +50.0 ps after it. Run 25's stages ran again from the tree stage at
-  commit bf7a401 and repeated every one of these figures; the func ECO then routed clean, and on its
-  own extraction reads -18.7 ps of setup at SS (five job_bound registers of u_result_arb, through the
-  session's far-load buffer and a 29.4 fF net that the session had on the global route's estimate),
-  with hold met at SS and FF. A second func session at SS now runs on that extraction: on run 25 it
-  took setup to +10.8 ps at SS on its own extraction, by sizing alone. The FF session after it then
-  put a delay cell (111.5 ps at SS) on m_axis_tready's cone for a 5 ps hold miss at FF, and setup at
-  SS fell to -60.3 ps; that session now repairs with buffers alone, as the scan shift session does.
-  So repaired and routed clean, the trial's database meets setup and hold in func and shift at SS and
-  FF on its own extraction (+10.8 ps setup at SS, +10.0 ps func hold and +8.2 ps shift hold at FF;
-  probes with one corner a session), with no pin over the slew limit. A sign-off run of the trial
-  (not recorded; runs/lce_top_route.rst) then failed only slack among the checks that had ended:
-  func hold at SS, TT and FF on crossings from clk into clk_axi (scan_in[10] into the AXI chain,
-  -40.0 ps at SS, and u_ctrl's response data into s_axil_rdata), which the flow's hold exception
-  from clk to clk_axi had kept from every repair. The func ECO's sessions, one corner each, now lift
-  that exception; on the trial's database a probe of their hold repair took those paths to +15.8 ps
-  at SS and +10.0 ps at FF. No stage has run with it yet. The same run also failed `rtl`: 3 outputs
-  (s_axil_wready, s_axil_rresp), 6,819 registers' next states and 17 SRAM inputs differ from the RTL
-  of commit 0dd3f0b, with 93 RTL registers unpaired; run 23's passed on the RTL before it. The cause
-  was not looked into, and it is open for the top's sign-off.
+  simulation takes each value on the hardware's edge. The bench runs `restarts`, `restarts_ready`,
+  `pulses` and nine power-up runs with the port's flops at 1, the bench with a balanced model of
+  clk_axi (`make bench-balanced`) and the reset simulation, which judges the port from the third clk
+  edge, all fail on the RTL before the change (commit 80bd89b) and pass on it
+  (runs/verification.rst). The flow's hold exceptions toward clk_axi name the clocks at both ends, so
+  hold inside the AXI domain is repaired in the flow.
+- **Run 23** (commits 37c7358 to a526d03, RTL of 80bd89b), the top's sign-off before run 26: 24 checks
+  pass, among them the DRC deck, electrical, hold in every mode and corner, routing, LVS, IR drop and
+  gatesim; it misses setup by 117.5 ps at SS on 118 endpoints from m_axis_tready into the record
+  output, clock slew at TT on two pins, and levels, since it merges the slice finished without its
+  ECOs (runs/lce_top_signoff.rst).
+- **The top's flow since run 23**, each change tried on the trial runs 24 and 25, which ran on
+  estimated slice views (runs/lce_top_route.rst):
+  - the func ECO gives the nets that repair_design changes the global route's parasitics before its
+    setup repair (commit de9adab); the tree stage buffers clock sinks over 100 um from their driver
+    (commit d65b1a6), after which run 25's extraction had no register clock pin over 33 ps of slew at
+    TT;
+  - the scan shift ECO and the func FF session repair hold with buffers alone (commits 907f3bb and
+    eb6e784): with delay cells they had put HB4 cells on m_axis_tready's cone and cost it 60 to 150 ps
+    of setup at SS;
+  - the stages estimate parasitics before they read the SDC, so the ports' budgets take a reference
+    register near the mean clock arrival, and the global route's repair ends with a hold session at
+    FF alone (commit 19aeb20);
+  - a second func session at SS repairs setup on the first's routed extraction (commit eb6e784): on
+    run 25 the first session's +50.0 ps read -18.7 ps on its extraction, and the second took it to
+    +10.8 ps; run 25's database then met setup and hold in func and shift at SS and FF on its own
+    extraction (probes with one corner a session);
+  - the func sessions, one corner each, lift the hold exceptions between clk and clk_axi, which also
+    covered ports timed against clk (commit b655b5b): a sign-off run of run 25 had read -40.0 ps of
+    hold at SS from scan_in[10] into the AXI chain;
+  - the global route's repair rounds close the incremental route after their slew repair's
+    legalization (commit 0609ce0), where run 26 had twice stopped on RSZ-0074.
+- **The rtl comparison.** The sign-off run of run 25's trial failed `rtl` (6,819 registers' next
+  states, among others); run alone, the same comparison passed on that trial's database of every
+  stage, the final one included, and run 26's complete sign-off run passes it. Why the trial's run
+  failed it was not found (runs/lce_top_route.rst).
+- **Run 26 through the flow** (runs/lce_top_route.rst): the global route's repair rounds ended at
+  +48.7 ps of setup at SS and +5.1 ps of hold at FF, the route gate at +50.6 and +5.1 ps, the
+  detailed route without a violation after seven iterations, and all four ECO stages routed without
+  a violation (the scan shift ECO after two DRT-1231 stops, each answered by its stage as designed).
 
 This page says which results exist, and which are open.
 
 ![Routed top, run 25, before its ECO stages, on views of a rebuilt slice's global route](runs/lce_top_route.png)
 
-![Finished top, run 23, after its ECO stages, with the slices merged](runs/lce_top_final.png)
+![Finished top, run 26, after its ECO stages, with the slices merged](runs/lce_top_final.png)
 
 ![Finished slice, rebuilt, after its four ECO stages, signed off](runs/lce_slice_final.png)
 
@@ -98,12 +86,11 @@ Each figure names the run that made it. The bench figures, coverage and the muta
 commit 4ec37b2, on the RTL of commit 0dd3f0b, the last commit that changed the RTL (runs/verification.rst),
 the slice's cell count from commit 19826ce and the top's from commit 0dd3f0b, and the layout figures
 from the runs recorded in runs/ (the run table there gives each run's stage and figures). The top's
-layout figures of runs 22 and 23 are of the RTL before commit 0dd3f0b. The slice's routed figures come from
-its rebuild, finished from its fourth ECO and signed off on the checkout committed as c6fd9b2, and
-built and signed off again with the same figures on the checkout of commit 993945e. The
-top's routed figures come from run 23 (commits 37c7358 to a526d03, on the slice finished from its
-route, commit 02968df) where the row says so, and from run 22 (commit 3c2b426, signed off from commit
-1734f91) where flat timing and the top's target scripts have not been run again. Routed figures come
+layout figures of runs 22 and 23 are of the RTL before commit 0dd3f0b. The slice's routed figures
+come from its rebuild, finished from its fourth ECO and signed off on the checkout committed as
+c6fd9b2, and built and signed off again with the same figures on the checkout of commit 993945e. The
+top's routed figures come from run 26 (commit 0609ce0's flow on the RTL of commit 0dd3f0b, with the
+signed-off slice's views and GDS; records in commit 1f7c51e and after). Routed figures come
 from extracted parasitics; the top's other figures are estimates from placement or global-route
 parasitics. Every timing, power and IR figure rests on the typical-only SRAM views, so they are
 estimates too.
@@ -124,18 +111,18 @@ estimates too.
 | placed setup WNS at SS, top | no worse than -47 ps | +24.5 ps (estimate, ideal clocks) | runs/lce_top_route.rst, run 7, commit 115776f |
 | setup and hold, top, after the tree and its repair | met | -22.6 ps setup at SS (s_axis_tvalid into a clock gate), +7.7 ps hold at SS, +3.6 ps at FF, on the routed slice's views (estimate) | runs/lce_top_route.rst, run 13, commit b547e4e |
 | setup and hold, top, after the global route's repair | met | -2.8 ps setup at SS (s_axis_tvalid into a clock gate), +13.3 ps hold at SS, +4.8 ps at FF (estimate) | runs/lce_top_route.rst, run 14, commit e8a1249 |
-| setup and hold, routed, both modes, SS and FF | met | slice: +15.7 ps setup, +8.3 ps hold over all modes and corners (signed off); top: hold met in both modes at SS, TT and FF; setup -117.5 ps at SS on 118 endpoints, m_axis_tready into the record output | slice sign-off on the checkouts of c6fd9b2 and 993945e (runs/lce_slice_signoff.rst); top sign-off on run 23 (runs/lce_top_signoff.rst) |
-| flat timing over both levels, SS and FF, both modes | met | setup -28.4 ps (func SS); hold -23.6 ps (func SS), -9.8 ps (func FF), -21.5 ps (shift SS), -4.8 ps (shift FF), all on the top's own ports and paths; every slice output holds (at least +43.5 ps at SS, +9.9 ps at FF); slice 2's inputs -13.9 ps setup at SS | `make flat-timing` on run 22, runs/targets.rst |
+| setup and hold, routed, both modes, SS and FF | met | slice: +15.7 ps setup, +8.3 ps hold over all modes and corners (signed off); top: hold met in both modes at SS, TT and FF (+8.8 ps); setup -62.4 ps at SS on 37 endpoints of u_result_arb.job_bound | slice sign-off on the checkouts of c6fd9b2 and 993945e (runs/lce_slice_signoff.rst); top sign-off on run 26 (runs/lce_top_signoff.rst) |
+| flat timing over both levels, SS and FF, both modes | met | setup -62.4 ps (func SS, the top's job_bound paths); hold -18.2 ps at FF in both modes from slice 0's table read data into lane 0's spine stage (slice 2: -5.5 ps); hold at SS met (+11.6 ps func, +2.6 ps shift); slice 2's inputs -3.0 ps setup at SS | `make flat-timing` on run 26, runs/targets.rst |
 | hold buffers, slice | under 10% of cell area | 9.04% routed, after the four ECO stages | `make targets-slice` on the signed-off slice (c6fd9b2, and its rebuild on 993945e), runs/targets.rst |
-| hold buffers, top | under 10% of cell area | 7.05% routed | `make targets-top` on run 22 |
-| SLVT share | at most 32% of cells | slice 5.51% routed (c6fd9b2), top 6.88% routed (run 22) | `make targets-slice`, `make targets-top` |
+| hold buffers, top | under 10% of cell area | 7.11% routed | `make targets-top` on run 26 |
+| SLVT share | at most 32% of cells | slice 5.51% routed (c6fd9b2), top 6.85% routed (run 26) | `make targets-slice`, `make targets-top` |
 | slice utilization and aspect | near 54%, 1.3 to 1 | 59.3% routed, 1.30 | `make targets-slice` on the signed-off slice (c6fd9b2, and its rebuild on 993945e), runs/targets.rst |
-| channels between slices | at most 12 um | 12.00 um spine, 4.00 um between rows | runs/targets.rst |
-| tap spread at the four slices | 20 ps | 10.2 ps on extracted parasitics (182.2 to 192.4 ps at SS) | `make targets-top` on run 22 |
-| core skew over both levels | 100 ps | 405.5 ps over 36,698 registers: the divider register, clocked early by design, at 120.4 ps, the latest at 525.8 ps in u_slice2 (open) | `make targets-top` on run 22 |
-| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 525.8 ps (mean 459.8 ps); clk_axi 126.1 ps from its mux | `make targets-top` on run 22 |
-| static IR drop | 1.0% slice, 2.0% top | slice and top pass (estimates) | slice sign-off on c6fd9b2; top sign-off on run 23, with 111 of the slice grid's 5,907 power stacks dropped at the slices' edges |
-| DRC, LVS, antennas | clean | slice and top: routing, LVS and the DRC deck (on the windows that the tool draws) pass, no antenna violation in the flow's check | slice sign-off on c6fd9b2; top sign-off on run 23 (runs/lce_top_signoff.rst) |
+| channels between slices | at most 12 um | 12.00 um spine, 4.01 um between rows | `make targets-top` on run 26, runs/targets.rst |
+| tap spread at the four slices | 20 ps | 8.2 ps on extracted parasitics (184.8 to 193.0 ps at SS) | `make targets-top` on run 26 |
+| core skew over both levels | 100 ps | 412.1 ps over 36,701 registers: the divider register, clocked early by design, at 112.2 ps, the latest at 524.4 ps in lane 0's spine stage (open) | `make targets-top` on run 26 |
+| insertion delay | 595 ps clk, 420 ps clk_axi | clk latest 524.4 ps (mean 459.2 ps); clk_axi 149.6 ps from its mux | `make targets-top` on run 26 |
+| static IR drop | 1.0% slice, 2.0% top | slice and top pass (estimates) | slice sign-off on c6fd9b2; top sign-off on run 26 |
+| DRC, LVS, antennas | clean | slice and top: routing, LVS and the DRC deck (on the windows that the tool draws) pass, no antenna violation in the flow's check | slice sign-off on c6fd9b2; top sign-off on run 26 (runs/lce_top_signoff.rst) |
 
 ## What is closed and what is open
 
@@ -150,6 +137,13 @@ replacement are lost):
   the port opens, the first s_axil_aclk edge after a restart included, and clk values reach clk_axi
   on the hardware's edge in simulation too (runs/verification.rst). The documents state the reset
   inputs' minimum low times and when the divider stops.
+- The top on the current RTL to GDS and a complete sign-off run (run 26): every check but slack
+  and clocks passes, among them the comparison with the RTL, gatesim, equivalence, LVS, routing,
+  the DRC deck, IR drop, power, electrical, hold in both modes at every corner, and levels, now that
+  the top merges the signed-off slice's GDS (runs/lce_top_signoff.rst).
+- The global route's repair rounds: they close the incremental route after their slew repair's
+  legalization, so that the timing repair's undo no longer meets routes that miss moved pins
+  (commit 0609ce0; run 26's rounds ran without a stop).
 - The RTL of both levels, with twelve line contexts per slice. The top's cell count passes the size
   check (51,287 cells at commit 4ec37b2). Commit 0dd3f0b is proposed for RTL freeze; it changed only
   lce_clock_reset, lce_ctrl and lce_top, and the bench, coverage and mutants pass on it (commit
@@ -232,26 +226,27 @@ replacement are lost):
 
 Open (signoff/pending lists each sign-off item that is not met, with its reason):
 
-- The top on the current RTL: no top run has yet gone to GDS and sign-off on the RTL of commit
-  0dd3f0b and the signed-off slice's views and GDS (`make top-final`, then the top's `signoff run`,
-  about six hours). Until then the top's sign-off record is run 23's, of the RTL before it.
-  Runs 24 and 25 are trials on estimated slice views and stop after their ECO stages.
-- The func ECO's sessions at SS time the nets that their repairs change on an estimate: on run 25 the
-  first session's +50.0 ps read -18.7 ps on its own extraction, and the second session's +51.4 ps read
-  +10.8 ps (runs/lce_top_route.rst). The second session is what repairs setup on the routed
-  database; nothing after it repairs setup, so the FF session's hold buffers must not cost setup at
-  SS. With delay cells that session left -60.3 ps at SS on run 25; with buffers alone (the flow now)
-  setup at SS stayed at +10.8 ps. The margin that the SS sessions lose to their estimate (about 40 ps
-  on run 25's second session) is not yet closed in the sessions themselves.
-- Run 23's sign-off misses slack, clocks and levels (signoff/pending, each row narrowed to the
-  items it names). Setup missed by 117.5 ps at SS on 118 endpoints from m_axis_tready through a HB4
-  hold buffer into the record output's registers: the func ECO's session read -43.6 ps there, but
-  its database reads -118.0 ps on its own extraction, since repair_design's buffer `wire12555` (63
-  loads) carried a placement estimate. The func ECO now takes the global route's parasitics for the
-  nets that repair_design changes (commit de9adab). Clock slew at TT missed on two pins (90.6 ps at
-  u_extract.u_field_range's held_bound registers); the tree stage now buffers clock sinks far from
-  their driver (commit d65b1a6). Levels needs the top on the signed-off slice. Without
-  `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to 25 used 6).
+- Setup of the top at SS (run 26, -62.4 ps on 37 endpoints of u_result_arb.job_bound, from
+  last_taken[0] through its buffer tree to 48 registers). The func ECO's SS sessions repair setup on
+  the routed extraction, but time the nets that their setup repair sizes and swaps on the placement
+  estimate: on this path that estimate reads +110.2 ps where the extraction reads -62.4 ps, 40 to 50
+  ps short on each long net's stage, and the second session's repair read +34.5 ps (run 25: +51.4 ps
+  read +10.8 ps). Scaling the estimate's wire resistance for the whole design does not match the
+  extraction, keeping the global route as the source stops the repair on guides that no longer
+  cover the swapped and resized pins (RSZ-0074), and the session timed on the global route's
+  estimate after its repair still reads -9.6 ps; the rest of the difference is not traced. Not yet
+  mended (runs/lce_top_route.rst).
+- Clock slew at TT on one register's clock pin (run 26, 65.0 ps against 60 ps at
+  lanes[3].u_feeder.feed_valid): the tree builder hung the register on an upper net of the north
+  tree, 26 um from its BUFx12, whose other loads are six leaf buffers over a 117 um span. The tree
+  stage buffers only clock sinks more than 100 um from their driver.
+- Flat timing on run 26: func SS setup -62.4 ps (the job_bound paths above); hold at FF -18.2 ps in
+  both modes from slice 0's table read data into lane 0's spine stage, and -5.5 ps on slice 2's,
+  where the spine stage register's clock comes 88 ps after the slice's launch; the top's timing on the
+  slice's FF view meets hold there, so only flat timing shows it (runs/targets.rst). Slice 2's inputs
+  miss setup at SS by 3.0 ps (run 22: 13.9 ps).
+- Without `TOP_ROUTE_ITERATIONS` the detailed route runs all 64 iterations (runs 20 to 26 used 6;
+  run 26 ended clean after seven).
 - A rebuilt slice is not always the signed-off build over again: the rebuild beside run 24 left
   fewer violations in its detailed route's first iterations than the signed-off build (10,145 against
   13,459 in the first), and was lost with its machine. The rebuild beside run 25 repeated the
@@ -275,15 +270,12 @@ Open (signoff/pending lists each sign-off item that is not met, with its reason)
   routed database.
 - `make signoff` has not yet run from a clean checkout in one go: the figures above come from steps
   run one by one (the slice's `make slice-final slice-final-views`, its `signoff run` and `make
-  targets-slice`; run 23's `make top-final` in a build folder holding the route-finished slice's
-  views and GDS, the top's `signoff run`; run 22's `make flat-timing` and `make targets-top`). Runs
-  24 and 25 and the slice's rebuilds ran in the main build folder, which began empty.
-- Flat timing and the top's target scripts were not run again on runs 23 to 25.
-- Flat timing (run 22): the rebudgeted slice outputs (commit 0242f3c) all hold, but slice 2's inputs
-  miss setup by 13.9 ps at SS, which the top's timing on the slice's view does not show.
-- The divider register is clocked early by design (117.7 ps at SS on run 18, against a latest core
-  register at 609.6 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
-  script counts it among the core registers, and its skew target then misses.
+  targets-slice`; run 26's `make top-final top-final-image`, started at 6 threads, its repair rounds
+  at 8 and the rest at 12, then the top's `signoff run`, `make flat-timing` and `make targets-top`),
+  all in the main build folder, which began empty after the machine's replacement.
+- The divider register is clocked early by design (112.2 ps at SS on run 26, against a latest core
+  register at 524.4 ps), so that clk_axi, a register and a mux later, meets the core tree. The target
+  script counts it among the core registers, and its skew target then misses (412.1 ps).
 - Hold between clk and clk_axi, and between clk_axi and the forwarded s_axil_aclk at the AXI ports, is
   left out of the flow's multi-corner repair, since with SS and FF loaded the divided clock's FF
   latency carries the SS delays up to the divider (flow/top_corners.tcl). The exceptions name the

@@ -43,7 +43,7 @@ runs/lce_top_route.rst).
   output, clock slew at TT on two pins, and levels, since it merges the slice finished without its
   ECOs (runs/lce_top_signoff.rst).
 - **The top's flow since run 23**, each change tried on the trial runs 24 and 25, which ran on
-  estimated slice views (runs/lce_top_route.rst):
+  estimated slice views, or on run 26 (runs/lce_top_route.rst):
   - the func ECO gives the nets that repair_design changes the global route's parasitics before its
     setup repair (commit de9adab); the tree stage buffers clock sinks over 100 um from their driver
     (commit d65b1a6), after which run 25's extraction had no register clock pin over 33 ps of slew at
@@ -60,7 +60,7 @@ runs/lce_top_route.rst).
     extraction (probes with one corner a session);
   - the func sessions, one corner each, lift the hold exceptions between clk and clk_axi, which also
     covered ports timed against clk (commit b655b5b): a sign-off run of run 25 had read -40.0 ps of
-    hold at SS from scan_in[10] into the AXI chain;
+    hold at SS from scan_in[10] into the AXI chain, and run 26's sign-off meets hold everywhere;
   - the global route's repair rounds close the incremental route after their slew repair's
     legalization (commit 0609ce0), where run 26 had twice stopped on RSZ-0074.
 - **The rtl comparison.** The sign-off run of run 25's trial failed `rtl` (6,819 registers' next
